@@ -1,0 +1,182 @@
+Innisfail-DPD plan
+==================
+
+``dpd`` is a dual-pixel disparity engine, hardened as one flat ASAP7 block that runs at 1.1 GHz. It takes one pixel pair per core cycle, keeps six previous lines in SRAM, computes a 7x7 census of each half-image, scores ``SHIFTS`` horizontal shifts per pixel by Hamming distance, sums the scores over 16x16 cells, and fits a sub-pixel disparity and a confidence for each cell. A window merger reduces the cells inside up to eight programmed rectangles to one confidence-weighted disparity each. Results leave on a 40-bit west-to-east flit chain. Configuration and status travel on a register ring with its own 100 MHz clock. What is seen at the ports is in the interface document (Innisfail-DPD interface).
+
+Four copies abut in a row, two for each camera, each on half of an 8K60 frame (a stripe of 3,840 columns plus 19 halo columns on each side). The chain and the ring enter on the west edge and leave on the east edge, and every east output sits on the layer and track of its matching west input. Pixels, clocks, resets and scan are on the south edge.
+
+Units
+-----
+
+Every unit is a module in a file of its own under ``rtl/``.
+
+=================== ===============================================================================================
+Unit                Function
+=================== ===============================================================================================
+``dpd_input``       registers the pixel ports, tracks column and line, checks framing, runs the three flush lines
+``dpd_linebuf``     six line SRAMs ``u_lb0`` to ``u_lb5``, gather and write-data registers, one staging register
+                    per SRAM, and the 7-row column presented each cycle
+``dpd_census``      7x7 window and 48 comparisons of one half-image (two instances), texture from the left one
+``dpd_cost_array``  left descriptor delay, right descriptor window, ``SHIFTS`` lanes and the partial handover
+``dpd_cost_lane``   XOR, two-stage popcount and the 16-column sum of one shift
+``dpd_cell_accum``  cell-row SRAMs ``u_cs0`` and ``u_cs1`` and the read-modify-write of the cell sums
+``dpd_finalizer``   minimum, parabola fit and confidence, one cell in 16 cycles
+``dpd_window_merge`` eight windows, weighted sums, frame-end divisions, flit assembly and frame counters
+``dpd_chain``       local flit FIFO and the pass-through with priority
+``dpd_ring``        ring node, working and transfer banks, commit state, status mirror (``ring_clk``)
+``dpd_cdc``         snapshot and status handshakes, active bank (``core_clk``)
+``dpd_sram``        wrapper of ``fakeram7_256x256``
+``dpd_clock_gate``  wrapper of the kit's integrated clock gate
+``dpd_sync``        two-stage synchronizer
+``dpd_reset_sync``  reset synchronizer
+=================== ===============================================================================================
+
+Unit interfaces
+---------------
+
+Streams between units are cycle-based with a valid bit. ``frame_end`` and ``frame_abort`` are one-cycle tokens in cycles without a valid column. Each unit delays them by its own latency, so they reach the next unit after the last result of the frame.
+
+Input to line buffer
+~~~~~~~~~~~~~~~~~~~~
+
+============== ===== =================================================================================
+Signal         Width Meaning
+============== ===== =================================================================================
+``col_valid``  1     a column this cycle; within a line (real or flush) columns come in consecutive cycles
+``col_left``   8     left sample, 0 on flush lines
+``col_right``  8     right sample, 0 on flush lines
+``col_index``  12    column, 0 to W-1
+``col_first``  1     column 0
+``col_last``   1     column W-1
+``col_line``   13    line of the frame, 0 to H+2 (flush lines are H to H+2)
+``col_flush``  1     a flush line
+``frame_width`` 13   W, valid from line 1 of a frame until line 1 of the next
+``frame_end``  1     token after the last flush column
+``frame_abort`` 1    token after the last column of an aborted frame
+``err_event``  7     one pulse per error flag 0 to 6
+============== ===== =================================================================================
+
+Line buffer to census
+~~~~~~~~~~~~~~~~~~~~~
+
+``win_left`` and ``win_right`` hold seven rows of one column, 8 bits each. Row k is bits ``[8k+7:8k]``: row 0 is line n-6 (oldest), row 3 is the centre row n-3 and row 6 is line n, the one streaming in. ``win_mask[k]`` is 1 when row k is a frame row (0 to H-1). ``win_index``, ``win_first``, ``win_last`` follow the column. ``win_row`` is the centre row n-3 and ``win_centre`` is 1 when that row is a frame row. ``frame_end`` and ``frame_abort`` follow as tokens.
+
+Census to cost array
+~~~~~~~~~~~~~~~~~~~~
+
+``desc_valid``, ``desc`` (48 bits, the descriptor of column ``desc_index``), ``texture`` (8 bits, left instance only) and the side band ``desc_index``, ``desc_first``, ``desc_last``, ``desc_row``, ``desc_centre``, ``frame_end`` and ``frame_abort``. Both instances have the same latency. The census of column x is valid once column x+3 has arrived. Results near the line ends mix in other lines' columns and are never used.
+
+Cost array to cell accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A handover gives one cell's partials for one row: ``SHIFTS/2`` consecutive beats, beat k carrying lanes 2k and 2k+1. Handovers start at least 16 cycles apart. A handover is made only when every column that the cell needs has arrived, so an aborted line hands over only complete cells.
+
+================ ===== ===================================================================
+Signal           Width Meaning
+================ ===== ===================================================================
+``part_valid``   1     a beat
+``part_beat``    4     beat k
+``part_cost``    20    ``{partial(2k+1), partial(2k)}``, each the 16-column sum of one row
+``part_texture`` 12    texture sum of the cell's 16 columns in this row
+``part_col``     8     cell column c
+``part_line``    4     row within the cell row (y mod 16)
+``part_row``     9     cell row r (y / 16)
+``frame_end``    1     token after the last handover of a frame
+``frame_abort``  1     token after the last handover of an aborted frame
+================ ===== ===================================================================
+
+Engine to chain and to the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dpd_window_merge`` pushes flits into the chain FIFO with ``local_valid`` and ``local_flit`` (40 bits). It raises ``frame_done`` for one cycle when a frame's frame-end flit has been pushed, or would have been if ``ENABLE`` were 1. The finalizer raises ``cell_done`` for one cycle with every finished cell. ``dpd_chain`` gives ``overflow_event`` for each dropped local flit. ``dpd_cdc`` gives the active bank: ``cfg_enable``, ``cfg_copy_id`` (2), ``cfg_gain`` (8), ``cfg_shift`` (4), ``cfg_floor`` (16) and ``cfg_rect`` (8 x 35 bits, window k at ``[35k+34:35k]`` as ``{enable, ROW1, ROW0, COL1, COL0}``).
+
+Line buffer
+-----------
+
+Each line SRAM word holds 16 columns of both half-images (16 x 16 bits, column j of the word in bits ``[16j+15:16j]``, left sample in the low byte). A line of up to 4,096 columns fits in 256 words, and the 8K stripe (3,878 columns) uses 243. The SRAMs rotate: the newest line is written into the SRAM that held the oldest, so only one SRAM is written per line. Each SRAM is read once per 16 columns into its own staging register, and a 16:1 column select feeds the census. Reads are issued one word ahead, and the first word of a line is read during horizontal blanking. The gather register collects 16 input columns, and a separate write-data register holds the finished word for 16 cycles while it is written. Row validity tags mask lines from before the frame start.
+
+The write data is stable from one cycle before to one cycle after every write edge. Hold on ``wd_in`` is therefore checked one cycle earlier. An assertion in ``dpd_linebuf`` shows that the write-data register never loads at an edge where the SRAM writes, and the wrapper holds ``ce_in`` low during scan shift.
+
+Census and cost array
+---------------------
+
+The census window is seven columns of the seven-row column, with 48 comparisons (neighbour less than centre) for each half-image, and rows outside the frame masked. The cost lanes are placed in shift order. The right descriptor window is a shift register distributed through the lanes, so each lane holds its own tap and passes it to the next, and the window nets stay between neighbours. The left descriptor is delayed by ``SHIFTS/2`` columns and broadcast through a registered fan-out tree, one register copy for every eight lanes. Each lane XORs, counts in two pipeline stages and sums 16 columns into a 10-bit partial. At each cell boundary the partials leave on the 20-bit handover, two lanes a cycle, so no wide bus crosses the die.
+
+Cell sums and finalizer
+-----------------------
+
+``u_cs0`` holds shifts 0 to 17 (18 x 14 bits), and ``u_cs1`` the rest and the 16-bit texture sum. Both are addressed by cell column. On the first line of a cell row the partials are written, on the next 14 lines they are added, and on the last line the finished sums go to the finalizer instead of being written. The finalizer has 16 cycles for each cell: it finds the minimum, divides with a sequential divider and computes the confidence.
+
+Window merger
+-------------
+
+For every finished cell inside an enabled window the merger adds the confidence and the confidence times the disparity, in 25 and 34 bits. At the frame end it divides the two sums of each enabled window with a sequential divider, pushes one window flit each and then the frame-end flit. The division may overlap the first lines of the next frame, because that frame's first cell finishes 18 lines after its start.
+
+Chain, ring and crossings
+-------------------------
+
+The chain has an input and an output register and a 16-entry FIFO of local flits, which take a cycle in which no flit passes through. The pass-through registers are on ``chain_rst_n``, the FIFO on ``core_rst_n``.
+
+The ring node keeps the working bank, the transfer bank and the status mirror in the ``ring_clk`` domain. A snapshot request and its acknowledge are four-phase levels, each through a two-flop synchronizer. The node raises the acknowledge only while it holds a snapshot, and changes the transfer bank only while the acknowledge is low. The engine loads its active bank at the first edge at which it sees the acknowledge, then drops the request. The transfer bank is held data, qualified by the synchronized acknowledge. Status goes the other way through a second four-phase handshake, with the engine's hold register qualified by the synchronized request.
+
+Resets
+------
+
+Each reset is sampled by a ``dpd_reset_sync`` in its own clock domain and used as a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset. Only control registers and configuration banks are reset. The transfer bank has no reset.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Chains 0 to 6 hold ``core_clk`` flip-flops, balanced within one flip-flop, and chain 7 holds the ``ring_clk`` flip-flops, so no chain crosses a clock. A synchronizer's first stage never ends a chain. Clock gates have their test enable on ``scan_en``. They gate the staging, gather and write-data registers (one load in 16 cycles), the lanes during blanking, and the configuration banks.
+
+Clocks and timing
+-----------------
+
+=================================== ============================
+Figure                              Value
+=================================== ============================
+Core period                         909 ps (``func``), 10 ns (``shift``)
+Ring period                         10 ns
+Uncertainty                         30 ps setup, 8 ps hold
+Derates                             5% early and late, 10% on the SRAMs
+Insertion delay, skew               at most 350 ps, 80 ps, SRAM clock pins included
+Pixel input delay                   450 ps
+Chain and ring port delays          35% of the period, in and out
+Logic and wire per stage at SS      about 630 ps, 590 ps into a clock-gate enable
+=================================== ============================
+
+The per-stage figure is the period less the setup uncertainty (30 ps), scan flip-flop clock-to-output and setup (about 90 ps together at SS), clock OCV on the unshared part of the tree (about 10 ps) and the 80 ps skew allowance, divided by the 1.05 data derate: (909 - 30 - 90 - 10 - 80) / 1.05 = 666 ps, less about 35 ps for placement and repair. A clock gate's enable setup takes about 40 ps more. The long paths (popcount, minimum search, descriptor broadcast, partials into the cell channel, the chain across the die) are pipelined in the RTL before layout.
+
+Floorplan
+---------
+
+The outline is 2:1, long side east-west, sized for 52% utilization (standard cells, taps and SRAMs over the core). With about 7,500 um2 of cells and 22,344 um2 of SRAM the core is near 340 x 170 um. The width is a multiple of the 0.192 um reserved-track period, so that the reserved M7 pattern continues across copies.
+
+The SRAMs (33.25 x 84 um, pins on one side, on M4) stand in one row along the north edge, flush with it, as four pin-facing pairs from the west: ``u_lb0``/``u_lb1``, ``u_lb2``/``u_lb3``, ``u_lb4``/``u_lb5`` and ``u_cs0``/``u_cs1``. Each line pair stands around a channel of about 12 um that holds its two staging registers and column selects. The cell pair stands around a channel of about 24 um that holds the adders and the narrow handover paths. The row is about 332 um wide with 2 um between pairs. The gather and write-data registers sit below the row, under the middle line pair. The logic strip below the row follows the data: input and census under the line SRAMs, the cost lanes in shift order across the middle, the finalizer, merger and chain node toward the south-east. The pixel pins are on the south edge under the line buffer, and the clock pins near its middle. The chain and ring pins are on M4 at equal heights on the west and east edges, below the SRAM row.
+
+Power and routing layers
+------------------------
+
+Signals use M1 to M7. Every third M7 track, at x = 0.016 + 0.192k um from the block origin, stays empty for the integrator, and the LEF abstract blocks M7 everywhere else. The grid is M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the block's supply pins on M9. Static IR drop is at most 2% per rail with 1 mW per SRAM, at SS and FF as well as at the typical corner.
+
+Sizes and margins
+-----------------
+
+=========================== ======================================================================================
+Item                        Derivation
+=========================== ======================================================================================
+Line SRAM words             ``ceil(4096 / 16) = 256``, so one 256-word SRAM holds a line; 3,878 columns use 243
+Cell sums                   ``48 x 256 = 12,288`` fits 14 bits; 18 sums (252 bits) in ``u_cs0``, 14 sums and a
+                            16-bit texture (212 bits) in ``u_cs1``
+Lane partial                ``48 x 16 = 768`` fits 10 bits
+Window sums                 ``253 x 511 x 255 = 32,967,165`` fits 25 bits; times 256 fits 34 bits with sign
+HBMIN                       32 cycles: the last word of a line is written within 2 cycles of its last column and
+                            read back for the next line within 4 more, and the census and cost pipelines need no
+                            gap. 32 leaves a margin and keeps the 8K line period at 3,910 of 4,070 cycles
+VBMIN                       three flush lines of W columns, each after HBMIN, and HBMIN after the last
+Chain FIFO                  16 entries. At a frame end a copy makes its last cell flit, up to 8 window flits and a
+                            frame-end flit, at most 10, while its western neighbours' flits pass first
+Reset length                4 cycles of the reset's own clock: two synchronizer stages, one edge of synchronous
+                            reset, and one cycle of margin
+Outline                     ``(7,500 + 22,344) / 0.52 = 57,392 um2``, so about 339 x 169 um at 2:1
+=========================== ======================================================================================
