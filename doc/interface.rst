@@ -77,7 +77,9 @@ Flag  Name           Cause
 7     fifo_overflow  a local flit was dropped because the chain FIFO was full
 ===== ============== ====================================================================================
 
-A ``pix_sof`` that causes ``bad_frame`` or ``early_sof`` starts no frame. An ``early_sof`` does not abort the frame being flushed: its flag, like the others, is reported in the next frame-end flit. The pixels of a frame that was never started are ignored and send nothing. Flags accumulate from one frame-end flit to the next.
+A ``pix_sof`` that causes ``bad_frame`` or ``early_sof`` starts no frame. An ``early_sof`` does not abort the frame being flushed. The pixels of a frame that was never started are ignored and send nothing.
+
+A frame ends at its aborting pixel, or VBMIN cycles after its last pixel. Its frame-end flit reports the flags raised since the previous frame ended, so an ``early_sof`` is reported with the frame being flushed. The flags are taken when the frame's end reaches the window merger, less than 128 cycles later, so an error raised in those 128 cycles can be reported with either frame. The order is free there.
 
 Results
 -------
@@ -101,7 +103,7 @@ Cell (r, c) covers rows 16r to 16r+15 and columns 19+16c to 34+16c. A frame has 
 Each finished cell gives one result:
 
 1. ``s0`` is the smallest s at which ``S(s)`` is least. ``edge`` is 1 when ``s0`` is 0 or ``SHIFTS - 1``.
-2. If ``edge`` is 0: ``cm = S(s0-1)``, ``c0 = S(s0)``, ``cp = S(s0+1)`` and ``curv = cm + cp - 2*c0`` (0 to 24,576). ``offset = trunc(8*(cm - cp) / curv)`` when ``curv`` is not 0, else 0. The offset lies from -8 to +8.
+2. If ``edge`` is 0: ``cm = S(s0-1)``, ``c0 = S(s0)``, ``cp = S(s0+1)`` and ``curv = cm + cp - 2*c0`` (0 to 24,576). ``offset = trunc(8*(cm - cp) / curv)`` when ``curv`` is not 0, else 0. Because ``s0`` is the first least sum, ``cm`` is greater than ``c0``, so ``curv`` is at least 1 and the offset lies from -7 to +8.
 3. If ``edge`` is 1: ``offset = 0`` and ``curv = 0``.
 4. ``disparity = 16*(s0 - SHIFTS/2) + offset``, in sixteenths of a pixel, from -256 to +240.
 5. ``confidence = min(255, (curv * GAIN) >> SHIFT)``, and 0 when ``edge`` is 1 or ``T < TEXTURE_FLOOR``.
@@ -128,7 +130,7 @@ Bits    Cell flit             Window flit            Frame-end flit
 0       edge
 ======= ===================== ====================== ===================================
 
-Type 3 is never sent. A frame sends its cell flits in row order and column order, then one window flit for each enabled window in index order, then its frame-end flit. The frame count is the number of frames ended since the last core reset, this one included, modulo 65,536. The error flags are those raised since the previous frame-end flit (or the core reset).
+Type 3 is never sent. A frame sends its cell flits in row order and column order, then one window flit for each enabled window in index order, then its frame-end flit. The frame count is the number of frames ended since the last core reset, this one included, modulo 65,536. The error flags are those of Protocol errors, raised since the previous frame ended (or the core reset).
 
 While ``ENABLE`` is 0 the engine still tracks frames, counts them and reports status, but it sends no flit of any kind. A frame's flits use the configuration that was active at its first finished cell (see Configuration timing).
 

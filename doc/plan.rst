@@ -51,7 +51,7 @@ Signal         Width Meaning
 ``col_line``   13    line of the frame, 0 to H+2 (flush lines are H to H+2)
 ``col_flush``  1     a flush line
 ``frame_width`` 13   W, valid from line 1 of a frame until line 1 of the next
-``frame_end``  1     token after the last flush column
+``frame_end``  1     token at the frame's end, HBMIN after the last flush column
 ``frame_abort`` 1    token after the last column of an aborted frame
 ``err_event``  7     one pulse per error flag 0 to 6
 ============== ===== =================================================================================
