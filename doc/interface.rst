@@ -266,4 +266,4 @@ Each reset acts alone:
 - ``chain_rst_n`` is asserted on every copy together by the integrator. A flit inside the pass-through registers is lost. Local flits wait in the FIFO and are sent after the reset.
 - ``ring_rst_n`` is common to every copy. The engine keeps running on its active bank. The transfer bank has no reset, so a ring reset never changes it under a load, but no snapshot is held until the next commit.
 
-After its own reset, each side of a handshake waits until it sees the other side's level low before it starts a new transfer, so a short reset of one side never completes a transfer on the other side's old level.
+After ``core_rst_n`` the engine holds both of its requests low for 64 ``core_clk`` cycles, and then until it sees the node's acknowledge low, before it starts a new transfer. A reset of the engine shorter than a ring cycle therefore never completes a transfer on the node's old level. The node needs no such wait: after ``ring_rst_n`` it holds no snapshot until the next commit, and the engine's status hold register does not change while its request is high.
