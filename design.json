@@ -31,10 +31,19 @@
   "bench": {
     "top": "dpd_tb",
     "files": ["tb/dpd_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=config",
+                 "+test=rect",
+                 "+test=ring",
+                 "+test=reset",
+                 "+test=sweep",
+                 "+test=idle +verilator+rand+reset+2 +verilator+seed+7",
+                 "+test=errors",
+                 "+test=overflow",
+                 "+test=width"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dpd_model.py",

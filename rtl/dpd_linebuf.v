@@ -356,10 +356,12 @@ module dpd_linebuf (
         end
     end
 
+    integer    r;
+
     always @(posedge clk) begin
-        for (k = 0; k < 6; k = k + 1) begin
-            win_left[8 * k +: 8]  <= row_column[k][7:0] & {8{row_tag[k]}};
-            win_right[8 * k +: 8] <= row_column[k][15:8] & {8{row_tag[k]}};
+        for (r = 0; r < 6; r = r + 1) begin
+            win_left[8 * r +: 8]  <= row_column[r][7:0] & {8{row_tag[r]}};
+            win_right[8 * r +: 8] <= row_column[r][15:8] & {8{row_tag[r]}};
         end
         win_left[55:48]  <= s2_left;
         win_right[55:48] <= s2_right;
