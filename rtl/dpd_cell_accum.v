@@ -211,23 +211,23 @@ module dpd_cell_accum #(
 
     // Keep the write data still at every write edge, because hold on wd_in is checked one cycle early
     low_data_hold: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(low_ce && low_we && (low_load || low_turn))
     );
 
     high_data_hold: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(high_ce && high_we && (high_load || high_turn))
     );
 
     // Expect consecutive beats and no read in a write cycle
     beats_in_order: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(in_valid && (in_beat != 4'd0)) || (d1_valid && (d1_beat == in_beat - 4'd1))
     );
 
     one_access: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(low_read && low_write) && !(high_fetch && high_write)
     );
 

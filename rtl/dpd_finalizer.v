@@ -224,12 +224,12 @@ module dpd_finalizer #(
 
     // Check the spacing of cells and the curvature of an inner minimum
     fit_free: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(search_done && fit_active)
     );
 
     inner_curvature: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(search_done && !edge_found && (curvature == 15'd0))
     );
 

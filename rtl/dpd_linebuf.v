@@ -384,17 +384,17 @@ module dpd_linebuf (
     wire bank_writes      = |(bank_ce & bank_we) & ~scan_en;
 
     write_data_hold: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(write_data_loads && bank_writes)
     );
 
     word_kept: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(word_done && word_pending && !write_load)
     );
 
     first_word_in_time: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(line_start && !frame_start && (first_pending || access_read))
     );
 

@@ -276,17 +276,17 @@ module dpd_window_merge (
 
     // Show that the frame-end work is over before the next frame's first cell
     frame_end_done: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(cell_valid && ((state != IDLE) || end_pending || (aborts_pending != 8'd0)))
     );
 
     cell_spacing: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(cell_valid && (cell_held || product_ready || accumulating))
     );
 
     abort_room: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(cell_frame_abort && (aborts_pending == 8'hff))
     );
 
