@@ -79,7 +79,7 @@ Flag  Name           Cause
 
 A ``pix_sof`` that causes ``bad_frame`` or ``early_sof`` starts no frame. An ``early_sof`` does not abort the frame being flushed. The pixels of a frame that was never started are ignored and send nothing.
 
-A frame ends at its aborting pixel, or VBMIN cycles after its last pixel. Its frame-end flit reports the flags raised since the previous frame ended, so an ``early_sof`` is reported with the frame being flushed. The flags are taken when the frame's end reaches the window merger, less than 128 cycles later, so an error raised in those 128 cycles can be reported with either frame. The order is free there.
+A frame ends at its aborting pixel, or VBMIN cycles after its last pixel. Its frame-end flit reports the flags raised since the previous frame ended, so an ``early_sof`` is reported with the frame being flushed. The flags are taken when the frame-end flit is made, less than 128 cycles after the frame's end, so an error raised in those 128 cycles can be reported with that frame or with a later one. The order is free there, and no flag is lost.
 
 Results
 -------
