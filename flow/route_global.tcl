@@ -1,0 +1,30 @@
+# Global routing
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+load_stage cts
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+
+# Route, time on the routes and repair
+global_route -congestion_report_file [stage_dir route_global]/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_timing_summary "global routes"
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+connect_supplies
+
+# Route again where the repairs moved cells
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+report_utilization "global routes"
+report_timing_summary "global routes, repaired"
+report_clocks "global routes"
+report_worst_paths [stage_dir route_global]/paths.rpt
+
+save_stage route_global
