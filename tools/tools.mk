@@ -31,15 +31,22 @@ EQUIV_PLACED_RECIPE = $(SYNTH_RUN) tools/equiv.sh scan $(SYNTH_DIR) $(PLACED_NET
 
 .PHONY: synth equiv-synth equiv-placed synth-sweep
 
-synth: $(SYNTH_NETLIST)
+# Synthesize again only when the content of the RTL, constraints, script or SHIFTS changed
+SYNTH_KEY = { sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl | cut -d' ' -f1; echo SHIFTS=$(SHIFTS); } | sha256sum | cut -d' ' -f1
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
-	$(SYNTH_RECIPE)
+synth:
+	@key=$$($(SYNTH_KEY)); \
+	if [ -f $(SYNTH_NETLIST) ] && [ "$$(cat $(SYNTH_DIR)/inputs.sha256 2>/dev/null)" = "$$key" ]; then \
+	    echo "synth: inputs unchanged"; \
+	else \
+	    rm -f $(SYNTH_DIR)/inputs.sha256; echo "synth: running, log in $(SYNTH_DIR)/synth.log"; \
+	    $(SYNTH_RECIPE) > /dev/null && echo $$key > $(SYNTH_DIR)/inputs.sha256 && echo "synth: done"; \
+	fi
 
-equiv-synth: $(SYNTH_NETLIST)
+equiv-synth: synth
 	$(EQUIV_RECIPE)
 
-equiv-placed: $(SYNTH_NETLIST)
+equiv-placed: synth
 	$(EQUIV_PLACED_RECIPE)
 
 # Cell count and SLVT share for each SHIFTS value
