@@ -17,3 +17,44 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "the engine reset pin is asynchronous and is sampled by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["chain_rst_n"]
+to = ["u_chain_reset.stage1"]
+reason = "the chain reset pin is asynchronous and is sampled by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+reason = "the ring reset pin is asynchronous and is sampled by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.snapshot_request", "u_cdc.status_request", "u_ring.snapshot_ack", "u_ring.status_ack"]
+reason = "four-phase request and acknowledge levels of the snapshot and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer_enable", "u_ring.transfer_copy_id", "u_ring.transfer_gain", "u_ring.transfer_shift",
+        "u_ring.transfer_floor", "u_ring.transfer_rect", "u_ring.transfer_tag"]
+reason = "the transfer bank is held while the node's acknowledge is high, and the engine loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_data"]
+reason = "the status hold register is held while the engine's request is high, and the node takes it only on the synchronized request"
