@@ -195,3 +195,11 @@ signoff: final xreset scan
 ci: model signoff-function xreset scan_stitch equiv-stitched early-stitched place check-floorplan \
     check-floorplan-fail
 	@echo "ci: all passed"
+
+# Worst setup path into each unit of the routed layout at SS
+stage-paths: final
+	mkdir -p $(DPD_BUILD)/report
+	STAGE_DEF=$(DPD_BUILD)/final/$(DESIGN_NAME).def STAGE_SPEF=$(DPD_BUILD)/final/$(DESIGN_NAME).spef \
+	    taskset -c $(PNR_CPUS) $(OPENROAD) -no_init -threads 2 -exit scripts/stage_paths.tcl \
+	    > $(DPD_BUILD)/report/stage_paths.log 2>&1 || { tail -20 $(DPD_BUILD)/report/stage_paths.log; exit 1; }
+	grep -A20 '^unit ' $(DPD_BUILD)/report/stage_paths.log
