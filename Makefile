@@ -119,6 +119,17 @@ picture: place
 	    || { tail -20 picture.log; exit 1; }
 	@echo "picture: $(PICTURE)"
 
+# Picture of the routed layout for the README, cells and signal wires without the density map
+ROUTED_PICTURE = doc/layout.png
+
+picture-routed:
+	mkdir -p $(DPD_BUILD)/picture
+	cd $(DPD_BUILD)/picture && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DPD_BUILD)/final/$(DESIGN_NAME).def \
+	    PICTURE_FILE=$(CURDIR)/$(ROUTED_PICTURE) PICTURE_DENSITY=0 PICTURE_ROUTING=1 PICTURE_WIDTH=700 \
+	    taskset -c $(PNR_CPUS) $(OPENROAD) -no_init -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1 \
+	    || { tail -20 picture.log; exit 1; }
+	@echo "picture: $(ROUTED_PICTURE)"
+
 # Floorplan and scan targets held against the placed layout
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(DPD_BUILD)/floorplan/$(DESIGN_NAME).def \
@@ -203,3 +214,8 @@ stage-paths: final
 	    taskset -c $(PNR_CPUS) $(OPENROAD) -no_init -threads 2 -exit scripts/stage_paths.tcl \
 	    > $(DPD_BUILD)/report/stage_paths.log 2>&1 || { tail -20 $(DPD_BUILD)/report/stage_paths.log; exit 1; }
 	grep -A20 '^unit ' $(DPD_BUILD)/report/stage_paths.log
+
+# Cell density and global-route congestion in each SRAM channel
+channel-report: route_global
+	$(PYTHON) scripts/channel_report.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    --congestion $(DPD_BUILD)/route_global/congestion.rpt

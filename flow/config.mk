@@ -81,3 +81,5 @@ export FILL_CELLS       = $(foreach v,$(VT_FLAVOURS),$(foreach c,FILLERxp5 FILLE
 
 # Picture
 export PICTURE_WIDTH    = 1000
+export PICTURE_DENSITY  = 1
+export PICTURE_ROUTING  = 0

@@ -1,6 +1,9 @@
 include = "signoff/dpd.limits.toml"
 design = "design.json"
 
+[vars]
+power_corner = "TT"
+
 [files]
 synth = "build/dpd/synth/dpd.v"
 def = "build/dpd/final/dpd.def"
@@ -17,6 +20,11 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The drop limit holds at SS and FF too: run power,ir with -D power_corner=SS and FF
+[power]
+corner = "$power_corner"
+workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }

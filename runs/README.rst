@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at SS with 5% OCV, hold at FF, both with the specification's uncertainty. The records beside this file give the cause and the fix.
+
+============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
+Run            Commit   Stage reached    WNS (ps)  TNS     Hold (ps) Overflow   DRC   Cell area um2  Record
+============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
+synth-sweep    f48e73a  synthesis        n/a       n/a     n/a       n/a        n/a   n/a            ``synthesis.rst``
+layout-1 gpl   cf3ce8a  global placement +66       0       -20 (1)   0.10 (2)   n/a   n/a            ``layout-1.rst``
+layout-1 dpl   cf3ce8a  detailed place   +164      0       -15 (1)   n/a        n/a   n/a            ``layout-1.rst``
+layout-1 cts   cf3ce8a  clock trees      +67       0       +10       n/a        n/a   n/a            ``layout-1.rst``
+layout-1 grt   cf3ce8a  global route     +132      0       +10       1 track    n/a   n/a            ``layout-1.rst``
+layout-1 drt   cf3ce8a  detailed route   +143      0       +9.4      0          0     7,060          ``layout-1.rst``
+run1           cf3ce8a  whole sign-off   +149      0       +9.0      0          0     6,915          ``signoff-1.rst``
+============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
+
+(1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement.
