@@ -66,3 +66,9 @@ reason = "the transfer bank is held while the node's acknowledge is high, and th
 scheme = "qualified"
 from = ["u_cdc.status_data"]
 reason = "the status hold register is held while the engine's request is high, and the node takes it only on the synchronized request"
+
+# Own checks, each shown to fail on a planted fault
+[[fault]]
+patch = "tests/faults/chain_count_no_reset.patch"
+command = "make xreset"
+says = "XRESET FAIL"
