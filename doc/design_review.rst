@@ -6,49 +6,105 @@ The plan was read against the requirements for failures in ordinary operation, a
 Findings
 --------
 
-== ================================================================ ======== ================================================================== ==================================================
-#  Failing case                                                      Severity Fix                                                                Test or run
-== ================================================================ ======== ================================================================== ==================================================
-1  The kit's model of ``fakeram7_256x256`` ORs a write into the      high     The project's own model of the macro (a write replaces the word,   ``workload`` (40 lines, two cell rows, bit-exact)
-   old word. Line 6 written over line 0 stores their OR, and the              ``rd_out`` unknown after a cycle without access), named as the
-   first line of a cell row ORs into old sums                                 macro's model in every simulation
-2  A stripe-wide window (64,800 cells) at confidence 255 weighs      high     Window flit with a 9-bit disparity and a 24-bit saturating weight  ``tests/unit/merge_tb.sv``
-   16,524,000, which does not fit 23 bits
-3  At minimum vertical blanking, frame N's last cells and divisions  high     The engine requests the snapshot after frame N's frame-end flit    ``configs``
-   finish after frame N+1 starts, so a snapshot taken at a frame              and loads it before frame N+1's first finished cell
-   edge mixes two configurations
-4  A window needs two 32-bit writes, and a snapshot between them     medium   ``COMMIT`` copies the working bank to the transfer bank, with a    ``commit``
-   gives a window that was never programmed                                   pending bit. Software commits last and waits for it
-5  Copy 1 takes a hop-0 read, and copies 2 and 3 take it again, so   medium   Take only hop 0 with served clear, decrement every packet that is  ``ring``
-   the host reads copy 3's status                                              not taken, broadcast ignores hop
-6  Holding one camera's copies in ``core_rst_n`` drops the other     high     Pass-through on its own ``chain_rst_n``. ``core_rst_n`` empties    ``resets``
-   camera's pass-through flits                                                 only the local FIFO. The ring master times out
-7  After power-up both banks hold random values and a random enable  high     Working bank reset on ``ring_rst_n``, active bank on               ``unconfigured``, four-state reset simulation
-   sends flits under a random copy ID                                          ``core_rst_n``. The node acknowledges only once a commit exists
-8  The hold multicycle on ``wd_in`` assumes no write at a load edge. medium   The wrapper holds ``ce_in`` low during shift. HBMIN derived from   ``wordedge``, the assertion in ``dpd_linebuf``,
-   In shift the write-data registers load every cycle, and a line             the line-end schedule                                              scan shift simulation
-   one column past a word boundary gives two loads one cycle apart
-9  One row of eight SRAMs with 12 um channels needs about 804 nets   high     Cell pair's channel widened to 24 um. Partials and finished sums   Global route of the placed design, floorplan check
-   through the cell pair's opening, against 708 tracks                        cross the opening on narrow paths
-10 The middle line channel held 1,024 scan flops at about 70%        medium   Gather and write-data registers placed below the SRAM row          Placement density per channel in the placed run
-   density, near the 74% at which routing failed on this kit
-11 700 ps of logic per stage at SS leaves nothing for 80 ps skew,    medium   RTL budget of about 630 ps a stage, 590 ps into clock-gate         Placed timing at SS, worst path of each stage
-   tree OCV and clock-gate enable setup                                        enables
-12 The limits hold no insertion delay or skew, and the sign-off      medium   The project's clock script measures insertion and skew over every  Clock script after the tree, at SS, TT and FF
-   clock figures leave out the SRAM clock pins                                 sink, SRAM clock pins included
-13 A core reset shorter than two ring cycles lets the next status    medium   After its reset each side waits for the other's level to be low    ``handshake`` (reset swept over a transfer)
-   transfer complete on the old acknowledge                                    before it starts a transfer
-14 A broadcast commit for one camera also commits, and after a ring  high     ``GROUP`` register (reset 0). A broadcast ``COMMIT`` acts only     ``ring``
-   reset disables, the other camera's copies                                   where ``GROUP`` equals its group field and is not 0
-15 Unconfigured copies send frame-end flits under copy ID 0, which   high     A disabled engine sends no flit of any type. The snapshot request  ``unconfigured``, ``disabled``
-   belongs to a real copy                                                      starts from the internal frame end
-16 Static IR drop is checked only at the typical corner, while the   medium   The grid is sized for SS and FF, and the drop is run at each of    Sign-off ``ir`` at TT, and at SS and FF by variant
-   limit holds at SS and FF, where 1 mW per SRAM is more current              the three corners
-17 A full-frame window (129,283 cells at 255) saturates a 24-bit     high     Weight accumulated in 25 bits and the sum in 34 bits. Only the     ``tests/unit/merge_tb.sv``, model self-check
-   weight, and the division gives 31 for a disparity of 16                    flit field saturates
-18 "Commit taken" does not say which commit was loaded, so a later   medium   ``COMMIT`` carries a tag. The engine returns the tag that it       ``commit``
-   commit can replace one that was reported taken                             loaded in ``STATUS``
-== ================================================================ ======== ================================================================== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The kit's model of ``fakeram7_256x256`` ORs a write into the old word. Line 6 written over line 0 stores their OR, and the first line of a cell row ORs into old sums
+     - high
+     - The project's own model of the macro (a write replaces the word, ``rd_out`` unknown after a cycle without access), named as the macro's model in every simulation
+     - ``workload`` (40 lines, two cell rows, bit-exact)
+   * - 2
+     - A stripe-wide window (64,800 cells) at confidence 255 weighs 16,524,000, which does not fit 23 bits
+     - high
+     - Window flit with a 9-bit disparity and a 24-bit saturating weight
+     - ``tests/unit/merge_tb.sv``
+   * - 3
+     - At minimum vertical blanking, frame N's last cells and divisions finish after frame N+1 starts, so a snapshot taken at a frame edge mixes two configurations
+     - high
+     - The engine requests the snapshot after frame N's frame-end flit and loads it before frame N+1's first finished cell
+     - ``config``
+   * - 4
+     - A window needs two 32-bit writes, and a snapshot between them gives a window that was never programmed
+     - medium
+     - ``COMMIT`` copies the working bank to the transfer bank, with a pending bit. Software commits last and waits for it
+     - ``rect``
+   * - 5
+     - Copy 1 takes a hop-0 read, and copies 2 and 3 take it again, so the host reads copy 3's status
+     - medium
+     - Take only hop 0 with served clear, decrement every packet that is not taken, broadcast ignores hop
+     - ``ring``
+   * - 6
+     - Holding one camera's copies in ``core_rst_n`` drops the other camera's pass-through flits
+     - high
+     - Pass-through on its own ``chain_rst_n``. ``core_rst_n`` empties only the local FIFO. The ring master times out
+     - ``reset``
+   * - 7
+     - After power-up both banks hold random values and a random enable sends flits under a random copy ID
+     - high
+     - Working bank reset on ``ring_rst_n``, active bank on ``core_rst_n``. The node acknowledges only once a commit exists
+     - ``idle``, four-state reset simulation
+   * - 8
+     - The hold multicycle on ``wd_in`` assumes no write at a load edge. In shift the write-data registers load every cycle, and a line one column past a word boundary gives two loads one cycle apart
+     - medium
+     - The wrapper holds ``ce_in`` low during shift. HBMIN derived from the line-end schedule
+     - ``width``, the assertion in ``dpd_linebuf``, scan shift simulation
+   * - 9
+     - One row of eight SRAMs with 12 um channels needs about 804 nets through the cell pair's opening, against 708 tracks
+     - high
+     - Cell pair's channel widened to twice the line channels. Partials and finished sums cross the opening on narrow paths
+     - Global route of the placed design, ``make channel-report``
+   * - 10
+     - The middle line channel held 1,024 scan flops at about 70% density, near the 74% at which routing failed on this kit
+     - medium
+     - Gather and write-data registers placed below the SRAM row
+     - ``make channel-report`` (22 to 37% in ``layout-1``)
+   * - 11
+     - 700 ps of logic per stage at SS leaves nothing for 80 ps skew, tree OCV and clock-gate enable setup
+     - medium
+     - RTL budget of about 630 ps a stage, 590 ps into clock-gate enables
+     - ``make stage-paths`` (every unit over 140 ps to spare)
+   * - 12
+     - The limits hold no insertion delay or skew, and the sign-off clock figures leave out the SRAM clock pins
+     - medium
+     - The project's clock script measures insertion and skew over every sink, SRAM clock pins included
+     - ``make clock-report`` at SS, TT and FF
+   * - 13
+     - A core reset shorter than two ring cycles lets the next status transfer complete on the old acknowledge
+     - medium
+     - After its reset the engine holds its requests low for 64 cycles and until it sees the acknowledge low
+     - ``sweep`` (reset swept over both transfers)
+   * - 14
+     - A broadcast commit for one camera also commits, and after a ring reset disables, the other camera's copies
+     - high
+     - ``GROUP`` register (reset 0). A broadcast ``COMMIT`` acts only where ``GROUP`` equals its group field and is not 0
+     - ``ring``
+   * - 15
+     - Unconfigured copies send frame-end flits under copy ID 0, which belongs to a real copy
+     - high
+     - A disabled engine sends no flit of any type. The snapshot request starts from the internal frame end
+     - ``idle``
+   * - 16
+     - Static IR drop is checked only at the typical corner, while the limit holds at SS and FF, where 1 mW per SRAM is more current
+     - medium
+     - The grid is sized for SS and FF, and the drop is run at each of the three corners
+     - Sign-off ``ir`` at TT, SS and FF
+   * - 17
+     - A full-frame window (129,283 cells at 255) saturates a 24-bit weight, and the division gives 31 for a disparity of 16
+     - high
+     - Weight accumulated in 25 bits and the sum in 34 bits. Only the flit field saturates
+     - ``tests/unit/merge_tb.sv``, model self-check
+   * - 18
+     - "Commit taken" does not say which commit was loaded, so a later commit can replace one that was reported taken
+     - medium
+     - ``COMMIT`` carries a tag. The engine returns the tag that it loaded in ``STATUS``
+     - ``rect``, ``ring``
 
 Rechecked figures
 -----------------

@@ -46,14 +46,14 @@ Frame format
 
 A frame is H lines of W pixel pairs. Each line is one contiguous burst: ``pix_valid`` is high from the cycle with ``pix_sol`` to the cycle with ``pix_eol``, inclusive. ``pix_sof`` comes with ``pix_sol`` on the first pixel of the frame, and ``pix_eof`` comes with ``pix_eol`` on the last. The flags are read only in cycles with ``pix_valid`` high. The stream never stalls.
 
-=============== ===================== ==================================================================
-Item            Value                 Note
-=============== ===================== ==================================================================
-W               54 to 4,096           set by the first line of the frame; every line must match it
-H               1 to 8,191            set by ``pix_eof``; frames of fewer than 16 lines give no cells
-HBMIN           32 cycles             idle cycles (``pix_valid`` low) between a line's last pixel and the next line's first
-VBMIN           3 x (W + HBMIN) + HBMIN  idle cycles between a frame's last pixel and the next frame's first
-=============== ===================== ==================================================================
+=============== ========================= ==================================================================
+Item            Value                     Note
+=============== ========================= ==================================================================
+W               54 to 4,096               set by the first line of the frame; every line must match it
+H               1 to 8,191                set by ``pix_eof``; frames of fewer than 16 lines give no cells
+HBMIN           32 cycles                 idle cycles (``pix_valid`` low) between a line's last pixel and the next line's first
+VBMIN           3 x (W + HBMIN) + HBMIN      idle cycles between a frame's last pixel and the next frame's first
+=============== ========================= ==================================================================
 
 After ``pix_eof`` the engine runs three flush lines of W columns internally, each after HBMIN idle cycles, and is ready for the next frame HBMIN cycles after the last flush column. VBMIN is that time. A full 8K stripe of 3,878 columns therefore has a line period of 3,910 cycles at HBMIN.
 
@@ -244,19 +244,19 @@ Resets
 
 Each reset pin is asserted asynchronously, synchronized by two flip-flops in its own clock domain and used as a synchronous reset inside. Its clock must run while it is low. Only control registers and the configuration banks are reset. Data registers and the SRAMs keep whatever they held.
 
-============== ============================================= ================ ========================================
-Reset          Clears                                        Minimum length   Ports closed while low
-============== ============================================= ================ ========================================
-``core_rst_n`` pixel framing, line buffer control, cost and  4 ``core_clk``   ``pix_*``, local flits
-               cell control, finalizer, window merger,       cycles
-               local FIFO, counters, active bank (enable 0),
-               engine side of both handshakes
-``chain_rst_n`` chain input and output registers             4 ``core_clk``   ``chain_in_*``, ``chain_out_valid`` low
-                                                             cycles
-``ring_rst_n`` ring node, working bank, ``GROUP``, commit    4 ``ring_clk``   ``ring_in_*``, ``ring_out_valid`` low
-               state, status mirror, node side of both       cycles
-               handshakes
-============== ============================================= ================ ========================================
+================ ============================================= ================ ========================================
+Reset            Clears                                        Minimum length   Ports closed while low
+================ ============================================= ================ ========================================
+``core_rst_n``   pixel framing, line buffer control, cost and  4 ``core_clk``   ``pix_*``, local flits
+                 cell control, finalizer, window merger,       cycles
+                 local FIFO, counters, active bank (enable 0),
+                 engine side of both handshakes
+``chain_rst_n``   chain input and output registers             4 ``core_clk``   ``chain_in_*``, ``chain_out_valid`` low
+                                                               cycles
+``ring_rst_n``   ring node, working bank, ``GROUP``, commit    4 ``ring_clk``   ``ring_in_*``, ``ring_out_valid`` low
+                 state, status mirror, node side of both       cycles
+                 handshakes
+================ ============================================= ================ ========================================
 
 A port reopens at its clock's fourth rising edge after its reset pin rises: a pixel, flit or packet sampled at that edge or later is taken. ``chain_out_valid`` and ``ring_out_valid`` stay low until then. After ``core_rst_n`` the engine waits for a ``pix_sof``.
 

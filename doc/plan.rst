@@ -10,26 +10,26 @@ Units
 
 Every unit is a module in a file of its own under ``rtl/``.
 
-=================== ===============================================================================================
-Unit                Function
-=================== ===============================================================================================
-``dpd_input``       registers the pixel ports, tracks column and line, checks framing, runs the three flush lines
-``dpd_linebuf``     six line SRAMs ``u_lb0`` to ``u_lb5``, gather and write-data registers, one staging register
-                    per SRAM, and the 7-row column presented each cycle
-``dpd_census``      7x7 window and 48 comparisons of one half-image (two instances), texture from the left one
-``dpd_cost_array``  left descriptor delay, right descriptor window, ``SHIFTS`` lanes and the partial handover
-``dpd_cost_lane``   XOR, two-stage popcount and the 16-column sum of one shift
-``dpd_cell_accum``  cell-row SRAMs ``u_cs0`` and ``u_cs1`` and the read-modify-write of the cell sums
-``dpd_finalizer``   minimum, parabola fit and confidence, one cell in 16 cycles
-``dpd_window_merge`` eight windows, weighted sums, frame-end divisions, flit assembly and frame counters
-``dpd_chain``       local flit FIFO and the pass-through with priority
-``dpd_ring``        ring node, working and transfer banks, commit state, status mirror (``ring_clk``)
-``dpd_cdc``         snapshot and status handshakes, active bank (``core_clk``)
-``dpd_sram``        wrapper of ``fakeram7_256x256``
-``dpd_clock_gate``  wrapper of the kit's integrated clock gate
-``dpd_sync``        two-stage synchronizer
-``dpd_reset_sync``  reset synchronizer
-=================== ===============================================================================================
+===================== ===============================================================================================
+Unit                  Function
+===================== ===============================================================================================
+``dpd_input``         registers the pixel ports, tracks column and line, checks framing, runs the three flush lines
+``dpd_linebuf``       six line SRAMs ``u_lb0`` to ``u_lb5``, gather and write-data registers, one staging register
+                      per SRAM, and the 7-row column presented each cycle
+``dpd_census``        7x7 window and 48 comparisons of one half-image (two instances), texture from the left one
+``dpd_cost_array``    left descriptor delay, right descriptor window, ``SHIFTS`` lanes and the partial handover
+``dpd_cost_lane``     XOR, two-stage popcount and the 16-column sum of one shift
+``dpd_cell_accum``    cell-row SRAMs ``u_cs0`` and ``u_cs1`` and the read-modify-write of the cell sums
+``dpd_finalizer``     minimum, parabola fit and confidence, one cell in 16 cycles
+``dpd_window_merge``   eight windows, weighted sums, frame-end divisions, flit assembly and frame counters
+``dpd_chain``         local flit FIFO and the pass-through with priority
+``dpd_ring``          ring node, working and transfer banks, commit state, status mirror (``ring_clk``)
+``dpd_cdc``           snapshot and status handshakes, active bank (``core_clk``)
+``dpd_sram``          wrapper of ``fakeram7_256x256``
+``dpd_clock_gate``    wrapper of the kit's integrated clock gate
+``dpd_sync``          two-stage synchronizer
+``dpd_reset_sync``    reset synchronizer
+===================== ===============================================================================================
 
 Unit interfaces
 ---------------
@@ -39,22 +39,22 @@ Streams between units are cycle-based with a valid bit. ``frame_end`` and ``fram
 Input to line buffer
 ~~~~~~~~~~~~~~~~~~~~
 
-============== ===== =================================================================================
-Signal         Width Meaning
-============== ===== =================================================================================
-``col_valid``  1     a column this cycle; within a line (real or flush) columns come in consecutive cycles
-``col_left``   8     left sample, 0 on flush lines
-``col_right``  8     right sample, 0 on flush lines
-``col_index``  12    column, 0 to W-1
-``col_first``  1     column 0
-``col_last``   1     column W-1
-``col_line``   13    line of the frame, 0 to H+2 (flush lines are H to H+2)
-``col_flush``  1     a flush line
-``frame_width`` 13   W, valid from line 1 of a frame until line 1 of the next
-``frame_end``  1     token at the frame's end, HBMIN after the last flush column
-``frame_abort`` 1    token after the last column of an aborted frame
-``err_event``  7     one pulse per error flag 0 to 6
-============== ===== =================================================================================
+================ ===== =================================================================================
+Signal           Width Meaning
+================ ===== =================================================================================
+``col_valid``    1     a column this cycle; within a line (real or flush) columns come in consecutive cycles
+``col_left``     8     left sample, 0 on flush lines
+``col_right``    8     right sample, 0 on flush lines
+``col_index``    12    column, 0 to W-1
+``col_first``    1     column 0
+``col_last``     1     column W-1
+``col_line``     13    line of the frame, 0 to H+2 (flush lines are H to H+2)
+``col_flush``    1     a flush line
+``frame_width``   13   W, valid from line 1 of a frame until line 1 of the next
+``frame_end``    1     token at the frame's end, HBMIN after the last flush column
+``frame_abort``   1    token after the last column of an aborted frame
+``err_event``    7     one pulse per error flag 0 to 6
+================ ===== =================================================================================
 
 Line buffer to census
 ~~~~~~~~~~~~~~~~~~~~~
