@@ -43,7 +43,8 @@
                  "+test=idle +verilator+rand+reset+2 +verilator+seed+7",
                  "+test=errors",
                  "+test=overflow",
-                 "+test=width"]
+                 "+test=width",
+                 "+test=meet"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dpd_model.py",

@@ -232,6 +232,7 @@ module dpd_tb;
             "errors":   run_errors();
             "overflow": run_overflow();
             "width":    run_width();
+            "meet":     run_meet();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -76,6 +76,16 @@
             fail($sformatf("STATUS %08h: the engine took the late commit inside frame 8", value));
         if (frame_done[8])
             fail("bench: late commit ended after the last pixel of frame 8");
+
+        // texture floor at the texture sum of every cell, then one above it
+        for (int index = frame_total - 3; index < frame_total - 1; index++) begin
+            wait_line(index, 0);
+            wait_loaded(config_tag(index - 2));
+            write_config(index - 1);
+            commit(config_tag(index - 1));
+            if (frame_done[index])
+                fail($sformatf("bench: commit %0d ended after the last pixel of frame %0d", index - 1, index));
+        end
         wait_frame_flits(frame_total - 1);
         check_register();
         check_register();
@@ -482,16 +492,52 @@
             @(negedge core_clk);
     endtask
 
+    // Core reset across a status transfer while the node holds no snapshot. Nothing changes the
+    // counters after the reset, so the mirror must come back to 0 from the transfer alone.
+    task automatic quiet_step(int index, longint offset, logic [31:0] previous);
+        logic [31:0] value;
+        logic [31:0] counted;
+        int polls;
+        counted = {previous[31:16], previous[15:0] + 16'd1};
+        @(posedge ring_clk);
+        @(negedge core_clk);
+        fork
+            drive_frame(index);
+        join_none
+        wait_pixels_done(index);
+        while (core_edge + 1 < frame_last_edge[index] + offset)
+            @(negedge core_clk);
+        core_reset_pulse(4);
+        wait_cycles(4);
+        close_frame(index);
+        polls = 0;
+        value = 32'hFFFF_FFFF;
+        while (value != 32'h0 && polls < 40) begin
+            reg_read(STATUS, value);
+            polls = polls + 1;
+            if (value != 32'h0 && value != previous && value != counted)
+                fail($sformatf("offset %0d: STATUS %08h was never true", offset, value));
+        end
+        if (value != 32'h0)
+            fail($sformatf("offset %0d: STATUS stays %08h after a core reset with no snapshot held", offset,
+                           value));
+        repeat (3)
+            reg_expect(STATUS, 32'h0);
+        wait_driver_idle();
+    endtask
+
     task automatic run_sweep();
         int snapshot_steps;
         int status_steps;
         int ring_steps;
+        int quiet_steps;
         int index;
         int count;
         longint settle;
         status_steps = int'(frame_mem[0][63:32]);
         ring_steps = int'(frame_mem[0][95:64]);
         snapshot_steps = int'(frame_mem[0][127:96]);
+        quiet_steps = int'(frame_mem[0][159:128]);
         west_mode = 0;
         write_config(0);
         commit_and_load(0);
@@ -540,9 +586,17 @@
             index = index + 2;
         end
 
+        // core reset across the status transfer, with no snapshot left by the last ring reset
+        note($sformatf("status transfer sweep with no snapshot, %0d steps", quiet_steps));
+        for (int step = 0; step < quiet_steps; step++) begin
+            quiet_step(index, settle - 6 + step,
+                       step == 0 ? {7'd0, 1'b1, config_tag(0), 16'(count)} : 32'h0);
+            index = index + 1;
+        end
+
         // snapshot transfer: each frame loads the bank committed during it at its end
         note($sformatf("snapshot transfer sweep, %0d steps", snapshot_steps));
-        // the last ring reset left no snapshot, so this commit loads at once
+        // the node still holds no snapshot, so this commit loads at once
         for (int slot = 0; slot < 5; slot++)
             write_slot(1, slot);
         commit_and_load(1);
@@ -663,6 +717,115 @@
             note($sformatf("frame %0d: %0d x %0d", index, frame_width(index), frame_height(index)));
             drive_frame(index);
         end
+        wait_frame_flits(frame_total - 1);
+        check_register();
+    endtask
+
+    // Write COMMIT and read it back in the following ring cycles. A read from the second on that
+    // still shows pending means that the copy waited for the engine to finish its read.
+    task automatic commit_burst(logic [7:0] tag, output bit waited);
+        longint ids[$];
+        logic [31:0] value;
+        int polls;
+        bit cleared;
+        for (int k = 0; k < 7; k++) begin
+            longint id;
+            ring_issue(ring_packet(0, 0, 0, 0, k == 0, COMMIT, k == 0 ? {24'd0, tag} : 32'h0), id);
+            ids.push_back(id);
+        end
+        waited = 1'b0;
+        cleared = 1'b0;
+        foreach (ids[k]) begin
+            bit ok;
+            logic [47:0] reply;
+            longint sampled;
+            ring_wait(ids[k], ok, reply, sampled);
+            if (!ok || reply[47:32] != {1'b1, 1'b0, 4'd0, 1'b0, k == 0, COMMIT}) begin
+                fail($sformatf("commit burst packet %0d returned %s", k, packet_text(reply)));
+                continue;
+            end
+            if (k == 0)
+                continue;
+            value = reply[31:0];
+            if (value[7:0] != tag || value[31:10] != 0)
+                fail($sformatf("COMMIT reads %08h after a commit of %02h", value, tag));
+            if (value[8] && cleared)
+                fail($sformatf("COMMIT pending again in read %0d after the commit of %02h", k, tag));
+            if (!value[8])
+                cleared = 1'b1;
+            if (value[8] && k >= 2)
+                waited = 1'b1;
+        end
+
+        // the engine's read takes a few ring cycles at most
+        polls = 0;
+        while (value[8] && polls < 20) begin
+            reg_read(COMMIT, value);
+            polls = polls + 1;
+        end
+        if (value[9:0] != {2'b10, tag})
+            fail($sformatf("COMMIT reads %08h after the commit of %02h, held snapshot expected", value, tag));
+    endtask
+
+    // Poll STATUS until it shows a frame count, and return the loaded tag
+    task automatic wait_count(int count, output logic [31:0] value);
+        int polls;
+        polls = 0;
+        value = 32'hFFFF_FFFF;
+        while (value[15:0] != 16'(count) && polls < 60) begin
+            reg_read(STATUS, value);
+            polls = polls + 1;
+        end
+        if (value[15:0] != 16'(count))
+            fail($sformatf("STATUS %08h never showed frame count %0d", value, count));
+    endtask
+
+    // Commit in each ring cycle around the snapshot transfer after a frame end
+    task automatic run_meet();
+        int steps;
+        int first;
+        int met;
+        west_mode = 1;
+        steps = int'(frame_mem[0][63:32]);
+        first = int'(frame_mem[0][95:64]);
+        write_config(0);
+        commit_and_load(0);
+        met = 0;
+        note($sformatf("commit sweep, %0d steps from ring cycle %0d after the last pixel", steps, first));
+        for (int step = 0; step < steps; step++) begin
+            logic [31:0] value;
+            bit waited;
+
+            // commit a new tag at a later ring cycle after each frame's last pixel
+            @(posedge ring_clk);
+            @(negedge core_clk);
+            fork
+                drive_frame(2 * step);
+            join_none
+            wait_pixels_done(2 * step);
+            wait_ring_cycles(first + step);
+            commit_burst(config_tag(step + 1), waited);
+            wait_driver_idle();
+            wait_ring_cycles(30);
+            wait_count(2 * step + 1, value);
+
+            // a commit that waited missed this load, one that did not may have made it
+            if (waited) begin
+                met = met + 1;
+                note($sformatf("ring cycle %0d: the commit waited, tag %02h loaded", first + step, value[23:16]));
+            end
+            if (value[24:16] != {1'b1, config_tag(step)}
+                && (waited || value[24:16] != {1'b1, config_tag(step + 1)}))
+                fail($sformatf("ring cycle %0d: STATUS %08h after a commit of %02h that %s", first + step, value,
+                               config_tag(step + 1), waited ? "waited" : "was copied at once"));
+
+            // the next frame end loads it in every case
+            drive_frame(2 * step + 1);
+            wait_count(2 * step + 2, value);
+            wait_loaded(config_tag(step + 1));
+        end
+        if (met == 0)
+            fail("no commit of the sweep met the engine's read of the transfer bank");
         wait_frame_flits(frame_total - 1);
         check_register();
     endtask

@@ -87,6 +87,21 @@ def stereo_pair(height, width, seed):
             np.clip(np.rint(right), 0, 255).astype(np.uint8))
 
 
+def tiled_pair(height, width, seed, shift):
+    """A left image that repeats every 16 columns, and the right image moved by shift pixels.
+
+    Every row has the same gradients, so every cell has the same texture sum. The cost
+    repeats every 16 shifts, so the first least sum lies at s = shift.
+    """
+    rng = np.random.default_rng(seed)
+    pattern = rng.integers(60, 196, 16)
+    rows = rng.integers(-50, 51, height)
+    columns = np.arange(width)
+    left = pattern[columns % 16][None, :] + rows[:, None]
+    right = pattern[(columns - shift) % 16][None, :] + rows[:, None]
+    return left.astype(np.uint8), right.astype(np.uint8)
+
+
 # Configurations
 
 def window(col0, col1, row0, row1, enable=True):
@@ -150,8 +165,10 @@ class Case:
 
     def image(self, height, width, seed):
         left, right = stereo_pair(max(height, 16), width, seed)
-        left = left[:height]
-        right = right[:height]
+        return self.pair(left[:height], right[:height])
+
+    def pair(self, left, right):
+        height, width = left.shape
         offset = self.pixel_count
         self.pixel_words.append(left.astype(np.uint16).ravel() << 8 | right.ravel())
         self.pixel_count += height * width
@@ -392,7 +409,20 @@ def config_run():
     case.frame(offset, config=configs[6])
     case.frame(offset, config=configs[6])
     case.frame(offset, config=configs[7])
-    case.status(0x27)
+
+    # TEXTURE_FLOOR at the texture sum that every cell shares, then one above it
+    tiled = case.pair(*tiled_pair(32, 102, 22, 5))
+    left, right = case.images[tiled]
+    cells = dm.frame_cells(left, right, configs[7])
+    texture = int(dm.cell_sums(left, right)[1][0, 0])
+    assert np.all(dm.cell_sums(left, right)[1] == texture) and not cells.edge.any()
+    for number, floor in enumerate((texture, texture + 1)):
+        config = copy_config(configs[7], gain=200, shift=4, texture_floor=floor)
+        case.config(config, 0x28 + number)
+        case.frame(tiled, config=config)
+        confidence = dm.frame_cells(left, right, config).confidence
+        assert np.all(confidence > 0) if number == 0 else not confidence.any()
+    case.status(0x29)
     case.register(ERRORS, case.engine.errors())
     return case
 
@@ -512,6 +542,14 @@ def sweep_run():
         case.frame(line, config=plain)
         case.frame(line, config=plain)
 
+    # status transfer with no snapshot held: after each core reset the counters stay at 0
+    index = case.frame(line, config=plain)
+    case.make_optional(index)
+    case.engine.reset()
+    for _ in range(QUIET_STEPS - 1):
+        case.frame(line, config=dm.Config())
+        case.engine.reset()
+
     # snapshot transfer: every commit changes every field the frame shows
     variants = []
     for variant in range(2):
@@ -533,13 +571,14 @@ def sweep_run():
         case.engine.reset()
     case.frame(small, config=variants[(SNAPSHOT_STEPS - 1) % 2])
     case.status(0x80 + SNAPSHOT_STEPS - 1)
-    case.steps = [STATUS_STEPS, RING_STEPS, SNAPSHOT_STEPS]
+    case.steps = [STATUS_STEPS, RING_STEPS, SNAPSHOT_STEPS, QUIET_STEPS]
     return case
 
 
 STATUS_STEPS = 100
 RING_STEPS = 25
 SNAPSHOT_STEPS = 100
+QUIET_STEPS = 60
 
 
 def idle_run():
@@ -610,6 +649,13 @@ def errors_run():
         case.frame(offset, config=config, mode=MODE_LENGTH | STOP_AFTER_ERROR, line=0, column=40,
                    vblank=128, checkpoint=number == 2)
     case.status(0x41)
+
+    # lines one pixel short and one pixel long
+    narrow = case.image(32, 73, 82)
+    case.frame(narrow, config=config, mode=MODE_LENGTH, line=1, column=71)
+    case.frame(narrow, config=config, mode=MODE_LENGTH, line=19, column=71)
+    case.frame(narrow, config=config, mode=MODE_LENGTH, line=2, column=73)
+    case.frame(narrow, config=config)
     case.frame(offset, config=config)
     case.register(ERRORS, case.engine.errors())
     case.status(0x41)
@@ -661,8 +707,29 @@ def width_run():
     return case
 
 
+def meet_run():
+    case = Case("meet", 11)
+    line = case.image(1, 54, 111)
+
+    # every commit holds the same bank under a new tag, so the flits do not depend on the load
+    plain = dm.Config(enable=True, copy_id=1, gain=50, shift=7, texture_floor=2000)
+    for step in range(MEET_STEPS + 1):
+        case.config(plain, 0xA0 + step)
+
+    # each step commits around the end of one frame and loads at the latest after the next
+    for _ in range(2 * MEET_STEPS):
+        case.frame(line, config=plain)
+    case.status(0xA0 + MEET_STEPS)
+    case.steps = [MEET_STEPS, MEET_FIRST]
+    return case
+
+
+MEET_STEPS = 24
+MEET_FIRST = 20
+
+
 RUNS = (workload, config_run, rect_run, ring_run, reset_run, sweep_run, idle_run, errors_run,
-        overflow_run, width_run)
+        overflow_run, width_run, meet_run)
 
 
 def main():
