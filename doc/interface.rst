@@ -198,7 +198,7 @@ Committing a configuration
 
 A write to ``COMMIT`` records its tag and sets ``pending``. The node then copies the whole working bank and the tag into the transfer bank, at the first ``ring_clk`` edge at which the engine is not reading the transfer bank, and clears ``pending`` and sets ``snapshot held`` in the same edge. Once ``pending`` reads 0, you can rewrite the working bank without changing that snapshot. Writes that arrive while ``pending`` is 1 join the snapshot.
 
-The engine asks for a snapshot after every frame end and once after its own reset. It loads the transfer bank into its active bank if the node holds a snapshot and no cell of a newer frame has finished since the request was raised. Otherwise it withdraws the request and asks again at the next frame end. After a load it returns the tag in ``STATUS``, with ``loaded`` set.
+The engine asks for a snapshot after every frame end and once after its own reset. It loads the transfer bank into its active bank if the node holds a snapshot and no cell of a newer frame has begun its fit since the request was raised. A cell begins its fit when its last sums are complete, so every cell is computed with one configuration. Otherwise it withdraws the request and asks again at the next frame end. After a load it returns the tag in ``STATUS``, with ``loaded`` set.
 
 To change a copy's configuration:
 

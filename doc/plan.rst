@@ -88,7 +88,7 @@ Signal           Width Meaning
 Engine to chain and to the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dpd_window_merge`` pushes flits into the chain FIFO with ``local_valid`` and ``local_flit`` (40 bits). It raises ``frame_done`` for one cycle when a frame's frame-end flit has been pushed, or would have been if ``ENABLE`` were 1. The finalizer raises ``cell_done`` for one cycle with every finished cell. ``dpd_chain`` gives ``overflow_event`` for each dropped local flit. ``dpd_cdc`` gives the active bank: ``cfg_enable``, ``cfg_copy_id`` (2), ``cfg_gain`` (8), ``cfg_shift`` (4), ``cfg_floor`` (16) and ``cfg_rect`` (8 x 35 bits, window k at ``[35k+34:35k]`` as ``{enable, ROW1, ROW0, COL1, COL0}``).
+``dpd_window_merge`` pushes flits into the chain FIFO with ``local_valid`` and ``local_flit`` (40 bits). It raises ``frame_done`` for one cycle when a frame's frame-end flit has been pushed, or would have been if ``ENABLE`` were 1. The finalizer raises ``cell_done`` for one cycle when a cell's last sums reach it, the edge at which it compares the texture with the floor. ``dpd_chain`` gives ``overflow_event`` for each dropped local flit. ``dpd_cdc`` gives the active bank: ``cfg_enable``, ``cfg_copy_id`` (2), ``cfg_gain`` (8), ``cfg_shift`` (4), ``cfg_floor`` (16) and ``cfg_rect`` (8 x 35 bits, window k at ``[35k+34:35k]`` as ``{enable, ROW1, ROW0, COL1, COL0}``).
 
 Line buffer
 -----------
@@ -139,10 +139,11 @@ Core period                         909 ps (``func``), 10 ns (``shift``)
 Ring period                         10 ns
 Uncertainty                         30 ps setup, 8 ps hold
 Derates                             5% early and late, 10% on the SRAMs
-Insertion delay, skew               at most 350 ps, 80 ps, SRAM clock pins included
+Insertion delay, skew               at most 350 ps, 80 ps, over every register and SRAM clock pin
 Pixel input delay                   450 ps
 Chain and ring port delays          35% of the period, in and out
 Logic and wire per stage at SS      about 630 ps, 590 ps into a clock-gate enable
+Threshold flavours                  LVT for flip-flops, clock gates and clock buffers, SLVT on at most 25% of cells
 =================================== ============================
 
 The per-stage figure is the period less the setup uncertainty (30 ps), scan flip-flop clock-to-output and setup (about 90 ps together at SS), clock OCV on the unshared part of the tree (about 10 ps) and the 80 ps skew allowance, divided by the 1.05 data derate: (909 - 30 - 90 - 10 - 80) / 1.05 = 666 ps, less about 35 ps for placement and repair. A clock gate's enable setup takes about 40 ps more. The long paths (popcount, minimum search, descriptor broadcast, partials into the cell channel, the chain across the die) are pipelined in the RTL before layout.

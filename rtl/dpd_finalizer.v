@@ -202,7 +202,9 @@ module dpd_finalizer #(
         end
     end
 
-    assign cell_done = cell_valid;
+    // Count a cell as begun when its texture meets the floor, so a configuration load
+    // can never land between the floor and the gain of one cell
+    assign cell_done = sum_valid & sum_last;
 
     // Delay the tokens by the cell latency, so they follow the last cell
     reg [TOKEN_DELAY-2:0] end_delay;

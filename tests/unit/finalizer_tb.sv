@@ -223,9 +223,10 @@ module finalizer_bench #(
     // Compare every result and token in order
     always @(posedge clk) begin
         if (rst_n) begin
-            if (cell_done !== cell_valid) begin
+            if (cell_done !== (sum_valid & sum_last)) begin
                 errors++;
-                $display("ERROR: cell_done %b differs from cell_valid %b", cell_done, cell_valid);
+                $display("ERROR: cell_done %b differs from the last sum beat %b", cell_done,
+                         sum_valid & sum_last);
             end
             if (cell_valid | cell_frame_end | cell_frame_abort) begin
                 result_t want;
