@@ -219,3 +219,135 @@ stage-paths: final
 channel-report: route_global
 	$(PYTHON) scripts/channel_report.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 	    --congestion $(DPD_BUILD)/route_global/congestion.rpt
+
+# Clock insertion delay and skew of the routed layout, one timer session a corner
+CLOCK_CORNERS = SS TT FF
+CLOCK_DEF    ?= $(DPD_BUILD)/final/$(DESIGN_NAME).def
+CLOCK_SPEF   ?= $(DPD_BUILD)/final/$(DESIGN_NAME).spef
+CLOCK_LOGS   ?= $(DPD_BUILD)/report
+# Every Liberty file of the kit warns of timing groups on output ports (STA-1212).
+# Any other warning means that the layout, parasitics or constraints were not read cleanly.
+CLOCK_FAULTS  = \[(WARNING|ERROR) [A-Z]+-[0-9]+\]
+clock_corner  = log=$(CLOCK_LOGS)/clock_report_$(1).log; echo "clock-report: $(1), log in $$log"; \
+                CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
+                CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) taskset -c $(PNR_CPUS) \
+                $(OPENROAD) -no_init -threads 1 -exit scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+                faults=$$(grep -E '$(CLOCK_FAULTS)' $$log | grep -c -v 'STA-1212'); \
+                if [ $$faults -gt 0 ]; then grep -E '$(CLOCK_FAULTS)' $$log | grep -v 'STA-1212' | head -5; \
+                    echo "clock-report: $(1) read with $$faults warnings"; failed=1; fi; \
+                if grep -q '^corner ' $$log; then sed -n '/^limits:/,$$p' $$log; \
+                else tail -20 $$log; echo "clock-report: $(1) gave no figures"; failed=1; fi;
+
+.PHONY: clock-report check-vt
+
+clock-report:
+	@mkdir -p $(CLOCK_LOGS); failed=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_corner,$(corner))) \
+	logs="$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_LOGS)/clock_report_$(corner).log)"; \
+	{ grep -h '^corner ' $$logs | head -1; grep -h -E '^(SS|TT|FF) +[a-z_]+ +[0-9]' $$logs; } \
+	    | tee $(CLOCK_LOGS)/clock_report.txt; \
+	if [ $$failed -ne 0 ]; then echo "clock-report: FAILED"; exit 1; fi; echo "clock-report: passed"
+
+# Threshold flavours of the routed layout
+VT_DEF  ?= $(DPD_BUILD)/final/$(DESIGN_NAME).def
+VT_LOG  ?= $(DPD_BUILD)/report/check_vt.log
+VT_LEFS  = $(foreach v,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef)
+
+check-vt:
+	@mkdir -p $(dir $(VT_LOG))
+	set -o pipefail; $(PYTHON) scripts/check_vt.py --def $(VT_DEF) --lef $(TECH_LEF) $(VT_LEFS) $(MACRO_LEFS) \
+	    2>&1 | tee $(VT_LOG)
+
+# Hand-off views: abstract, pin order and one timing model a corner, each in
+# a session of its own, with copies of the layout, netlist, SPEF and modes
+VIEWS_DIR     = $(DPD_BUILD)/views
+VIEWS_WORK    = $(CURDIR)/build/views-work
+VIEWS_CPUS   ?= 11-14
+VIEWS_THREADS = 4
+VIEW_CORNERS  = SS TT FF
+FINAL_DIR     = $(DPD_BUILD)/final
+FINAL_FILES   = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME).,odb spef v gds)
+STA          ?= sta
+export VIEW_LIBS_SS = $(call corner_libs,SS) $(MACRO_LIBS)
+export VIEW_LIBS_TT = $(call corner_libs,TT) $(MACRO_LIBS)
+export VIEW_LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
+
+.PHONY: views check-views check-views-lef check-views-fail two-copies two-copies-fail
+
+views: PNR_CPUS = $(VIEWS_CPUS)
+views: export NUM_CORES = $(VIEWS_THREADS)
+views: $(FINAL_FILES)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@for view in abstract $(VIEW_CORNERS); do \
+	    log=$(VIEWS_WORK)/views-$$view.log; echo "views: $$view, log in $$log"; \
+	    if ! VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	            $(PNR_RUN) flow/views.tcl > $$log 2>&1; then \
+	        tail -20 $$log; echo "views: $$view failed"; exit 1; \
+	    fi; \
+	    if grep -E '$(SDC_FAULTS)' $$log; then echo "views: a constraint matches nothing"; exit 1; fi; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/
+	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
+	@cd $(VIEWS_DIR) && { \
+	    echo "dpd hand-off views, written by make views from $(FINAL_DIR)"; \
+	    echo "source commit $$(git -C $(CURDIR) rev-parse --short HEAD)"; \
+	    changed=$$(git -C $(CURDIR) status --porcelain -- rtl constraints flow tools design.json | wc -l); \
+	    echo "files changed against that commit in rtl, constraints, flow, tools and design.json: $$changed"; \
+	    echo; sha256sum $$(ls | grep -v '^README$$'); } > README
+	@echo "views: wrote $(VIEWS_DIR)"; ls $(VIEWS_DIR)
+
+# Liberty against extracted timing: setup, hold and clock-to-output of every
+# clocked pix, chain and ring bit, with ideal and driven inputs, at each corner
+VIEWS_LIMIT_PS  = 10
+CHECK_DIR      ?= $(VIEWS_WORK)/check
+CHECK_LIB_DIR  ?= $(VIEWS_DIR)
+CHECK_CORNERS  ?= $(VIEW_CORNERS)
+CHECK_CASES     = $(foreach corner,$(CHECK_CORNERS),$(corner):ideal $(corner):driven)
+CHECK_RUN       = taskset -c $(VIEWS_CPUS) $(STA) -no_init -exit scripts/check_views.tcl
+export INTERFACE_DOC = $(CURDIR)/doc/interface.rst
+
+check-views-lef:
+	VIEWS_CHECK=lef CHECK_LEF=$(or $(CHECK_LEF),$(VIEWS_DIR)/$(DESIGN_NAME).lef) $(CHECK_RUN)
+
+check-views: check-views-lef
+	@rm -rf $(CHECK_DIR); mkdir -p $(CHECK_DIR)
+	@printf '%s\n' $(foreach case,$(CHECK_CASES),flat:$(case) model:$(case)) | \
+	    xargs -P $(VIEWS_THREADS) -I JOB bash -c 'echo "check-views: JOB"; \
+	        VIEWS_CHECK=measure VIEWS_JOB=JOB VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(CHECK_DIR) \
+	        CHECK_LIB_DIR=$(CHECK_LIB_DIR) $(CHECK_RUN) > $(CHECK_DIR)/JOB.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/JOB.log; exit 255; }'
+	set -o pipefail; VIEWS_CHECK=compare CHECK_DIR=$(CHECK_DIR) CHECK_CASES="$(CHECK_CASES)" \
+	    VIEWS_LIMIT_PS=$(VIEWS_LIMIT_PS) $(CHECK_RUN) | tee $(CHECK_DIR)/compare.log
+
+# Both checks on bad copies; each must fail. The abstract has one reserved
+# track covered and one pin turned round, the SS model one setup arc 20 ps late.
+BAD_VIEWS = $(VIEWS_WORK)/bad
+
+check-views-fail:
+	@mkdir -p $(BAD_VIEWS)
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER M7/ { m7 = 1; next_rect = 1 } \
+	     m7 && next_rect && /RECT/ { $$2 = "0.000"; next_rect = 0 } \
+	     /^  PIN chain_out_valid/ { pin = 1 } pin && /DIRECTION OUTPUT/ { sub("OUTPUT", "INPUT"); pin = 0 } \
+	     { print }' $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(BAD_VIEWS)/$(DESIGN_NAME).lef
+	if $(MAKE) --no-print-directory check-views-lef CHECK_LEF=$(BAD_VIEWS)/$(DESIGN_NAME).lef \
+	        > $(BAD_VIEWS)/lef.log 2>&1; then \
+	    cat $(BAD_VIEWS)/lef.log; echo "check-views-fail: the bad abstract passed"; exit 1; fi
+	grep 'FAIL' $(BAD_VIEWS)/lef.log
+	grep -q 'FAIL reserved M7 track at x 0.016 is blocked' $(BAD_VIEWS)/lef.log
+	grep -q 'FAIL pin chain_out_valid is INPUT' $(BAD_VIEWS)/lef.log
+	awk '/pin\("chain_in_flit\[5\]"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	     setup && /rise_constraint/ { table = 1; print; next } \
+	     table && /[0-9]/ { line = $$0; out = ""; \
+	         while (match(line, /-?[0-9]+\.?[0-9]*/)) { \
+	             out = out substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + 20); \
+	             line = substr(line, RSTART + RLENGTH) } \
+	         $$0 = out line } \
+	     table && /}/ { pin = 0; setup = 0; table = 0 } { print }' \
+	    $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib > $(BAD_VIEWS)/$(DESIGN_NAME)_SS.lib
+	if $(MAKE) --no-print-directory check-views CHECK_LIB_DIR=$(BAD_VIEWS) CHECK_DIR=$(BAD_VIEWS)/check \
+	        CHECK_CORNERS=SS > $(BAD_VIEWS)/liberty.log 2>&1; then \
+	    cat $(BAD_VIEWS)/liberty.log; echo "check-views-fail: the shifted model passed"; exit 1; fi
+	grep 'FAIL' $(BAD_VIEWS)/liberty.log
+	grep -q 'FAIL SS ideal chain_in_flit\[5\] setup rise' $(BAD_VIEWS)/liberty.log
+	@echo "check-views-fail: both bad copies failed"
