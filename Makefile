@@ -36,7 +36,7 @@ scan_stitch_VARS   = SCAN_CHAINS SCAN_ENABLE_FANOUT BUFFER_CELL STRONG_BUFFER_CE
 place_detail_VARS  = SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
 cts_VARS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD \
                      SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PNR_CTS_OPTIONS
-route_global_VARS  = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+route_global_VARS  = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 route_detail_VARS  = SIGNAL_LAYERS
 finish_VARS        = FILL_CELLS SC_GDS KLAYOUT_TECH SRAM_MASTER SIGNAL_LAYERS
 
@@ -277,20 +277,25 @@ export VIEW_LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
 views: PNR_CPUS = $(VIEWS_CPUS)
 views: export NUM_CORES = $(VIEWS_THREADS)
 views: $(FINAL_FILES)
-	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/layout
+	@rm -f $(VIEWS_DIR)/*
+	cp -p $(FINAL_FILES) $(VIEWS_WORK)/layout/
 	@for view in abstract $(VIEW_CORNERS); do \
 	    log=$(VIEWS_WORK)/views-$$view.log; echo "views: $$view, log in $$log"; \
-	    if ! VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	    if ! VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_LAYOUT=$(VIEWS_WORK)/layout \
 	            $(PNR_RUN) flow/views.tcl > $$log 2>&1; then \
 	        tail -20 $$log; echo "views: $$view failed"; exit 1; \
 	    fi; \
 	    if grep -E '$(SDC_FAULTS)' $$log; then echo "views: a constraint matches nothing"; exit 1; fi; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/
+	cd $(VIEWS_WORK)/layout && cp $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).spef $(VIEWS_DIR)/
 	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
+	@if ! cmp -s $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).odb; then \
+	    echo "views: $(FINAL_DIR) changed while the views were written; run again"; exit 1; fi
 	@cd $(VIEWS_DIR) && { \
 	    echo "dpd hand-off views, written by make views from $(FINAL_DIR)"; \
+	    echo "layout $$(sha256sum < $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb | cut -c1-16) (dpd.odb), $$(date -u -r $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb '+%F %T') UTC"; \
 	    echo "source commit $$(git -C $(CURDIR) rev-parse --short HEAD)"; \
 	    changed=$$(git -C $(CURDIR) status --porcelain -- rtl constraints flow tools design.json | wc -l); \
 	    echo "files changed against that commit in rtl, constraints, flow, tools and design.json: $$changed"; \
@@ -313,10 +318,10 @@ check-views-lef:
 check-views: check-views-lef
 	@rm -rf $(CHECK_DIR); mkdir -p $(CHECK_DIR)
 	@printf '%s\n' $(foreach case,$(CHECK_CASES),flat:$(case) model:$(case)) | \
-	    xargs -P $(VIEWS_THREADS) -I JOB bash -c 'echo "check-views: JOB"; \
-	        VIEWS_CHECK=measure VIEWS_JOB=JOB VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(CHECK_DIR) \
-	        CHECK_LIB_DIR=$(CHECK_LIB_DIR) $(CHECK_RUN) > $(CHECK_DIR)/JOB.log 2>&1 \
-	        || { tail -5 $(CHECK_DIR)/JOB.log; exit 255; }'
+	    xargs -P $(VIEWS_THREADS) -I {} bash -c 'echo "check-views: {}"; \
+	        VIEWS_CHECK=measure VIEWS_JOB={} VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(CHECK_DIR) \
+	        CHECK_LIB_DIR=$(CHECK_LIB_DIR) $(CHECK_RUN) > $(CHECK_DIR)/{}.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/{}.log; exit 255; }'
 	set -o pipefail; VIEWS_CHECK=compare CHECK_DIR=$(CHECK_DIR) CHECK_CASES="$(CHECK_CASES)" \
 	    VIEWS_LIMIT_PS=$(VIEWS_LIMIT_PS) $(CHECK_RUN) | tee $(CHECK_DIR)/compare.log
 
@@ -351,3 +356,27 @@ check-views-fail:
 	grep 'FAIL' $(BAD_VIEWS)/liberty.log
 	grep -q 'FAIL SS ideal chain_in_flit\[5\] setup rise' $(BAD_VIEWS)/liberty.log
 	@echo "check-views-fail: both bad copies failed"
+
+# Two abutted copies on the SS and FF models alone, chain and ring between them
+PAIR_DIR     = $(VIEWS_WORK)/two-copies
+PAIR_CORNERS = SS FF
+PAIR_RUN     = taskset -c $(VIEWS_CPUS) $(STA) -no_init -exit scripts/two_copies.tcl
+
+two-copies:
+	@mkdir -p $(PAIR_DIR)
+	@for corner in $(PAIR_CORNERS); do \
+	    log=$(PAIR_DIR)/$$corner.log; \
+	    PAIR_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) PAIR_DIR=$(PAIR_DIR) $(PAIR_RUN) > $$log 2>&1; \
+	    status=$$?; grep -E '^(two-copies|corner |SS |FF )' $$log; \
+	    if [ $$status -ne 0 ]; then echo "two-copies: $$corner failed, log in $$log"; exit 1; fi; \
+	done
+
+# The same at SS with the core period cut to 300 ps; it must fail on the chain
+two-copies-fail:
+	@mkdir -p $(PAIR_DIR)-fail
+	if PAIR_CORNER=SS PAIR_CORE_PERIOD=300 VIEWS_DIR=$(VIEWS_DIR) PAIR_DIR=$(PAIR_DIR)-fail $(PAIR_RUN) \
+	        > $(PAIR_DIR)-fail/SS.log 2>&1; then \
+	    cat $(PAIR_DIR)-fail/SS.log; echo "two-copies-fail: the cut period passed"; exit 1; fi
+	grep -E '^(two-copies|SS )' $(PAIR_DIR)-fail/SS.log
+	grep -q 'FAIL setup at u_copy1/chain_in' $(PAIR_DIR)-fail/SS.log
+	@echo "two-copies-fail: the cut period failed on the chain"

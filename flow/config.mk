@@ -62,7 +62,7 @@ export PLACE_SEED       = 1
 export SCAN_CHAINS      = 8
 export SCAN_ENABLE_FANOUT = 32
 export SETUP_MARGIN     = 10
-export HOLD_MARGIN      = 10
+export HOLD_MARGIN      = 15
 
 # Clock tree
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -74,6 +74,10 @@ export CTS_CLUSTER_SIZE = 24
 export SRAM_CLOCK_LEAD  = 0
 
 # Routing
+# Slew and load margins of the repair on global routes: extraction read 4% more
+# slew than the routes' estimate on one rebuffered net
+export SLEW_MARGIN      = 15
+export CAP_MARGIN       = 15
 export SIGNAL_LAYERS    = M2-M7
 export CLOCK_LAYERS     = M4-M7
 export LAYER_ADJUSTMENT = 0.25

@@ -11,6 +11,10 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMEN
 global_route -congestion_report_file [stage_dir route_global]/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_timing_summary "global routes"
+
+# Mend slew and load on the routes, with a margin for the extracted wires. Hold and
+# setup repair after the tree leave rebuffered nets that no earlier step checks.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

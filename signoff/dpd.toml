@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 power_corner = "TT"
+layout = "build/dpd"
 
 [files]
 synth = "build/dpd/synth/dpd.v"
-def = "build/dpd/final/dpd.def"
-gds = "build/dpd/final/dpd.gds"
+def = "$layout/final/dpd.def"
+gds = "$layout/final/dpd.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
