@@ -203,9 +203,11 @@ signoff: final xreset scan
 	signoff run signoff/dpd.toml -j $(NUM_CORES)
 
 # What continuous integration runs
-ci: model signoff-function xreset scan_stitch equiv-stitched early-stitched place check-floorplan \
-    check-floorplan-fail
-	@echo "ci: all passed"
+CI_STEPS = model units signoff-function xreset scan_stitch equiv-stitched early-stitched place \
+           check-floorplan check-floorplan-fail
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Worst setup path into each unit of the routed layout at SS
 stage-paths: final
@@ -303,7 +305,8 @@ views: $(FINAL_FILES)
 	@echo "views: wrote $(VIEWS_DIR)"; ls $(VIEWS_DIR)
 
 # Liberty against extracted timing: setup, hold and clock-to-output of every
-# clocked pix, chain and ring bit, with ideal and driven inputs, at each corner
+# clocked pix, chain and ring bit at each corner, once with ideal inputs and
+# once with the constraints' port driver on them, model against flat block
 VIEWS_LIMIT_PS  = 10
 CHECK_DIR      ?= $(VIEWS_WORK)/check
 CHECK_LIB_DIR  ?= $(VIEWS_DIR)

@@ -181,3 +181,8 @@ Reset length                4 cycles of the reset's own clock: two synchronizer 
                             reset, and one cycle of margin
 Outline                     ``(7,500 + 22,344) / 0.52 = 57,392 um2``, so about 339 x 169 um at 2:1
 =========================== ======================================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
