@@ -290,6 +290,9 @@ views: $(FINAL_FILES)
 	    fi; \
 	    if grep -E '$(SDC_FAULTS)' $$log; then echo "views: a constraint matches nothing"; exit 1; fi; \
 	done
+	@# Drop the writer's stamp line, so that a view depends only on the layout
+	sed -i -e '1{/^# generated-by: /d}' $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	sed -i -e '1{/^\/\* generated-by: .*\*\/$$/d}' $(VIEWS_DIR)/$(DESIGN_NAME)_*.lib
 	cd $(VIEWS_WORK)/layout && cp $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).spef $(VIEWS_DIR)/
 	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc

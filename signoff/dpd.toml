@@ -73,3 +73,16 @@ reason = "the status hold register is held while the engine's request is high, a
 patch = "tests/faults/chain_count_no_reset.patch"
 command = "make xreset"
 says = "XRESET FAIL"
+
+# Hand-off views kept in the repository, made by make views
+[[rebuilt]]
+committed = "views/dpd.lef"
+built = "build/dpd/views/dpd.lef"
+
+[[rebuilt]]
+committed = "views/dpd.pins"
+built = "build/dpd/views/dpd.pins"
+
+[[rebuilt]]
+committed = "views/dpd_*.lib"
+built = "build/dpd/views/dpd_*.lib"
