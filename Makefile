@@ -193,13 +193,21 @@ early-stitched: scan_stitch
 	    --early $(DPD_BUILD)/scan_stitch/$(DESIGN_NAME).def --out build/signoff/dpd.early-stitch
 
 # Sign-off
-.PHONY: signoff signoff-function ci equiv-stitched early-stitched
+.PHONY: signoff signoff-function signoff-ir ci equiv-stitched early-stitched
 
 signoff-function:
 	signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	    --out build/signoff/dpd.function
 
-signoff: final xreset scan
+# The drop limit holds at SS and FF as well as at the typical corner of the whole run
+signoff-ir: final
+	for corner in SS FF; do \
+	    signoff run signoff/dpd.toml --only power,ir -D power_corner=$$corner -j $(NUM_CORES) \
+	        --out build/signoff/dpd.ir-$$corner || exit 1; \
+	done
+
+# The whole sign-off, with every own check of what the command does not measure
+signoff: final views xreset scan clock-report check-vt check-floorplan check-views two-copies signoff-ir
 	signoff run signoff/dpd.toml -j $(NUM_CORES)
 
 # What continuous integration runs
