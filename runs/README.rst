@@ -12,7 +12,9 @@ layout-1 dpl   cf3ce8a  detailed place   +164      0       -15 (1)   n/a        
 layout-1 cts   cf3ce8a  clock trees      +67       0       +10       n/a        n/a   n/a            ``layout-1.rst``
 layout-1 grt   cf3ce8a  global route     +132      0       +10       1 track    n/a   n/a            ``layout-1.rst``
 layout-1 drt   cf3ce8a  detailed route   +143      0       +9.4      0          0     7,060          ``layout-1.rst``
-run1           cf3ce8a  whole sign-off   +149      0       +9.0      0          0     6,915          ``signoff-1.rst``
+run1           cf3ce8a  whole sign-off   +149      0       +9.0      1 track    0     6,915          ``signoff-1.rst``
+run2           d964d4b  whole sign-off   +133      0       -1.5      1 track    0     6,939          ``signoff-2.rst``
+run3           18fce3f  whole sign-off   +133      0       +4.9      1 track    0     7,096          ``signoff-2.rst``
 ============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
 
 (1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement.

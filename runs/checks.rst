@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-The project's own scripts cover what the sign-off command does not measure. Each was run on the layout of ``run2`` and seen to fail once on a bad input. Bad inputs were made in ``build/`` and not kept, except the planted reset fault, which sign-off's ``faults`` check applies on every whole run.
+The project's own scripts cover what the sign-off command does not measure. Each was run on the layout of ``run3`` and seen to fail once on a bad input. Bad inputs were made in ``build/`` and not kept, except the planted reset fault, which sign-off's ``faults`` check applies on every whole run.
 
 =========================== ========================================= ============================================= ==============================================
 Check                       Result on the layout                      Bad input                                     Result on the bad input
@@ -10,9 +10,9 @@ Check                       Result on the layout                      Bad input 
 ``make scan``               SCAN PASS, 8 chains (1,470 x 6, 1,469,    chain 3 with two SI pins swapped; chain 7     860 mismatches, the pattern out after 1,469
                             817), no SRAM access during shift         with one SI tied low; one SRAM enable's       shifts; no pattern at all; ``ce_in`` high at
                                                                       ``scan_en`` input tied low                    3,774 of 6,136 edges
-``make clock-report``       core_clk 45.7 ps skew, 260.4 ps at most   one SRAM clock pin moved to the root net;     143.9 ps of skew, FAIL; 2,723 ps of
+``make clock-report``       core_clk 45.5 ps skew, 260.9 ps at most   one SRAM clock pin moved to the root net;     143.9 ps of skew, FAIL; 2,723 ps of
                             at SS; ring_clk 10.3 ps                   the placed layout before the tree             insertion, FAIL
-``make check-vt``           1.1% SLVT, every flop, clock gate and     a copy with flops, buffers and a clock gate   39.4% SLVT and each LVT rule FAIL
+``make check-vt``           2.5% SLVT, every flop, clock gate and     a copy with flops, buffers and a clock gate   39.4% SLVT and each LVT rule FAIL
                             clock buffer LVT                          renamed to SLVT
 ``make check-floorplan``    every item passes                         ``chain_out_flit[5]`` one M4 track up         east pin not opposite its west pin, FAIL
                                                                       (``make check-floorplan-fail``, in CI)
@@ -26,14 +26,16 @@ Clock figures by corner, registers and SRAM clock pins together (``make clock-re
 ====== ========= ====== ======= ======= ======= ======
 Corner Clock     Sinks  Min ps  Mean ps Max ps  Skew
 ====== ========= ====== ======= ======= ======= ======
-SS     core_clk  10,297 214.7   236.3   260.4   45.7
-SS     ring_clk  817    176.9   183.3   187.2   10.3
-TT     core_clk  10,297 160.6   172.4   192.7   32.1
-TT     ring_clk  817    129.4   134.4   137.4   8.0
-FF     core_clk  10,297 129.2   136.8   155.0   25.8
-FF     ring_clk  817    100.7   106.5   109.2   8.5
+SS     core_clk  10,297 215.4   236.6   260.9   45.5
+SS     ring_clk  817    176.9   183.2   187.2   10.3
+TT     core_clk  10,297 161.2   172.6   193.0   31.8
+TT     ring_clk  817    129.3   134.3   137.4   8.1
+FF     core_clk  10,297 129.4   137.0   155.2   25.8
+FF     ring_clk  817    100.7   106.5   109.3   8.7
 ====== ========= ====== ======= ======= ======= ======
 
-The 58 clock gates of core_clk sit earlier on the tree (115 to 218 ps at SS). Their clock pins are nodes of the tree, not sinks, and their enables are held by the gating check of sign-off's ``slack``.
+The 58 clock gates of core_clk sit earlier on the tree (115 to 219 ps at SS). Their clock pins are nodes of the tree, not sinks, and their enables are held by the gating check of sign-off's ``slack``.
+
+The two checks of the hand-off views (``views.rst``) were run on the same layout.
 
 What these checks leave out: the scan simulation has no delays and does not simulate capture, and it ran with the resets held high only. The reset run watches the control outputs with no traffic. The clock report leaves out derates, which sign-off applies on top.
