@@ -52,3 +52,18 @@ Mutants caught             27 of 30,    27 of 30,
 ========================== ============ ============
 
 The worst setup path of run3 runs inside the finalizer's divider (``best_below[0]`` to ``remainder[12]``) and the worst hold path from ``scan_in[2]`` into the first flop of chain 2. The surviving mutants are the four that change nothing at the ports (``function.rst``). The SRAM timing and the drop are estimates, because the macro has a typical view and a fixed power only. The ``rebuilt`` check was not yet configured in run3. It was added with the views and passes on its own (``--only rebuilt``).
+
+Drop at every corner
+--------------------
+
+``make signoff-ir`` ran the power and drop checks at SS and FF on the layout of ``run3``, beside the typical corner of the whole run. Each supply is fed over its 15 M9 straps, with 1 mW for each SRAM.
+
+====== ============== ========== ==========
+Corner Workload power VDD drop   VSS drop
+====== ============== ========== ==========
+SS     54.1 mW        0.81%      0.90%
+TT     58.2 mW        0.81%      0.92%
+FF     66.0 mW        0.85%      1.01%
+====== ============== ========== ==========
+
+The worst spots are the SRAM clock buffer at the top of the ``u_lb0``/``u_lb1`` channel (VDD) and a core clock leaf buffer in the middle of the die (VSS). The limit is 2% per rail. The SRAMs' 1 mW is a fixed figure, so the drop is an estimate.
