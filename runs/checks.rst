@@ -16,6 +16,7 @@ Check                       Result on the layout                      Bad input 
                             clock buffer LVT                          renamed to SLVT
 ``make check-floorplan``    every item passes                         ``chain_out_flit[5]`` one M4 track up         east pin not opposite its west pin, FAIL
                                                                       (``make check-floorplan-fail``, in CI)
+``make check-floorplan``    no cell in an SRAM's keep-out ring        a buffer moved 0.5 um west of ``u_lb1``       one cell inside a keep-out, FAIL
 Flow: global placement      every endpoint constrained, 8 macros      the constraints without the chain output      41 unconstrained endpoints, the stage fails
                             legal, every supply pin connected         delays
 Flow: every stage           no constraint names nothing               a ``set_max_delay`` to ``u_nothing/stage1*``  "a constraint matches nothing", the stage fails

@@ -23,6 +23,7 @@ TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
 SCAN_CHAINS = 8
 RESETS = ("core_rst_n", "chain_rst_n", "ring_rst_n")
+KEEPOUT = (1.0, 1.08)
 
 failures = []
 
@@ -391,6 +392,28 @@ def find_sram(layout, srams, name):
     return found
 
 
+def check_keepouts(layout, srams, width, height):
+    """No standard cell may stand inside the keep-out ring around an SRAM."""
+    keepouts = []
+    for name in srams:
+        x, y = (layout.um(value) for value in layout.components[name]["location"])
+        keepouts.append((x - KEEPOUT[0], y - KEEPOUT[1], x + width + KEEPOUT[0], y + height + KEEPOUT[1]))
+    inside = []
+    for name, component in layout.components.items():
+        master = component["master"]
+        if master == SRAM_MASTER or component["location"] is None or master not in LEF.macros:
+            continue
+        cell_width, cell_height = LEF.macros[master]["size"]
+        x, y = (layout.um(value) for value in component["location"])
+        for x0, y0, x1, y1 in keepouts:
+            if x < x1 - 0.001 and x + cell_width > x0 + 0.001 and y < y1 - 0.001 and y + cell_height > y0 + 0.001:
+                inside.append(name)
+                break
+    report(not inside, "SRAM keep-outs",
+           f"{len(inside)} cells within {KEEPOUT[0]} x {KEEPOUT[1]} um of an SRAM"
+           + (f", first {inside[0]}" if inside else ""))
+
+
 def check_srams(layout):
     srams = [name for name, component in layout.components.items() if component["master"] == SRAM_MASTER]
     report(len(srams) == 2 * len(SRAM_PAIRS), "SRAM count", f"{len(srams)} {SRAM_MASTER}")
@@ -425,6 +448,7 @@ def check_srams(layout):
     for index in range(len(boxes) - 1):
         gap = boxes[index + 1][0][0] - boxes[index][1][1]
         report(PAIR_GAP[0] <= gap <= PAIR_GAP[1], f"gap after pair {index}", f"{gap:.2f} um")
+    check_keepouts(layout, srams, width, height)
     return (boxes[0][0][0], boxes[2][1][1], min(layout.um(layout.components[n]["location"][1]) for n in srams))
 
 
