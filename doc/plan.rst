@@ -180,8 +180,8 @@ Chain FIFO                  16 entries. At a frame end a copy makes its last cel
 Reset length                4 cycles of the reset's own clock: two synchronizer stages, one edge of synchronous
                             reset, and one cycle of margin
 Outline                     ``(7,500 + 22,344) / 0.52 = 57,392 um2``, so about 339 x 169 um at 2:1. The
-                            synthesized cells and taps took 5,488 um2, which gave a die of 330.048 x 165.240 um
-                            (54,537 um2) and a core of 327.888 x 163.080 um at 52.1%
+                            synthesized cells and taps took 5,473 um2, which gave a die of 330.048 x 165.240 um
+                            (54,537 um2) and a core of 327.888 x 163.080 um at 52.0%
 =========================== ======================================================================================
 
 RTL freeze

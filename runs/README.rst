@@ -15,6 +15,7 @@ layout-1 drt   cf3ce8a  detailed route   +143      0       +9.4      0          
 run1           cf3ce8a  whole sign-off   +149      0       +9.0      1 track    0     6,915          ``signoff-1.rst``
 run2           d964d4b  whole sign-off   +133      0       -1.5      1 track    0     6,939          ``signoff-2.rst``
 run3           18fce3f  whole sign-off   +133      0       +4.9      1 track    0     7,096          ``signoff-2.rst``
+run4           f95c8ba  clean make       +133      0       +4.9      1 track    0     7,096          ``signoff-clean.rst``
 ============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
 
 (1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement.
