@@ -91,8 +91,8 @@ module dpd_tb;
     logic [15:0]  pixel_mem    [0:262143];
     logic [255:0] frame_mem    [0:1023];
     logic [31:0]  config_mem   [0:8191];
-    logic [47:0]  expect_mem   [0:16383];
-    logic [39:0]  register_mem [0:255];
+    logic [71:0]  expect_mem   [0:16383];
+    logic [63:0]  register_mem [0:255];
     int frame_total = 0;
     int config_total = 0;
     int expect_total = 0;
@@ -233,6 +233,7 @@ module dpd_tb;
             "overflow": run_overflow();
             "width":    run_width();
             "meet":     run_meet();
+            "close_aborts": run_errors();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -33,6 +33,19 @@
     int     max_latency = 0;
     longint checker_from = 5;
 
+    // Free group state: flags reported and raised so far, and the flits that carry them
+    logic [7:0] free_reported = 8'd0;
+    logic [7:0] free_raised = 8'd0;
+    int         free_reported_count [8] = '{default: 0};
+    int         free_raised_count [8] = '{default: 0};
+    int         free_reported_flits = 0;
+    int         free_raised_flits = 0;
+    string      free_reported_text = "";
+    string      free_raised_text = "";
+    int         free_groups = 0;
+    int         free_groups_moved = 0;
+    int         free_flit_shift = 0;
+
     function automatic logic [31:0] lfsr_next(logic [31:0] value);
         return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
     endfunction
@@ -99,16 +112,70 @@
         end
     end
 
+    // A frame-end flit whose flags may move within its group. Bits 63:56 of the entry give the
+    // flags that may appear in it, bits 71:64 those raised by its own frame outside the free
+    // window, which must appear, and bit 49 closes the group.
+    function automatic void check_free(logic [39:0] flit, logic [71:0] entry);
+        logic [7:0] allowed;
+        logic [7:0] required;
+        allowed = entry[63:56];
+        required = entry[71:64];
+        if ((flit[7:0] & ~allowed) != 8'd0)
+            fail($sformatf("local flit %0d: %s reports flags %02h, which may not appear in this frame of its group",
+                           local_index, flit_text(flit), flit[7:0] & ~allowed));
+        if ((flit[7:0] & required) != required)
+            fail($sformatf("local flit %0d: %s lacks flags %02h raised by its own frame", local_index,
+                           flit_text(flit), required & ~flit[7:0]));
+        free_reported = free_reported | flit[7:0];
+        free_raised = free_raised | entry[7:0];
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            free_reported_count[bit_index] += int'(flit[bit_index]);
+            free_raised_count[bit_index] += int'(entry[bit_index]);
+        end
+        free_reported_flits += int'(flit[7:0] != 8'd0);
+        free_raised_flits += int'(entry[7:0] != 8'd0);
+        free_reported_text = {free_reported_text, $sformatf(" %02h", flit[7:0])};
+        free_raised_text = {free_raised_text, $sformatf(" %02h", entry[7:0])};
+        if (!entry[49])
+            return;
+
+        // close the group: every flag raised is reported, and no flag more often than raised
+        if (free_reported != free_raised)
+            fail($sformatf("free group ending at frame count %0d: flags %02h reported, %02h raised",
+                           flit[35:20], free_reported, free_raised));
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+            if (free_reported_count[bit_index] > free_raised_count[bit_index])
+                fail($sformatf("free group ending at frame count %0d: flag %0d in %0d frame-end flits, raised in %0d frames",
+                               flit[35:20], bit_index, free_reported_count[bit_index],
+                               free_raised_count[bit_index]));
+        note($sformatf("free group ending at frame count %0d: flags%s reported, the model gives%s",
+                       flit[35:20], free_reported_text, free_raised_text));
+        free_groups = free_groups + 1;
+        if (free_reported_text != free_raised_text)
+            free_groups_moved = free_groups_moved + 1;
+        free_flit_shift = free_flit_shift + free_reported_flits - free_raised_flits;
+        free_reported = 8'd0;
+        free_raised = 8'd0;
+        free_reported_count = '{default: 0};
+        free_raised_count = '{default: 0};
+        free_reported_flits = 0;
+        free_raised_flits = 0;
+        free_reported_text = "";
+        free_raised_text = "";
+    endfunction
+
     // Compare one local flit with the expected stream
     function automatic void check_local(logic [39:0] flit, longint observed);
         while (1) begin
-            logic [47:0] entry;
+            logic [71:0] entry;
             if (local_index >= expect_total) begin
                 fail($sformatf("unexpected local flit %s", flit_text(flit)));
                 return;
             end
             entry = expect_mem[local_index + 1];
-            if (entry[39:0] == flit) begin
+            if (entry[48] ? flit[39:8] == entry[39:8] : flit == entry[39:0]) begin
+                if (entry[48])
+                    check_free(flit, entry);
                 local_edge[local_index] = observed;
                 local_index = local_index + 1;
                 local_seen = local_seen + 1;
@@ -225,4 +292,7 @@
         end
         note($sformatf("chain: %0d local flits (%0d optional ones not sent) and %0d pass-through flits checked, largest latency %0d",
                        local_seen, optional_skipped, passed, max_latency));
+        if (free_groups > 0)
+            note($sformatf("chain: %0d free groups checked, %0d of them reported otherwise than the model",
+                           free_groups, free_groups_moved));
     endtask

@@ -243,28 +243,54 @@
         wait_loaded(config_tag(index));
     endtask
 
+    // A free group can gather its flags in fewer frame-end flits than the model, so the count in
+    // ERRORS[31:16] of frames ended with an error is taken within the least and greatest count
+    // that the groups' allowed outcomes give (bits 31:16 and 63:48 of an entry with bit 40 set)
+    function automatic bit register_matches(logic [31:0] value, logic [63:0] entry);
+        if (!entry[40])
+            return value == entry[31:0];
+        return value[15:0] == entry[15:0] && value[31:16] >= entry[31:16] && value[31:16] <= entry[63:48];
+    endfunction
+
+    function automatic string register_text(logic [63:0] entry);
+        if (!entry[40])
+            return $sformatf("%08h", entry[31:0]);
+        return $sformatf("%04h with a count from %0d to %0d", entry[15:0], entry[31:16], entry[63:48]);
+    endfunction
+
     // Compare a register with the next value of the case, polling the status words
     task automatic check_register();
+        logic [63:0] entry;
         logic [7:0] address;
-        logic [31:0] expected;
         logic [31:0] value;
+        logic [31:0] again;
         int polls;
         if (register_next >= register_total) begin
             fail("no register value left in the case");
             return;
         end
-        address = register_mem[register_next + 1][39:32];
-        expected = register_mem[register_next + 1][31:0];
+        entry = register_mem[register_next + 1];
+        address = entry[39:32];
         register_next = register_next + 1;
         polls = 0;
         reg_read(address, value);
-        while (value != expected && (address == STATUS || address == ERRORS || address == OVERFLOW)
+        while (!register_matches(value, entry) && (address == STATUS || address == ERRORS || address == OVERFLOW)
                && polls < 60) begin
             reg_read(address, value);
             polls = polls + 1;
         end
-        if (value != expected)
-            fail($sformatf("register %02h reads %08h, the model gives %08h", address, value, expected));
+
+        // read a ranged count once more, so that a value still climbing is not taken
+        if (entry[40] && register_matches(value, entry)) begin
+            reg_read(address, again);
+            if (again != value)
+                fail($sformatf("register %02h reads %08h, then %08h", address, value, again));
+        end
+        if (!register_matches(value, entry))
+            fail($sformatf("register %02h reads %08h, the model gives %s", address, value, register_text(entry)));
+        else if (entry[40])
+            note($sformatf("register %02h reads %08h, the model gives %s, and the free groups' flits move its count by %0d",
+                           address, value, register_text(entry), free_flit_shift));
         else
             note($sformatf("register %02h reads %08h", address, value));
     endtask

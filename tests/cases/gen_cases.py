@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Testbench cases of Innisfail-DPD from the reference model."""
 
+import itertools
 import sys
 from pathlib import Path
 
@@ -28,6 +29,18 @@ STOP_AFTER_ERROR = 0x100
 # Expected-flit kinds
 MANDATORY = 0
 OPTIONAL = 1
+
+# Marks of a frame-end flit whose flags are free within its group
+FREE = 1 << 48
+GROUP_END = 1 << 49
+ALLOWED_SHIFT = 56
+REQUIRED_SHIFT = 64
+
+# A register entry whose bits 31:16 are the least count and bits 63:48 the greatest
+COUNT_RANGE = 1 << 40
+
+# Cycles after a frame end within which its frame-end flit takes the flags
+FREE_WINDOW = 128
 
 # Status registers
 STATUS = 0x04
@@ -160,6 +173,25 @@ class Case:
         self.registers = []
         self.pending = []
         self.steps = []
+        self.ended = {}
+        self.free = {}
+        self.count_slack = [0, 0]
+
+        # wrap the model's flag and reset hooks to note when each flag is raised
+        self.raised = []
+        raise_flags = self.engine._raise
+        reset_engine = self.engine.reset
+
+        def note_raise(flags):
+            self.raised.append((self.engine.cycle, (self.engine.frame_count + 1) & 0xFFFF, flags))
+            raise_flags(flags)
+
+        def note_reset():
+            self.raised.clear()
+            reset_engine()
+
+        self.engine._raise = note_raise
+        self.engine.reset = note_reset
 
     # stimulus
 
@@ -290,6 +322,9 @@ class Case:
             self.expect += [(MANDATORY, flit) for flit in record.flits]
             self.frames[index][6] = start
             self.frames[index][7] = len(self.expect)
+            events = [event for event in self.raised if event[1] == record.count]
+            self.raised = [event for event in self.raised if event[1] != record.count]
+            self.ended[index] = (record, events)
 
     @staticmethod
     def _finished_rows(lines):
@@ -334,8 +369,9 @@ class Case:
             for number in range(entry[6], entry[7]):
                 groups[number] = index & 0x7F
         write_hex(folder / "expect.hex", [(groups[number] << 1 | kind) << 40 | flit
-                                          for number, (kind, flit) in enumerate(self.expect)], 12)
-        write_hex(folder / "registers.hex", self.registers, 10)
+                                          | self.free.get(number, 0)
+                                          for number, (kind, flit) in enumerate(self.expect)], 18)
+        write_hex(folder / "registers.hex", self.registers, 16)
         optional = sum(1 for kind, _ in self.expect if kind == OPTIONAL)
         print(f"{self.name}: {len(self.frames)} frames, {len(self.configs)} configurations, "
               f"{len(self.expect)} flits ({optional} optional), {self.pixel_count} pixels")
@@ -357,6 +393,62 @@ class Case:
 
     def set_vblank(self, index, cycles):
         self.frames[index][3] = cycles
+
+    def free_group(self, first, end):
+        """Mark frames first to end - 1 as a group whose flags may move between frame-end flits.
+
+        A flag raised less than FREE_WINDOW cycles after an earlier frame of the group ended
+        may be reported with that frame or any later one of the group. Any other flag stays
+        with its own frame. Each frame-end entry gets the flags that may and must appear.
+        """
+        records = [self.ended[index][0] for index in range(first, end)]
+        size = len(records)
+        allowed = [0] * size
+        required = [0] * size
+        raised = [0] * size
+        spans = []
+        events = [(home, cycle, flags) for home, index in enumerate(range(first, end))
+                  for cycle, _, flags in self.ended[index][1]]
+        for home, cycle, flags in events:
+            assert not raised[home] & flags, f"{self.name}: flags {flags:02x} raised twice in one frame"
+            raised[home] |= flags
+            earliest = next((number for number in range(home)
+                             if cycle - records[number].end_cycle < FREE_WINDOW), home)
+            if earliest == home:
+                required[home] |= flags
+                spans.append(range(home, home + 1))
+            else:
+                spans.append(range(earliest, size))
+            for number in spans[-1]:
+                allowed[number] |= flags
+        assert raised == [record.flags for record in records], f"{self.name}: raised flags differ"
+        assert any(len(span) > 1 for span in spans), f"{self.name}: no flag of the group can move"
+
+        # count the frames with an error over every allowed outcome
+        outcomes = [len(set(choice)) for choice in itertools.product(*spans)]
+        model = sum(1 for flags in raised if flags)
+        self.count_slack[0] += min(outcomes) - model
+        self.count_slack[1] += max(outcomes) - model
+
+        for number, index in enumerate(range(first, end)):
+            position = self.frames[index][7] - 1
+            kind, flit = self.expect[position]
+            assert kind == MANDATORY and flit >> 38 == dm.FRAME_END_TYPE
+            self.free[position] = (FREE | (GROUP_END if number == size - 1 else 0)
+                                   | allowed[number] << ALLOWED_SHIFT
+                                   | required[number] << REQUIRED_SHIFT)
+
+    def errors_register(self):
+        """ERRORS, with the error-frame counts that the free groups allow."""
+        value = self.engine.errors()
+        count = value >> 16
+        least, greatest = count + self.count_slack[0], count + self.count_slack[1]
+        assert 0 <= least <= greatest < 1 << 16
+        if least == greatest:
+            return self.register(ERRORS, value)
+        self.registers.append(greatest << 48 | COUNT_RANGE | ERRORS << 32 | least << 16
+                              | value & 0xFFFF)
+        return len(self.registers) - 1
 
 
 def write_hex(path, values, digits, count=True, count_value=None):
@@ -639,8 +731,8 @@ def errors_run():
     case.frame(offset, config=config, vblank=vbmin(88) - 1)
     case.ignored_frame(offset)
 
-    # leave 128 cycles after this frame's end: an error raised sooner may be reported with
-    # either frame, and the expected stream holds one outcome only
+    # leave 128 cycles after this frame's end, so that the next error can only be reported
+    # with its own frame
     case.frame(offset, config=config, vblank=vbmin(88) + 128)
 
     # aborts close together, 128 cycles apart so that each flag belongs to one frame, and
@@ -650,6 +742,24 @@ def errors_run():
                    vblank=128, checkpoint=number == 2)
     case.status(0x41)
 
+    # errors within 128 cycles of a frame end, whose flags may go with the earlier frame. The
+    # window divisions hold back the frame-end flit of a clean frame.
+    for settings in (dict(mode=MODE_LENGTH | STOP_AFTER_ERROR, line=0, column=40),
+                     dict(mode=MODE_STRAY | STOP_AFTER_ERROR, line=1, column=7)):
+        first = case.frame(offset, config=config)
+        case.frame(offset, config=config, vblank=128, **settings)
+        case.free_group(first, first + 2)
+
+    # aborts 2 idle cycles apart, each error within 128 cycles of an earlier abort. Each error
+    # lies at least 33 cycles after the abort before it, because two aborts up to 19 cycles
+    # apart give one frame-end flit on the current design (the close_aborts case).
+    first = len(case.frames)
+    for mode, line, column, vblank in ((MODE_LENGTH, 0, 40, 2), (MODE_SOL, 0, 30, 2),
+                                       (MODE_STRAY, 1, 7, 2), (MODE_LENGTH, 0, 40, 128)):
+        case.frame(offset, config=config, mode=mode | STOP_AFTER_ERROR, line=line, column=column,
+                   vblank=vblank)
+    case.free_group(first, len(case.frames))
+
     # lines one pixel short and one pixel long
     narrow = case.image(32, 73, 82)
     case.frame(narrow, config=config, mode=MODE_LENGTH, line=1, column=71)
@@ -657,8 +767,29 @@ def errors_run():
     case.frame(narrow, config=config, mode=MODE_LENGTH, line=2, column=73)
     case.frame(narrow, config=config)
     case.frame(offset, config=config)
-    case.register(ERRORS, case.engine.errors())
+    case.errors_register()
     case.status(0x41)
+    return case
+
+
+def close_aborts_run():
+    """Two aborts whose aborting pixels lie 4 cycles apart.
+
+    The current design sends one frame-end flit for both, so this case fails and is kept out
+    of the bench runs as a listed miss.
+    """
+    case = Case("close_aborts", 12)
+    offset = case.image(32, 88, 121)
+    config = random_config(case.rng, copy_id=2, rows=2, cols=3)
+    case.config(config, 0x42)
+    case.frame(offset, config=config, vblank=vbmin(88) + 128)
+    first = case.frame(offset, config=config, mode=MODE_LENGTH | STOP_AFTER_ERROR, line=0, column=40,
+                       vblank=2)
+    case.frame(offset, config=config, mode=MODE_SOL | STOP_AFTER_ERROR, line=0, column=1, vblank=128)
+    case.free_group(first, first + 2)
+    case.frame(offset, config=config)
+    case.status(0x42)
+    case.errors_register()
     return case
 
 
@@ -729,7 +860,7 @@ MEET_FIRST = 20
 
 
 RUNS = (workload, config_run, rect_run, ring_run, reset_run, sweep_run, idle_run, errors_run,
-        overflow_run, width_run, meet_run)
+        overflow_run, width_run, meet_run, close_aborts_run)
 
 
 def main():
