@@ -39,7 +39,7 @@ module dpd_cost_array #(
     localparam [4:0] DRAIN = LATE[4:0];
 
     // A frame token waits until the last beat of the last handover has left
-    localparam [4:0] TOKEN_WAIT = LATE[4:0];
+    localparam integer TOKEN_WAIT = LATE;
 
     // The boundary is loaded when the input stage is HALF - 1 columns past the first column
     // of a cell, so it meets that column in the lane count registers.
@@ -262,31 +262,22 @@ module dpd_cost_array #(
         end
     end
 
-    // Pass the frame tokens after the last handover
-    reg [1:0] token_pending;
-    reg [4:0] token_wait;
+    // Pass the frame tokens after the last handover, through a delay line so that tokens
+    // of aborted frames that follow each other closely all come out
+    reg [TOKEN_WAIT:0] end_delay;
+    reg [TOKEN_WAIT:0] abort_delay;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            token_pending    <= 2'd0;
-            token_wait       <= 5'd0;
+            end_delay        <= {(TOKEN_WAIT + 1){1'b0}};
+            abort_delay      <= {(TOKEN_WAIT + 1){1'b0}};
             part_frame_end   <= 1'b0;
             part_frame_abort <= 1'b0;
         end else begin
-            part_frame_end   <= 1'b0;
-            part_frame_abort <= 1'b0;
-            if (input_end | input_abort) begin
-                token_pending <= {input_abort, input_end};
-                token_wait    <= TOKEN_WAIT;
-            end else if (token_pending != 2'd0) begin
-                if (token_wait == 5'd0) begin
-                    part_frame_end   <= token_pending[0];
-                    part_frame_abort <= token_pending[1];
-                    token_pending    <= 2'd0;
-                end else begin
-                    token_wait <= token_wait - 5'd1;
-                end
-            end
+            end_delay        <= {end_delay[TOKEN_WAIT-1:0], input_end};
+            abort_delay      <= {abort_delay[TOKEN_WAIT-1:0], input_abort};
+            part_frame_end   <= end_delay[TOKEN_WAIT];
+            part_frame_abort <= abort_delay[TOKEN_WAIT];
         end
     end
 
