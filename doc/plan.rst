@@ -187,4 +187,4 @@ Outline                     ``(7,500 + 22,344) / 0.52 = 57,392 um2``, so about 3
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change has been made since: commit ``c2cf482`` passes the cost array's frame tokens through a delay line, because the ``close_aborts`` bench run found that two aborts less than 20 cycles apart gave one frame-end flit.

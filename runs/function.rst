@@ -12,7 +12,18 @@ The errors run first failed. Frame 18, a clean frame with eight windows, ended e
 
    errors: core edge 80272: expected frame-end count 17 flags 00, seen flags 20
 
-The merger takes the flags when it makes the frame-end flit, after the window divisions, which ran 117 cycles past frame 18's end, so frame 19's ``bad_frame`` flag went out with frame 18. The interface document now states this: a frame ends at its aborting pixel or VBMIN after its last pixel, its flags are taken less than 128 cycles later, and a flag raised in those 128 cycles can go out with that frame or a later one, never lost. The run now leaves 128 cycles after such a frame end, and three close aborts stand 128 cycles apart. The free window itself is not checked by the bench, because its expected stream holds one outcome only. That is a listed weakness.
+The merger takes the flags when it makes the frame-end flit, after the window divisions, which ran 117 cycles past frame 18's end, so frame 19's ``bad_frame`` flag went out with frame 18. The interface document now states this: a frame ends at its aborting pixel or VBMIN after its last pixel, its flags are taken less than 128 cycles later, and a flag raised in those 128 cycles can go out with that frame or a later one, never lost. The spaced cases stayed in, and the errors run then gained three groups inside the free window: an abort 40 cycles after a clean frame with windows, a stray pixel 95 cycles after one, and four aborts 2 idle cycles apart. The expected stream marks the frame-end flits of each group, and the checker accepts a flag with its own frame or a later one of the group, never an earlier one, and requires every raised flag to be reported. ``ERRORS[31:16]`` is held to the range the outcomes allow (22 to 24; the design gave 23). All three groups used the freedom on the design, with each flag moving into the earlier flit.
+
+Close aborts
+------------
+
+A first version of the fourth group put two aborts 4 cycles apart, and the errors run failed:
+
+.. code-block:: text
+
+   expected frame-end ... count 3 flags 10, seen cell ...
+
+The cost array held one pending frame token and waited 18 cycles before passing it on, so a second token in that time replaced the first, and the two frames gave one frame-end flit. Aborting pixels up to 19 cycles apart lost a flit, and 20 apart did not. The case became the ``close_aborts`` run, which failed on the frozen RTL. The array now passes its tokens through a delay line of the same length (commit ``c2cf482``), and all twelve runs pass.
 
 Mutant survivors
 ----------------
@@ -31,4 +42,13 @@ Mutant                                                       What it changes
 ``state == IDLE`` inverted in ``u_input.col_first``          the first-column flag
 ============================================================ ================================================
 
-Each gets a better test in the bench; the results are in ``mutants.rst`` once that run is done.
+Each got a better test in the bench, and each was applied by hand to a copy of the RTL and run through every bench run:
+
+- The hold-off counter: a sweep of core resets across a status transfer while no snapshot is held. The mutant leaves ``STATUS`` at ``00000001``. Caught, though only at two of 60 offsets.
+- The ``last_column`` reset value: frames of 73 columns with lines one pixel short and one pixel long. The mutant misses ``short_line``. Caught.
+- The transfer bank copied during a load: the ``meet`` run commits at each of 24 ring cycles after a frame end and checks that a commit met a load, waited, and was loaded at the next frame end. Caught.
+- ``texture_hold[5]`` and ``side_plain`` inverted: the register's hold path inverts too, so the value is read unchanged (13 flips and an inverted read, or one flip and an inverted read). No port shows them. The config run now sets the texture floor at and just above a cell's texture, which catches a real error of that bit and a ``<=`` in place of ``<``.
+- ``state == IDLE`` inverted in ``col_first``: it repeats the line-start update on every column with the same values. No port shows it. The RTL's ``first_word_in_time`` assertion would, but the mutant check leaves assertions out.
+- ``sum_valid & sum_last`` inverted in the finalizer: it differs only when a configuration load meets a cell's first sums. A probe of that case found the real defect fixed in ``d964d4b``, after which this mutant changes nothing at the ports either.
+
+The mutant check then caught 27 or 28 of 30 and 18 of 20 in control over several draws. The four survivors that change nothing at the ports stay listed.
