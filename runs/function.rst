@@ -49,6 +49,6 @@ Each got a better test in the bench, and each was applied by hand to a copy of t
 - The transfer bank copied during a load: the ``meet`` run commits at each of 24 ring cycles after a frame end and checks that a commit met a load, waited, and was loaded at the next frame end. Caught.
 - ``texture_hold[5]`` and ``side_plain`` inverted: the register's hold path inverts too, so the value is read unchanged (13 flips and an inverted read, or one flip and an inverted read). No port shows them. The config run now sets the texture floor at and just above a cell's texture, which catches a real error of that bit and a ``<=`` in place of ``<``.
 - ``state == IDLE`` inverted in ``col_first``: it repeats the line-start update on every column with the same values. No port shows it. The RTL's ``first_word_in_time`` assertion would, but the mutant check leaves assertions out.
-- ``sum_valid & sum_last`` inverted in the finalizer: it differs only when a configuration load meets a cell's first sums. A probe of that case found the real defect fixed in ``d964d4b``, after which this mutant changes nothing at the ports either.
+- ``sum_valid & sum_last`` inverted in the finalizer: it differs only when a configuration load meets a cell's first sums. A probe of that case found the real defect fixed in ``d964d4b``. Since then no load can land in that cycle, so by reasoning, not by proof, this mutant changes nothing at the ports either.
 
 The mutant check then caught 27 or 28 of 30 and 18 of 20 in control over several draws. The four survivors that change nothing at the ports stay listed.
