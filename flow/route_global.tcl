@@ -14,7 +14,11 @@ report_timing_summary "global routes"
 
 # Mend slew and load on the routes, with a margin for the extracted wires. Hold and
 # setup repair after the tree leave rebuffered nets that no earlier step checks.
+# The functional constraints hold scan_en at 0, which hides its tree from the repair:
+# free it for this step, since shift mode sees those nets.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
