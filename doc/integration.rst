@@ -40,7 +40,7 @@ Both clocks must run while their resets are low. Hold each reset low for at leas
 Timing at the boundary
 ----------------------
 
-The Liberty models carry the block's clock latency, so you can time the block as a cell against your own clock tree. Each was written from the routed layout and its extracted parasitics with one corner loaded (SS, TT or FF), and its port setup, hold and clock-to-output agree with the extracted block within 4.5 ps (the limit is 10 ps). Time the top with propagated clocks and set the 5% early and late derates yourself: the models' clock-to-output and latency arcs carry no derate, while their setup and hold arcs include the block's own. With ideal clocks the timer strips the model's latency and reports about 49 ps more slack at SS than the copies have. Exceptions inside the block that use ``-through`` or ``-to`` are left out of the models, so they are slightly pessimistic.
+The Liberty models carry the block's clock latency, so you can time the block as a cell against your own clock tree. Each was written from the routed layout and its extracted parasitics with one corner loaded (SS, TT or FF), and its port setup, hold and clock-to-output agree with the extracted block within 4.3 ps (the limit is 10 ps). Time the top with propagated clocks and set the 5% early and late derates yourself: the models' clock-to-output and latency arcs carry no derate, while their setup and hold arcs include the block's own. With ideal clocks the timer strips the model's latency and reports about 49 ps more slack at SS than the copies have. Exceptions inside the block that use ``-through`` or ``-to`` are left out of the models, so they are slightly pessimistic.
 
 ========================== ===================================== ==========================================
 Interface                  Budget inside the block               What is left for you
@@ -50,7 +50,7 @@ Interface                  Budget inside the block               What is left fo
 Resets, ``scan_en``        bounded at 909 ps                     asynchronous
 ========================== ===================================== ==========================================
 
-Between two abutted copies the chain output register of the western copy drives the chain input register of the eastern copy through two pins and a stub of 0.48 um of M4. ``make two-copies`` times two copies on the models alone, with one balanced clock: the chain closes with 512 ps of setup and 147 ps of hold slack at SS and 684 ps and 79 ps at FF, and the ring with 130 ps and 70 ps of hold at SS and FF.
+Between two abutted copies the chain output register of the western copy drives the chain input register of the eastern copy through two pins and a stub of 0.48 um of M4. ``make two-copies`` times two copies on the models alone, with one balanced clock: the chain closes with 519 ps of setup and 162 ps of hold slack at SS and 686 ps and 86 ps at FF, and the ring with 154 ps and 79 ps of hold at SS and FF.
 
 Hand-off views
 --------------

@@ -16,6 +16,8 @@ run1           cf3ce8a  whole sign-off   +149      0       +9.0      1 track    
 run2           d964d4b  whole sign-off   +133      0       -1.5      1 track    0     6,939          ``signoff-2.rst``
 run3           18fce3f  whole sign-off   +133      0       +4.9      1 track    0     7,096          ``signoff-2.rst``
 run4           f95c8ba  clean make       +133      0       +4.9      1 track    0     7,096          ``signoff-clean.rst``
+run5           c2cf482  whole sign-off   +133      0       +9.4      1 track    0     7,099          ``signoff-3.rst``
+run6           7a52db3  clean make       +134      0       +9.6      1 track    0     7,098          ``signoff-3.rst``
 ============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
 
 (1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement.
