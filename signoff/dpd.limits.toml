@@ -71,3 +71,8 @@ max = 4070
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 3
+
+# Outline fixed at RTL freeze: 330.048 x 165.240 um, 2:1, 52% of the core at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 54540
