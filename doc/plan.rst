@@ -151,7 +151,7 @@ The per-stage figure is the period less the setup uncertainty (30 ps), scan flip
 Floorplan
 ---------
 
-The outline is 2:1, long side east-west, sized for 52% utilization (standard cells, taps and SRAMs over the core). With about 7,500 um2 of cells and 22,344 um2 of SRAM the core is near 340 x 170 um. The width is a multiple of the 0.192 um reserved-track period, so that the reserved M7 pattern continues across copies.
+The outline is 2:1, long side east-west, sized for 52% utilization (standard cells, taps and SRAMs over the core) of the netlist at RTL freeze. It has been fixed since then at a die of 330.048 x 165.240 um with a core margin of 1.08 um (settings ``DIE_WIDTH``, ``DIE_HEIGHT`` and ``CORE_MARGIN``), because the integrator plans four abutted copies around it. A later synthesis or ECO change moves the utilization, which the floorplan stage reports on every run, and never the outline. The width is a multiple of the 0.192 um reserved-track period and the 0.054 um site, so that the reserved M7 pattern continues across copies, and the core height of 604 rows puts the SRAM pins on M4 tracks. ``make check-floorplan`` holds the die to this outline, its margins and 2:1.
 
 The SRAMs (33.25 x 84 um, pins on one side, on M4) stand in one row along the north edge, flush with it, as four pin-facing pairs from the west: ``u_lb0``/``u_lb1``, ``u_lb2``/``u_lb3``, ``u_lb4``/``u_lb5`` and ``u_cs0``/``u_cs1``. Each line pair stands around a channel of about 12 um that holds its two staging registers and column selects. The cell pair stands around a channel of about 24 um that holds the adders and the narrow handover paths. The row is about 332 um wide with 2 um between pairs. The synthesized netlist came out smaller than planned, so the core is 327.9 um wide, and both channel widths are scaled by one factor to 11.18 um and 22.35 um. The gather and write-data registers sit below the row, under the middle line pair. The logic strip below the row follows the data: input and census under the line SRAMs, the cost lanes in shift order across the middle, the finalizer, merger and chain node toward the south-east. The pixel pins are on the south edge under the line buffer, and the clock pins near its middle. The chain and ring pins are on M4 at equal heights on the west and east edges, below the SRAM row.
 
@@ -181,7 +181,7 @@ Reset length                4 cycles of the reset's own clock: two synchronizer 
                             reset, and one cycle of margin
 Outline                     ``(7,500 + 22,344) / 0.52 = 57,392 um2``, so about 339 x 169 um at 2:1. The
                             synthesized cells and taps took 5,473 um2, which gave a die of 330.048 x 165.240 um
-                            (54,537 um2) and a core of 327.888 x 163.080 um at 52.0%
+                            (54,537 um2) and a core of 327.888 x 163.080 um at 52.0%. This outline was then frozen
 =========================== ======================================================================================
 
 RTL freeze

@@ -34,11 +34,12 @@ export BUFFER_CELL   = BUFx4_ASAP7_75t_L
 export STRONG_BUFFER_CELL = BUFx12_ASAP7_75t_L
 
 # Floorplan
-export CORE_UTILIZATION = 0.52
-export CORE_ASPECT      = 0.5
+# The outline is frozen with the RTL: 52% of the core at the freeze netlist,
+# 2:1. The width is 191 steps of 1.728 um, the least common multiple of the
+# reserved M7 period (0.192) and the site (0.054); the core is 604 rows.
+export DIE_WIDTH        = 330.048
+export DIE_HEIGHT       = 165.240
 export CORE_MARGIN      = 1.08
-# The die width steps by 1.728 um, the least common multiple of the reserved
-# M7 period (0.192) and the site (0.054)
 export DIE_WIDTH_STEP   = 1.728
 export SITE_NAME        = asap7sc7p5t
 export SRAM_MASTER      = fakeram7_256x256

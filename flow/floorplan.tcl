@@ -51,58 +51,42 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
-# Size the core from the netlist area
+# Take the outline frozen with the RTL
 set margin $::env(CORE_MARGIN)
-set cells [cell_area]
-set macros [macro_area]
-set utilization $::env(CORE_UTILIZATION)
-set tap_area [expr {$site_width * 2 * $row_height}]
-set taps 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set area [expr {($cells + $taps + $macros) / $utilization}]
-    set width [expr {sqrt($area / $::env(CORE_ASPECT))}]
-    set rows [expr {$area / $width / $row_height}]
-    set taps [expr {$rows * (ceil($width / (2.0 * $::env(TAP_DISTANCE))) + 2) * $tap_area}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6} {
+    error "core height $core_height um is not a whole number of $row_height um rows"
 }
-log_step [format "netlist: %.0f um2 of cells, %.0f um2 of SRAM, about %.0f um2 of taps" \
-    $cells $macros $taps]
+set step $::env(DIE_WIDTH_STEP)
+if {abs($die_width / $step - round($die_width / $step)) > 1e-6} {
+    error "die width $die_width um is not a multiple of $step um"
+}
 
-# Round the die width to the reserved M7 period and the site
+# Check that the SRAM row fits and its pins sit on M4 tracks
 set line_channel $::env(LINE_CHANNEL)
 set cell_channel $::env(CELL_CHANNEL)
 set pair_gap $::env(PAIR_GAP)
 set pair_count [llength $pairs]
 set sram_row [expr {2 * $pair_count * $sram_width + ($pair_count - 1) * ($line_channel + $pair_gap) \
     + $cell_channel}]
-set step $::env(DIE_WIDTH_STEP)
-set die_width [expr {$step * round(($width + 2 * $margin) / $step)}]
 set channel_room [expr {($pair_count - 1) * $line_channel + $cell_channel}]
 set tightest [expr {$sram_row - (1.0 - $::env(CHANNEL_SHRINK)) * $channel_room}]
-if {$die_width - 2 * $margin < $tightest} {
-    set die_width [expr {$step * ceil(($tightest + 2 * $margin) / $step)}]
-    log_step "core widened to hold the SRAM row"
+if {$core_width < $tightest} {
+    error "core width $core_width um is below the $tightest um that the SRAM row needs"
 }
-set core_width [expr {$die_width - 2 * $margin}]
-
-# Pick a row count that puts the SRAM pins on M4 tracks
 set m4 [$tech findLayer M4]
 set m4_pitch [$m4 getPitchY]
 if {$m4_pitch == 0} {
     set m4_pitch [$m4 getPitch]
 }
-set target [expr {round($area / $core_width / $row_height)}]
-set rows -1
-for {set delta 0} {$delta < 64 && $rows < 0} {incr delta} {
-    foreach candidate [list [expr {$target + $delta}] [expr {$target - $delta}]] {
-        set sram_y [expr {[dbu $margin] + $candidate * [dbu $row_height] - [dbu $sram_height]}]
-        if {$sram_y % $m4_pitch == 0} {
-            set rows $candidate
-            break
-        }
-    }
+set sram_y [expr {[dbu $margin] + $rows * [dbu $row_height] - [dbu $sram_height]}]
+if {$sram_y % $m4_pitch != 0} {
+    error "the SRAM pins at the core's top edge miss the M4 tracks"
 }
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site $::env(SITE_NAME) \
     -die_area [list 0 0 $die_width $die_height] \
@@ -255,5 +239,6 @@ set_io_pin_constraint -pin_names $pixel_pins \
     -region bottom:[expr {$first * $die_width}]-[expr {$last * $die_width}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-report_utilization floorplan
+# Report the starting utilization of the fixed core
+report_utilization "floorplan, starting"
 save_stage floorplan

@@ -13,6 +13,8 @@ SRAM_PAIRS = [("u_lb0", "u_lb1"), ("u_lb2", "u_lb3"), ("u_lb4", "u_lb5"), ("u_cs
 LINE_CHANNEL = (9.0, 15.0)
 CELL_CHANNEL = (18.0, 30.0)
 PAIR_GAP = (1.5, 2.5)
+OUTLINE = (330.048, 165.240)
+CORE_MARGIN = 1.08
 UTILIZATION = (0.51, 0.53)
 ASPECT = (1.96, 2.04)
 RESERVED_OFFSET = 0.016
@@ -370,6 +372,14 @@ def check_outline(floorplan, placed):
     width, height = x1 - x0, y1 - y0
     report(ASPECT[0] <= width / height <= ASPECT[1] and width > height, "outline",
            f"die {width:.3f} x {height:.3f} um, {width / height:.3f}:1, long side east-west")
+    for label, layout in (("floorplan", floorplan), ("placed", placed)):
+        die = [layout.um(value) for value in layout.die]
+        core = [layout.um(value) for value in core_box(layout)]
+        margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+        report(all(abs(a - b) < 0.0005 for a, b in zip(die, (0, 0) + OUTLINE))
+               and all(abs(m - CORE_MARGIN) < 0.0005 for m in margins), f"frozen outline at {label}",
+               f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um against {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f}, "
+               f"core margins {' '.join(f'{m:.3f}' for m in margins)} um against {CORE_MARGIN:.3f}")
     period = round(width / RESERVED_PITCH, 6)
     sites = round(width / SITE_WIDTH, 6)
     report(abs(period - round(period)) < 1e-6 and abs(sites - round(sites)) < 1e-6, "outline width",
