@@ -207,7 +207,7 @@ signoff-ir: final
 	done
 
 # The whole sign-off, with every own check of what the command does not measure
-signoff: final views xreset scan clock-report check-vt check-floorplan check-views two-copies signoff-ir
+signoff: final views xreset scan clock-report scan-enable-report check-vt check-floorplan check-views two-copies signoff-ir
 	signoff run signoff/dpd.toml -j $(NUM_CORES)
 
 # What continuous integration runs
@@ -257,6 +257,23 @@ clock-report:
 	{ grep -h '^corner ' $$logs | head -1; grep -h -E '^(SS|TT|FF) +[a-z_]+ +[0-9]' $$logs; } \
 	    | tee $(CLOCK_LOGS)/clock_report.txt; \
 	if [ $$failed -ne 0 ]; then echo "clock-report: FAILED"; exit 1; fi; echo "clock-report: passed"
+
+# Scan-enable edges to every load in shift mode, one timer session a corner
+SCAN_EN_CORNERS = SS FF
+SCAN_EN_SDC    ?= constraints/shift.sdc
+scan_en_corner  = log=$(CLOCK_LOGS)/scan_enable_$(1).log; echo "scan-enable-report: $(1), log in $$log"; \
+                  SCAN_EN_CORNER=$(1) SCAN_EN_SDC=$(SCAN_EN_SDC) SCAN_EN_LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
+                  SCAN_EN_DEF=$(CLOCK_DEF) SCAN_EN_SPEF=$(CLOCK_SPEF) taskset -c $(PNR_CPUS) \
+                  $(OPENROAD) -no_init -threads 4 -exit scripts/scan_enable_report.tcl > $$log 2>&1 || failed=1; \
+                  if grep -q '^load ' $$log; then sed -n '/^paths from/,/^Startpoint/p' $$log | grep -v '^Startpoint'; \
+                  else tail -20 $$log; echo "scan-enable-report: $(1) gave no figures"; failed=1; fi;
+
+.PHONY: scan-enable-report
+
+scan-enable-report:
+	@mkdir -p $(CLOCK_LOGS); failed=0; \
+	$(foreach corner,$(SCAN_EN_CORNERS),$(call scan_en_corner,$(corner))) \
+	if [ $$failed -ne 0 ]; then echo "scan-enable-report: FAILED"; exit 1; fi; echo "scan-enable-report: passed"
 
 # Threshold flavours of the routed layout
 VT_DEF  ?= $(DPD_BUILD)/final/$(DESIGN_NAME).def

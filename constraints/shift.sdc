@@ -10,8 +10,8 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift is on in this mode, so the flops take their scan inputs, every clock gate is open and the SRAMs stay idle.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its edges are timed at the shift clock to every scan flop's SE pin,
+# every clock gate's test enable and the SRAM enable gating. The capture paths are timed at the shift clock too.
 
 # Derates
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -91,5 +91,5 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.statu
 set_false_path -hold -from [get_cells u_cdc.status_data*] -to $status_mirror
 
 # Line SRAM write data
-# The SRAM wrapper holds ce_in low while scan_en is high, so no SRAM writes in this mode and hold on wd_in is checked one cycle earlier.
+# While scan_en is high the SRAM wrapper holds ce_in low, so no SRAM writes; while it is low, the write-data register never loads at an edge where its SRAM writes, as an assertion in dpd_linebuf shows. Hold on wd_in is checked one cycle earlier.
 set_multicycle_path -hold 1 -to [get_pins u_linebuf.u_lb*.u_ram/wd_in*]

@@ -129,6 +129,8 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop. Chains 0 to 6 hold ``core_clk`` flip-flops, balanced within one flip-flop, and chain 7 holds the ``ring_clk`` flip-flops, so no chain crosses a clock. A synchronizer's first stage never ends a chain. Clock gates have their test enable on ``scan_en``. They gate the staging, gather and write-data registers (one load in 16 cycles), the lanes during blanking, and the configuration banks.
 
+The functional mode holds ``scan_en`` at 0 by case analysis. The shift mode leaves it free, so that sign-off times a ``scan_en`` edge, launched 3.5 ns (35% of the 10 ns shift period) after the clock, to every scan flip-flop's SE pin, every clock gate's test enable and the SRAM enable gating, with setup and hold, at SS and FF. Holding it at 1 there would have left that tree untimed in both modes. No internal pin needs the constant instead. The capture paths, which a free ``scan_en`` also opens in this mode, are timed at the shift clock too and pass with several nanoseconds to spare. ``make scan-enable-report`` lists the worst slack from ``scan_en`` for each kind of load and fails if any SE pin has no timed path from it.
+
 Clocks and timing
 -----------------
 

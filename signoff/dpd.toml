@@ -86,3 +86,9 @@ built = "build/dpd/views/dpd.pins"
 [[rebuilt]]
 committed = "views/dpd_*.lib"
 built = "build/dpd/views/dpd_*.lib"
+
+[[fault]]
+patch = "tests/faults/scan_en_untimed.patch"
+command = "make scan-enable-report"
+says = "scan-enable-report: FAILED"
+needs = ["build/dpd/final/dpd.def", "build/dpd/final/dpd.spef"]
