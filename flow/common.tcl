@@ -74,8 +74,30 @@ proc extract_wires {stage} {
     read_spef $spef
 }
 
+# Drop the congestion markers of an earlier global route. The database keeps
+# them, and a later route that finds no congestion reports the old ones.
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
+# Stop where a global route left any gcell edge over its adjusted capacity.
+# The router counts such an edge as routable while raw tracks are free, and
+# does not stop by itself.
+proc check_route_overflow {label} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+    if {$count > 0} {
+        error "$label: $count congestion markers; detailed routing starts only without overflow"
+    }
+    log_step "$label: no gcell edge over its adjusted capacity"
+}
+
 # Congestion of a trial global route, for judging a placement
 proc report_congestion {stage} {
+    clear_route_markers
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
     global_route -allow_congestion -congestion_report_file [stage_dir $stage]/congestion.rpt
 }

@@ -7,8 +7,11 @@ load_stage cts
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 
-# Route, time on the routes and repair
-global_route -congestion_report_file [stage_dir route_global]/congestion.rpt -allow_congestion -verbose
+# Route, time on the routes and repair. Detailed routing starts only from
+# routes without overflow, so congestion stops the stage.
+clear_route_markers
+global_route -congestion_report_file [stage_dir route_global]/congestion.rpt -verbose
+check_route_overflow "global routes"
 estimate_parasitics -global_routing
 report_timing_summary "global routes"
 
@@ -26,8 +29,10 @@ check_placement
 connect_supplies
 
 # Route again where the repairs moved cells
+clear_route_markers
 global_route -start_incremental
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
+check_route_overflow "incremental global routes"
 
 estimate_parasitics -global_routing
 report_utilization "global routes"
