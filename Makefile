@@ -106,7 +106,24 @@ route: route_detail
 finish: route_detail
 	$(call run_stage,finish,$(call stage_db,route_detail),final)
 
-final: finish
+# Extract the routed layout for the own checks and the hand-off with the
+# extractor and via resistances that sign-off uses. The router's extractor gave
+# 8.7% more wire capacitance, and timing on it missed sign-off's by 5 ps.
+extract: finish
+	@dir=$(DPD_BUILD)/extract; mkdir -p $$dir; \
+	key=$$(sha256sum flow/extract.tcl $(DPD_BUILD)/final/$(DESIGN_NAME).def $(RC_SCRIPT) \
+	    $(PLATFORM_DIR)/rcx_patterns.rules | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+	if [ -f $(DPD_BUILD)/final/$(DESIGN_NAME).spef ] && [ "$$(cat $$dir/inputs.sha256 2>/dev/null)" = "$$key" ]; then \
+	    echo "extract: inputs unchanged"; \
+	else \
+	    rm -f $$dir/inputs.sha256 $(DPD_BUILD)/final/$(DESIGN_NAME).spef; echo "extract: running, log in $$dir/extract.log"; \
+	    if ! taskset -c $(PNR_CPUS) $(OPENROAD) -no_init -threads 4 -exit flow/extract.tcl > $$dir/extract.log 2>&1; then \
+	        tail -20 $$dir/extract.log; echo "extract: failed"; exit 1; \
+	    fi; \
+	    echo $$key > $$dir/inputs.sha256; echo "extract: done"; \
+	fi
+
+final: extract
 
 # Picture of the placed layout
 PLACED_DEF = $(DPD_BUILD)/place_detail/$(DESIGN_NAME).def
@@ -206,9 +223,13 @@ signoff-ir: final
 	        --out build/signoff/dpd.ir-$$corner || exit 1; \
 	done
 
-# The whole sign-off, with every own check of what the command does not measure
+# The whole sign-off, with every own check of what the command does not measure.
+# SIGNOFF_ARGS passes --record or --release to the last step.
+SIGNOFF_ARGS ?=
+
 signoff: final views xreset scan clock-report scan-enable-report check-vt check-floorplan check-views two-copies signoff-ir
-	signoff run signoff/dpd.toml -j $(NUM_CORES)
+	signoff run signoff/dpd.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory check-handoff-sdc
 
 # What continuous integration runs
 CI_STEPS = model units signoff-function xreset scan_stitch equiv-stitched early-stitched place \
@@ -285,21 +306,25 @@ check-vt:
 	set -o pipefail; $(PYTHON) scripts/check_vt.py --def $(VT_DEF) --lef $(TECH_LEF) $(VT_LEFS) $(MACRO_LEFS) \
 	    2>&1 | tee $(VT_LOG)
 
-# Hand-off views: abstract, pin order and one timing model a corner, each in
-# a session of its own, with copies of the layout, netlist, SPEF and modes
+# Hand-off views: abstract, pin order and one timing model a mode and corner,
+# each in a session of its own, with copies of the layout, netlist, SPEF and modes
 VIEWS_DIR     = $(DPD_BUILD)/views
 VIEWS_WORK    = $(CURDIR)/build/views-work
 VIEWS_CPUS   ?= 11-14
 VIEWS_THREADS = 4
+VIEW_MODES    = func shift
 VIEW_CORNERS  = SS TT FF
+MODEL_VIEWS   = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 FINAL_DIR     = $(DPD_BUILD)/final
 FINAL_FILES   = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME).,odb spef v gds)
 STA          ?= sta
 export VIEW_LIBS_SS = $(call corner_libs,SS) $(MACRO_LIBS)
 export VIEW_LIBS_TT = $(call corner_libs,TT) $(MACRO_LIBS)
 export VIEW_LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
+export VIEW_SDC_func  = $(SDC_FILE)
+export VIEW_SDC_shift = $(CURDIR)/constraints/shift.sdc
 
-.PHONY: views check-views check-views-lef check-views-fail two-copies two-copies-fail
+.PHONY: extract keep-views views check-views check-views-lef check-views-fail two-copies two-copies-fail
 
 views: PNR_CPUS = $(VIEWS_CPUS)
 views: export NUM_CORES = $(VIEWS_THREADS)
@@ -307,7 +332,7 @@ views: $(FINAL_FILES)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/layout
 	@rm -f $(VIEWS_DIR)/*
 	cp -p $(FINAL_FILES) $(VIEWS_WORK)/layout/
-	@for view in abstract $(VIEW_CORNERS); do \
+	@for view in abstract $(MODEL_VIEWS); do \
 	    log=$(VIEWS_WORK)/views-$$view.log; echo "views: $$view, log in $$log"; \
 	    if ! VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_LAYOUT=$(VIEWS_WORK)/layout \
 	            $(PNR_RUN) flow/views.tcl > $$log 2>&1; then \
@@ -319,27 +344,40 @@ views: $(FINAL_FILES)
 	sed -i -e '1{/^# generated-by: /d}' $(VIEWS_DIR)/$(DESIGN_NAME).lef
 	sed -i -e '1{/^\/\* generated-by: .*\*\/$$/d}' $(VIEWS_DIR)/$(DESIGN_NAME)_*.lib
 	cd $(VIEWS_WORK)/layout && cp $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).spef $(VIEWS_DIR)/
-	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
+	@$(MAKE) --no-print-directory handoff-sdc HANDOFF_CPUS=$(VIEWS_CPUS)
 	@if ! cmp -s $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).odb; then \
 	    echo "views: $(FINAL_DIR) changed while the views were written; run again"; exit 1; fi
+	@# State where the views come from; keep-views copies this with them
 	@cd $(VIEWS_DIR) && { \
-	    echo "dpd hand-off views, written by make views from $(FINAL_DIR)"; \
-	    echo "layout $$(sha256sum < $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb | cut -c1-16) (dpd.odb), $$(date -u -r $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb '+%F %T') UTC"; \
+	    echo "# dpd hand-off views, written by make views from $(FINAL_DIR)"; \
 	    echo "source commit $$(git -C $(CURDIR) rev-parse --short HEAD)"; \
-	    changed=$$(git -C $(CURDIR) status --porcelain -- rtl constraints flow tools design.json | wc -l); \
-	    echo "files changed against that commit in rtl, constraints, flow, tools and design.json: $$changed"; \
-	    echo; sha256sum $$(ls | grep -v '^README$$'); } > README
+	    changed=$$(git -C $(CURDIR) status --porcelain -- rtl constraints flow scripts tools design.json | wc -l); \
+	    echo "files changed against that commit in rtl, constraints, flow, scripts, tools and design.json: $$changed"; \
+	    echo "layout key $$(cat $(DPD_BUILD)/finish/inputs.sha256) (hash of every input of the layout)"; \
+	    echo "layout $$(sha256sum < $(FINAL_DIR)/$(DESIGN_NAME).def | cut -c1-16) (dpd.def), written $$(date -u -r $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb '+%F %T') UTC"; \
+	    echo; sha256sum $$(ls | grep -v '^provenance.txt$$'); } > provenance.txt
 	@echo "views: wrote $(VIEWS_DIR)"; ls $(VIEWS_DIR)
 
+# Copy the views that the repository keeps, with their provenance, into views/
+KEPT_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME).pins $(foreach view,$(MODEL_VIEWS),$(DESIGN_NAME)_$(view).lib) provenance.txt
+
+keep-views:
+	@for file in $(KEPT_VIEWS); do [ -s $(VIEWS_DIR)/$$file ] || { echo "keep-views: no $(VIEWS_DIR)/$$file"; exit 1; }; done
+	rm -f views/*.lib views/$(DESIGN_NAME).lef views/$(DESIGN_NAME).pins views/provenance.txt
+	cd $(VIEWS_DIR) && cp $(KEPT_VIEWS) $(CURDIR)/views/
+	@sed -n '1,5p' views/provenance.txt
+
 # Liberty against extracted timing: setup, hold and clock-to-output of every
-# clocked pix, chain and ring bit at each corner, once with ideal inputs and
-# once with the constraints' port driver on them, model against flat block
+# clocked pix, chain and ring bit, and in shift mode of every scan bit against
+# each clock, in each mode at each corner, once with ideal inputs and once with
+# the constraints' port driver on them, model against flat block
 VIEWS_LIMIT_PS  = 10
 CHECK_DIR      ?= $(VIEWS_WORK)/check
 CHECK_LIB_DIR  ?= $(VIEWS_DIR)
+CHECK_MODES    ?= $(VIEW_MODES)
 CHECK_CORNERS  ?= $(VIEW_CORNERS)
-CHECK_CASES     = $(foreach corner,$(CHECK_CORNERS),$(corner):ideal $(corner):driven)
+CHECK_CASES     = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+                      $(mode):$(corner):ideal $(mode):$(corner):driven))
 CHECK_RUN       = taskset -c $(VIEWS_CPUS) $(STA) -no_init -exit scripts/check_views.tcl
 export INTERFACE_DOC = $(CURDIR)/doc/interface.rst
 
@@ -357,8 +395,24 @@ check-views: check-views-lef
 	    VIEWS_LIMIT_PS=$(VIEWS_LIMIT_PS) $(CHECK_RUN) | tee $(CHECK_DIR)/compare.log
 
 # Both checks on bad copies; each must fail. The abstract has one reserved
-# track covered and one pin turned round, the SS model one setup arc 20 ps late.
+# track covered and one pin turned round, the functional SS model one setup
+# arc 20 ps late, and the shift SS model the setup of scan_en to ring_clk.
 BAD_VIEWS = $(VIEWS_WORK)/bad
+
+# Copy one model with 20 ps added to the rise table of one arc: pin, related
+# clock, timing type, file name
+late_arc = awk -v pin='pin("$(1)")' -v clock='related_pin : "$(2)";' -v type='timing_type : $(3);' \
+    '/^    pin\(/ { in_pin = index($$0, pin) > 0 } in_pin && /timing\(\)/ { related = 0 } \
+     in_pin && index($$0, clock) { related = 1 } in_pin && related && index($$0, type) { arc = 1 } \
+     arc && /rise_constraint/ { table = 1; print; next } \
+     table && /[0-9]/ { line = $$0; out = ""; \
+         while (match(line, /-?[0-9]+\.?[0-9]*/)) { \
+             out = out substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + 20); \
+             line = substr(line, RSTART + RLENGTH) } \
+         $$0 = out line } \
+     table && /}/ { in_pin = 0; arc = 0; table = 0 } { print }' $(VIEWS_DIR)/$(4) > $(BAD_VIEWS)/$(4); \
+    if cmp -s $(VIEWS_DIR)/$(4) $(BAD_VIEWS)/$(4); then \
+        echo "check-views-fail: no $(3) arc of $(1) to $(2) in $(4)"; exit 1; fi
 
 check-views-fail:
 	@mkdir -p $(BAD_VIEWS)
@@ -372,21 +426,92 @@ check-views-fail:
 	grep 'FAIL' $(BAD_VIEWS)/lef.log
 	grep -q 'FAIL reserved M7 track at x 0.016 is blocked' $(BAD_VIEWS)/lef.log
 	grep -q 'FAIL pin chain_out_valid is INPUT' $(BAD_VIEWS)/lef.log
-	awk '/pin\("chain_in_flit\[5\]"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
-	     setup && /rise_constraint/ { table = 1; print; next } \
-	     table && /[0-9]/ { line = $$0; out = ""; \
-	         while (match(line, /-?[0-9]+\.?[0-9]*/)) { \
-	             out = out substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + 20); \
-	             line = substr(line, RSTART + RLENGTH) } \
-	         $$0 = out line } \
-	     table && /}/ { pin = 0; setup = 0; table = 0 } { print }' \
-	    $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib > $(BAD_VIEWS)/$(DESIGN_NAME)_SS.lib
+	$(call late_arc,chain_in_flit[5],core_clk,setup_rising,$(DESIGN_NAME)_func_SS.lib)
+	$(call late_arc,scan_en,ring_clk,setup_rising,$(DESIGN_NAME)_shift_SS.lib)
 	if $(MAKE) --no-print-directory check-views CHECK_LIB_DIR=$(BAD_VIEWS) CHECK_DIR=$(BAD_VIEWS)/check \
 	        CHECK_CORNERS=SS > $(BAD_VIEWS)/liberty.log 2>&1; then \
-	    cat $(BAD_VIEWS)/liberty.log; echo "check-views-fail: the shifted model passed"; exit 1; fi
+	    cat $(BAD_VIEWS)/liberty.log; echo "check-views-fail: the late models passed"; exit 1; fi
 	grep 'FAIL' $(BAD_VIEWS)/liberty.log
-	grep -q 'FAIL SS ideal chain_in_flit\[5\] setup rise' $(BAD_VIEWS)/liberty.log
-	@echo "check-views-fail: both bad copies failed"
+	grep -q 'FAIL func SS ideal chain_in_flit\[5\] setup rise' $(BAD_VIEWS)/liberty.log
+	grep -q 'FAIL shift SS ideal scan_en setup@ring_clk rise' $(BAD_VIEWS)/liberty.log
+	@echo "check-views-fail: the bad abstract and both late models failed"
+
+# Hand-off SDC of each mode and corner, written on the hand-off netlist and
+# SPEF with every port delay and its reference pin resolved, so that the files
+# read without the sign-off installation
+HANDOFF_DIR     ?= $(VIEWS_DIR)
+HANDOFF_WORK    ?= $(VIEWS_WORK)/handoff-sdc
+HANDOFF_CPUS    ?= $(VIEWS_CPUS)
+HANDOFF_MODES    = func shift
+HANDOFF_CORNERS  = $(VIEW_CORNERS)
+# Every Liberty file of the kit warns of timing groups on output ports, and the
+# fill, decap and tap cells of the netlist have no timing view
+HANDOFF_FAULTS   = \[(WARNING|ERROR) [A-Z]+-[0-9]+\]|^(Warning|Error) [0-9]+
+HANDOFF_QUIET    = STA-1212|Warning 1212|ORD-2011|Warning 198: .* module (DECAP|FILLER|TAPCELL)
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-fail
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    sdc=$(HANDOFF_DIR)/$(DESIGN_NAME)_$${mode}_$$corner.sdc; log=$(HANDOFF_WORK)/$$mode-$$corner.log; \
+	    libs=VIEW_LIBS_$$corner; echo "handoff-sdc: $$mode $$corner, log in $$log"; rm -f $$sdc; \
+	    if ! HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SOURCE=constraints/$$mode.sdc HANDOFF_OUT=$$sdc \
+	            HANDOFF_LIBS="$${!libs}" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	            HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).spef taskset -c $(HANDOFF_CPUS) \
+	            $(OPENROAD) -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $$log 2>&1 || [ ! -s $$sdc ]; then \
+	        tail -20 $$log; echo "handoff-sdc: $$mode $$corner failed"; rm -f $$sdc; exit 1; fi; \
+	    if grep -E '$(HANDOFF_FAULTS)' $$log | grep -v -E '$(HANDOFF_QUIET)'; then \
+	        echo "handoff-sdc: $$mode $$corner read with warnings"; rm -f $$sdc; exit 1; fi; \
+	    grep -E '^handoff-sdc: ([a-z_]+ from|wrote)' $$log; \
+	done; done
+
+# The hand-off SDC against the sign-off run in SIGNOFF_OUT, in a timer session
+# with the kit's Liberty and the hand-off netlist and SPEF alone: worst setup
+# and hold of each mode at SS and FF within 1 ps, and the constraints as read
+# equal to those sign-off read. Arguments: mode, corner, SDC, log
+SIGNOFF_OUT          ?= build/signoff/$(DESIGN_NAME)
+HANDOFF_LIMIT_PS      = 1
+HANDOFF_CHECK_CORNERS = SS FF
+handoff_check = libs=VIEW_LIBS_$(2); log=$(4); echo "check-handoff-sdc: $(1) $(2) on $(3), log in $$log"; \
+    CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_LIBS="$${!libs}" \
+    CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).spef \
+    CHECK_LIMIT_PS=$(HANDOFF_LIMIT_PS) SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$$(dirname $$log) \
+    taskset -c $(HANDOFF_CPUS) $(STA) -no_init -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; \
+    status=0; grep -E '^(func|shift) |^check-handoff-sdc: ' $$log; \
+    if grep -E '$(HANDOFF_FAULTS)' $$log | grep -v -E '$(HANDOFF_QUIET)' | head -5 | grep .; then \
+        echo "check-handoff-sdc: FAIL $(1) $(2) read with warnings"; status=1; fi; \
+    grep -q "^check-handoff-sdc: $(1) at $(2): passed$$" $$log || status=1;
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_WORK)/check; failed=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    $(call handoff_check,$$mode,$$corner,$(HANDOFF_DIR)/$(DESIGN_NAME)_$${mode}_$$corner.sdc,$(HANDOFF_WORK)/check/$$mode-$$corner.log) \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "check-handoff-sdc: FAILED"; exit 1; fi; \
+	echo "check-handoff-sdc: passed"
+
+# The same check on two bad copies of the functional SDC at SS, each of which
+# must fail: one with the pixel input budget 1 ps longer, which moves no worst
+# slack, and one without the hold uncertainty line
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+check-handoff-sdc-fail:
+	@mkdir -p $(HANDOFF_BAD); good=$(HANDOFF_DIR)/$(DESIGN_NAME)_func_SS.sdc; \
+	$(call handoff_check,func,SS,$$good,$(HANDOFF_BAD)/good.log) \
+	if [ $$status -ne 0 ]; then echo "check-handoff-sdc-fail: the good copy fails, so the bad ones prove nothing"; exit 1; fi; \
+	sed -e 's/ -max 450 / -max 451 /' $$good > $(HANDOFF_BAD)/delay.sdc; \
+	sed -e '/^set_clock_uncertainty -hold /d' $$good > $(HANDOFF_BAD)/line.sdc; \
+	for bad in delay line; do \
+	    if cmp -s $$good $(HANDOFF_BAD)/$$bad.sdc; then echo "check-handoff-sdc-fail: the $$bad copy is unchanged"; exit 1; fi; \
+	    $(call handoff_check,func,SS,$(HANDOFF_BAD)/$$bad.sdc,$(HANDOFF_BAD)/$$bad.log) \
+	    if [ $$status -eq 0 ]; then echo "check-handoff-sdc-fail: the $$bad copy passed"; exit 1; fi; \
+	done; \
+	if ! grep -q 'hand-off only: set_input_delay 0.451000 ' $(HANDOFF_BAD)/delay.log \
+	        || ! grep -q 'FAIL func SS worst hold slack' $(HANDOFF_BAD)/line.log; then \
+	    echo "check-handoff-sdc-fail: a bad copy failed for another reason"; exit 1; fi; \
+	echo "check-handoff-sdc-fail: both bad copies failed"
 
 # Two abutted copies on the SS and FF models alone, chain and ring between them
 PAIR_DIR     = $(VIEWS_WORK)/two-copies

@@ -40,7 +40,7 @@ Both clocks must run while their resets are low. Hold each reset low for at leas
 Timing at the boundary
 ----------------------
 
-The Liberty models carry the block's clock latency, so you can time the block as a cell against your own clock tree. Each was written from the routed layout and its extracted parasitics with one corner loaded (SS, TT or FF), and its port setup, hold and clock-to-output agree with the extracted block within 4.3 ps (the limit is 10 ps). Time the top with propagated clocks and set the 5% early and late derates yourself: the models' clock-to-output and latency arcs carry no derate, while their setup and hold arcs include the block's own. With ideal clocks the timer strips the model's latency and reports about 49 ps more slack at SS than the copies have. Exceptions inside the block that use ``-through`` or ``-to`` are left out of the models, so they are slightly pessimistic.
+The functional Liberty models (``dpd_func_SS.lib``, ``_TT`` and ``_FF``) carry the block's clock latency, so you can time the block as a cell against your own clock tree. Each was written from the routed layout and its extracted parasitics with one corner loaded (SS, TT or FF), and its port setup, hold and clock-to-output agree with the extracted block within 4.3 ps (the limit is 10 ps). Time the top with propagated clocks and set the 5% early and late derates yourself: the models' clock-to-output and latency arcs carry no derate, while their setup and hold arcs include the block's own. With ideal clocks the timer strips the model's latency and reports about 49 ps more slack at SS than the copies have. Exceptions inside the block that use ``-through`` or ``-to`` are left out of the models, so they are slightly pessimistic.
 
 ========================== ===================================== ==========================================
 Interface                  Budget inside the block               What is left for you
@@ -52,7 +52,9 @@ Resets, ``scan_en``        bounded at 909 ps                     asynchronous
 
 Between two abutted copies the chain output register of the western copy drives the chain input register of the eastern copy through two pins and a stub of 0.48 um of M4. ``make two-copies`` times two copies on the models alone, with one balanced clock: the chain closes with 519 ps of setup and 162 ps of hold slack at SS and 686 ps and 86 ps at FF, and the ring with 154 ps and 79 ps of hold at SS and FF.
 
+For scan shift, time the top with the shift models (``dpd_shift_SS.lib``, ``_TT`` and ``_FF``), written from the shift constraints with both clocks at 100 MHz. Leave ``scan_en`` free in your shift constraints, as the block's are: the models then hold its setup and hold to each clock, besides the setup and hold of ``scan_in`` and the clock-to-output of ``scan_out``. The chain, ring and pixel arcs are those of shift: a model written with ``scan_en`` held at 1 gave the same tables. Do not hold ``scan_en`` at 1 when you time the top in OpenSTA, because it then passes no rising edge through a clock gate whose test enable is 1, and the registers behind the gates lose their clock. The latency, derates and exceptions are as in the functional models.
+
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/dpd/views`` from the routed layout: GDS, the netlist, SPEF, the SDC of each mode, the LEF abstract, the Liberty models at SS, TT and FF, and the pin order (``dpd.pins``: edge, layer, position and direction of every pin, in order along each edge, then the supply straps). ``make check-views`` holds the LEF to the port list and the reserved tracks and the models to the extracted block. The LEF, the models and the pin order are also kept in ``views/``, and sign-off holds those copies equal to a fresh build. The models cover the functional mode only: ``scan_en`` has no arcs, and no shift-mode model is written.
+``make views`` writes the hand-off set into ``build/dpd/views`` from the routed layout: GDS, the netlist, SPEF, the SDC of each mode, the LEF abstract, the functional and shift Liberty models at SS, TT and FF, and the pin order (``dpd.pins``: edge, layer, position and direction of every pin, in order along each edge, then the supply straps). ``make check-views`` holds the LEF to the port list and the reserved tracks and the models to the extracted block. The LEF, the models and the pin order are also kept in ``views/``, and sign-off holds those copies equal to a fresh build. ``scan_en`` has arcs in the shift models only, because the functional constraints hold it at 0.

@@ -12,8 +12,9 @@ filler_placement $::env(FILL_CELLS)
 connect_supplies
 check_placement
 
-# Final timing on extracted wires
-extract_wires final
+# Final timing on extracted wires. The SPEF of the hand-off comes from the
+# extraction step after this stage.
+extract_wires finish
 report_timing_summary "final"
 report_clocks "final"
 report_worst_paths $final/paths.rpt

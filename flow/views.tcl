@@ -12,15 +12,16 @@ file mkdir $views $work
 # Each timing model is written in a session of its own with one corner loaded.
 # With several corners loaded, every model took the slow clock-to-output.
 if {$view ne "abstract"} {
-    foreach lib $::env(VIEW_LIBS_$view) {
+    lassign [split $view _] mode corner
+    foreach lib $::env(VIEW_LIBS_$corner) {
         read_liberty $lib
     }
     read_db $layout/$name.odb
 
     # Drop the port drivers. The clock port's driver would enter every arc of
     # the model, and at the top each data pin is driven by its real neighbour.
-    set source [open $::env(SDC_FILE)]
-    set variant [open $work/func_$view.sdc w]
+    set source [open $::env(VIEW_SDC_$mode)]
+    set variant [open $work/${mode}_$corner.sdc w]
     set dropped 0
     while {[gets $source line] >= 0} {
         if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -31,10 +32,13 @@ if {$view ne "abstract"} {
     }
     close $source
     close $variant
-    log_step "$work/func_$view.sdc: $dropped set_driving_cell lines left out"
+    log_step "$work/${mode}_$corner.sdc: $dropped set_driving_cell lines left out"
 
+    # The shift model is written with scan_en free, as the shift constraints
+    # leave it, so that scan_en has arcs. A session with scan_en held at 1 gave
+    # the same chain, ring and scan arcs, and none for scan_en.
     set ::clock_tree_built 1
-    read_sdc $work/func_$view.sdc
+    read_sdc $work/${mode}_$corner.sdc
     set_propagated_clock [all_clocks]
     read_spef $layout/$name.spef
     report_worst_slack -max

@@ -73,6 +73,24 @@ proc clocked_bits {ports} {
     return $bits
 }
 
+# Bits of the scan ports, as {bit every direction}. Each is timed against every
+# clock that it reaches, because scan_en enters both domains.
+proc scan_bits {ports} {
+    set bits {}
+    foreach row $ports {
+        lassign $row port direction width
+        if {[regexp {^scan_} $port]} {
+            foreach bit [port_bits $port $width] {
+                lappend bits [list $bit every $direction]
+            }
+        }
+    }
+    if {[llength $bits] == 0} {
+        fail "the interface document lists no scan ports"
+    }
+    return $bits
+}
+
 # Port declarations of the netlist's top module
 proc netlist_ports {netlist} {
     set file [open $netlist]
@@ -341,16 +359,20 @@ if {$check eq "lef"} {
     exit 0
 }
 
-# One side at one corner: the flat block or its model in a wrapper
+# One side in one mode at one corner: the flat block or its model in a wrapper
 if {$check eq "measure"} {
-    lassign [split $::env(VIEWS_JOB) :] side corner condition
-    if {$side ni {flat model} || $condition ni {ideal driven}} {
+    lassign [split $::env(VIEWS_JOB) :] side mode corner condition
+    if {$side ni {flat model} || $mode ni {func shift} || $condition ni {ideal driven}} {
         fail "unknown measurement $::env(VIEWS_JOB)"
     }
-    set out $::env(CHECK_DIR)/$side-$corner-$condition.txt
+    set job $side-$mode-$corner-$condition
+    set out $::env(CHECK_DIR)/$job.txt
     set bits [clocked_bits $ports]
+    if {$mode eq "shift"} {
+        lappend bits {*}[scan_bits $ports]
+    }
     set declarations [netlist_ports $::env(VIEWS_DIR)/$::env(DESIGN_NAME).v]
-    puts "check-views: $side at $corner, $condition inputs, [llength $bits] clocked port bits"
+    puts "check-views: $side in $mode mode at $corner, $condition inputs, [llength $bits] port bits"
 
     foreach lib $::env(VIEW_LIBS_$corner) {
         read_liberty $lib
@@ -361,7 +383,7 @@ if {$check eq "measure"} {
         read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).spef
     } else {
         # Wrap the model cell in a top whose ports are its own
-        set wrapper $::env(CHECK_DIR)/model_top-$corner-$condition.v
+        set wrapper $::env(CHECK_DIR)/model_top-$mode-$corner-$condition.v
         set names [lmap declaration $declarations {lindex $declaration 2}]
         set file [open $wrapper w]
         puts $file "// Wrapper of the $::env(DESIGN_NAME) timing model, written by scripts/check_views.tcl"
@@ -373,15 +395,16 @@ if {$check eq "measure"} {
         puts $file "  $::env(DESIGN_NAME) u_model ([join [lmap port $names {string cat . $port ( $port )}] {, }]);"
         puts $file "endmodule"
         close $file
-        read_liberty $::env(CHECK_LIB_DIR)/$::env(DESIGN_NAME)_$corner.lib
+        read_liberty $::env(CHECK_LIB_DIR)/$::env(DESIGN_NAME)_${mode}_$corner.lib
         read_verilog $wrapper
         link_design model_top
     }
 
-    # Read the functional constraints without their port drivers, as the views
+    # Read the mode's constraints without their port drivers, as the views
     # were written, and take the uncertainty out: the top adds its own
-    set source [open $::env(SDC_FILE)]
-    set variant [open $::env(CHECK_DIR)/func-$side-$corner-$condition.sdc w]
+    set sdc $::env(VIEW_SDC_$mode)
+    set source [open $sdc]
+    set variant [open $::env(CHECK_DIR)/$job.sdc w]
     set drivers {}
     while {[gets $source line] >= 0} {
         if {[regexp {^\s*set_driving_cell\s+(.*?)\s*\[all_inputs\]\s*$} $line -> options]} {
@@ -393,50 +416,78 @@ if {$check eq "measure"} {
     close $source
     close $variant
     if {[llength $drivers] != 1} {
-        fail "expected one set_driving_cell line on all inputs in $::env(SDC_FILE), found [llength $drivers]"
+        fail "expected one set_driving_cell line on all inputs in $sdc, found [llength $drivers]"
     }
-    read_sdc $::env(CHECK_DIR)/func-$side-$corner-$condition.sdc
+    read_sdc $::env(CHECK_DIR)/$job.sdc
     set_propagated_clock [all_clocks]
     set_clock_uncertainty 0 [all_clocks]
 
     # Every constraint is set before the first timing update, because a load or
     # driver changed after it was seen to leave stale delays behind
-    foreach bit $bits {
-        lassign $bit port clock direction
-        if {$direction eq "in"} {
-            set_input_delay 0 -clock $clock [get_ports $port]
-            if {$condition eq "driven"} {
-                set_driving_cell {*}[lindex $drivers 0] [get_ports $port]
-            }
-        } else {
-            set_output_delay 0 -clock $clock [get_ports $port]
-        }
-    }
-
-    # Setup and hold of each input, clock-to-output of each output, by edge
     set periods {}
     foreach clock [all_clocks] {
         dict set periods [get_name $clock] [get_property $clock period]
     }
+    foreach bit $bits {
+        lassign $bit port clock direction
+        set add {}
+        foreach reference [expr {$clock eq "every" ? [dict keys $periods] : [list $clock]}] {
+            if {$direction eq "in"} {
+                set_input_delay 0 -clock $reference {*}$add [get_ports $port]
+            } else {
+                set_output_delay 0 -clock $reference {*}$add [get_ports $port]
+            }
+            set add -add_delay
+        }
+        if {$direction eq "in" && $condition eq "driven"} {
+            set_driving_cell {*}[lindex $drivers 0] [get_ports $port]
+        }
+    }
+
+    # Setup and hold of each input, clock-to-output of each output, by edge. A
+    # scan bit gets them against each clock that it reaches, and none where it
+    # reaches no register of that clock.
     set file [open $out w]
     foreach bit $bits {
         lassign $bit port clock direction
-        set period [dict get $periods $clock]
-        foreach edge {rise fall} {
-            if {$direction eq "in"} {
-                set late [worst_slack -${edge}_from [get_ports $port] -path_delay max]
-                set early [worst_slack -${edge}_from [get_ports $port] -path_delay min]
-                set setup [expr {$late eq "none" ? "none" : [format %.2f [expr {$period - $late}]]}]
-                set hold [expr {$early eq "none" ? "none" : [format %.2f [expr {-$early}]]}]
-                puts $file [list $port setup $edge $setup]
-                puts $file [list $port hold $edge $hold]
+        set found 0
+        foreach reference [expr {$clock eq "every" ? [dict keys $periods] : [list $clock]}] {
+            set period [dict get $periods $reference]
+            if {$clock eq "every"} {
+                set suffix @$reference
+                set to [list -to [get_clocks $reference]]
+                set from [list -from [get_clocks $reference]]
             } else {
-                set late [worst_slack -${edge}_to [get_ports $port] -path_delay max]
-                set early [worst_slack -${edge}_to [get_ports $port] -path_delay min]
-                set maximum [expr {$late eq "none" ? "none" : [format %.2f [expr {$period - $late}]]}]
-                puts $file [list $port output_max $edge $maximum]
-                puts $file [list $port output_min $edge $early]
+                set suffix ""
+                set to {}
+                set from {}
             }
+            foreach edge {rise fall} {
+                if {$direction eq "in"} {
+                    set late [worst_slack -${edge}_from [get_ports $port] {*}$to -path_delay max]
+                    set early [worst_slack -${edge}_from [get_ports $port] {*}$to -path_delay min]
+                    set names [list setup$suffix hold$suffix]
+                    set setup [expr {$late eq "none" ? "none" : [format %.2f [expr {$period - $late}]]}]
+                    set hold [expr {$early eq "none" ? "none" : [format %.2f [expr {-$early}]]}]
+                    set values [list $setup $hold]
+                } else {
+                    set late [worst_slack {*}$from -${edge}_to [get_ports $port] -path_delay max]
+                    set early [worst_slack {*}$from -${edge}_to [get_ports $port] -path_delay min]
+                    set names [list output_max$suffix output_min$suffix]
+                    set maximum [expr {$late eq "none" ? "none" : [format %.2f [expr {$period - $late}]]}]
+                    set values [list $maximum $early]
+                }
+                if {$clock eq "every" && $late eq "none" && $early eq "none"} {
+                    continue
+                }
+                foreach name $names value $values {
+                    puts $file [list $port $name $edge $value]
+                }
+                incr found
+            }
+        }
+        if {$found == 0} {
+            fail "$side in $mode mode at $corner: no path at $port"
         }
     }
     close $file
@@ -448,43 +499,54 @@ if {$check eq "measure"} {
 if {$check eq "compare"} {
     set limit $::env(VIEWS_LIMIT_PS)
     set worst {}
+    set corner_worst {}
     set faults {}
     set compared 0
     foreach case $::env(CHECK_CASES) {
-        lassign [split $case :] corner condition
-        set flat [read_figures $::env(CHECK_DIR)/flat-$corner-$condition.txt]
-        set model [read_figures $::env(CHECK_DIR)/model-$corner-$condition.txt]
+        lassign [split $case :] mode corner condition
+        set flat [read_figures $::env(CHECK_DIR)/flat-$mode-$corner-$condition.txt]
+        set model [read_figures $::env(CHECK_DIR)/model-$mode-$corner-$condition.txt]
         if {[dict size $flat] == 0} {
-            fail "no figures for the flat block at $corner, $condition"
+            fail "no figures for the flat block in $mode mode at $corner, $condition"
         }
         foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
             lassign $key port figure edge
             set flat_value [expr {[dict exists $flat $key] ? [dict get $flat $key] : "none"}]
             set model_value [expr {[dict exists $model $key] ? [dict get $model $key] : "none"}]
             if {$flat_value eq "none" || $model_value eq "none"} {
-                lappend faults "$corner $condition $port $figure $edge: flat $flat_value, model $model_value"
+                lappend faults "$mode $corner $condition $port $figure $edge: flat $flat_value, model $model_value"
                 continue
             }
             set difference [expr {$model_value - $flat_value}]
-            regexp {^([a-z]+)_} $port -> group
-            set row [list $corner $condition $group $figure]
+            regexp {^(scan_en|[a-z]+)} $port -> group
+            set entry [list $difference "$port $figure $edge" $flat_value $model_value]
+            set row [list $mode $corner $condition $group $figure]
             if {![dict exists $worst $row] || abs($difference) > abs([lindex [dict get $worst $row] 0])} {
-                dict set worst $row [list $difference "$port $edge" $flat_value $model_value]
+                dict set worst $row $entry
+            }
+            set row [list $mode $corner]
+            if {![dict exists $corner_worst $row] || abs($difference) > abs([lindex [dict get $corner_worst $row] 0])} {
+                dict set corner_worst $row [linsert $entry 1 $condition]
             }
             if {abs($difference) > $limit} {
-                lappend faults [format "%s %s %s %s %s: flat %.2f ps, model %.2f ps, %+.2f ps" \
-                    $corner $condition $port $figure $edge $flat_value $model_value $difference]
+                lappend faults [format "%s %s %s %s %s %s: flat %.2f ps, model %.2f ps, %+.2f ps" \
+                    $mode $corner $condition $port $figure $edge $flat_value $model_value $difference]
             }
             incr compared
         }
     }
 
-    puts [format "%-6s %-9s %-6s %-11s %10s %10s %10s  %s" corner inputs ports figure \
+    puts [format "%-5s %-6s %-9s %-7s %-19s %10s %10s %10s  %s" mode corner inputs ports figure \
         "flat ps" "model ps" "diff ps" "worst bit"]
     dict for {row entry} $worst {
         lassign $entry difference bit flat_value model_value
-        puts [format "%-6s %-9s %-6s %-11s %10.2f %10.2f %+10.2f  %s" {*}$row $flat_value $model_value \
-            $difference $bit]
+        lassign $bit port
+        puts [format "%-5s %-6s %-9s %-7s %-19s %10.2f %10.2f %+10.2f  %s" {*}$row $flat_value $model_value \
+            $difference "$port [lindex $bit 2]"]
+    }
+    dict for {row entry} $corner_worst {
+        lassign $entry difference condition bit
+        puts [format "check-views: %s %s worst %+.2f ps, %s inputs, %s" {*}$row $difference $condition $bit]
     }
     puts "check-views: $compared figures compared, limit $limit ps"
     foreach fault [lrange $faults 0 19] {

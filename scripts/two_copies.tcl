@@ -96,7 +96,7 @@ puts $file "endmodule"
 close $file
 puts "two-copies: wrote $top, [llength $stubs] buses between the copies"
 
-read_liberty $views/${name}_$corner.lib
+read_liberty $views/${name}_func_$corner.lib
 read_verilog $top
 link_design ${name}_pair
 

@@ -84,8 +84,12 @@ committed = "views/dpd.pins"
 built = "build/dpd/views/dpd.pins"
 
 [[rebuilt]]
-committed = "views/dpd_*.lib"
-built = "build/dpd/views/dpd_*.lib"
+committed = "views/dpd_func_*.lib"
+built = "build/dpd/views/dpd_func_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd_shift_*.lib"
+built = "build/dpd/views/dpd_shift_*.lib"
 
 [[fault]]
 patch = "tests/faults/scan_en_untimed.patch"
