@@ -235,4 +235,13 @@ module dpd_finalizer #(
         !(search_done && !edge_found && (curvature == 15'd0))
     );
 
+    // Show that no configuration load meets the first sums after a cell's last ones. The
+    // floor and the texture then stand still for a cycle, which the equivalence proof of
+    // side_plain's load condition takes as given.
+    floor_held: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        !($past(rst_n && sum_valid && sum_last) &&
+          ((cfg_floor != $past(cfg_floor)) || (sum_texture != $past(sum_texture))))
+    );
+
 endmodule

@@ -96,3 +96,7 @@ patch = "tests/faults/scan_en_untimed.patch"
 command = "make scan-enable-report"
 says = "scan-enable-report: FAILED"
 needs = ["build/dpd/final/dpd.def", "build/dpd/final/dpd.spef"]
+
+[[fault]]
+patch = "tests/faults/floor_moves_after_cell.patch"
+fails = "bench"

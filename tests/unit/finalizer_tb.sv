@@ -186,7 +186,10 @@ module finalizer_bench #(
                         sum_row = 9'(row);
                         sum_col = 8'(col);
                     end else begin
-                        sum_texture = 16'(next_random());
+                        // Hold the texture from the last beat through the next beat 0, as the
+                        // accumulator does, which the finalizer's floor_held assertion checks
+                        if (b != 0 && b < BEATS)
+                            sum_texture = 16'(next_random());
                         sum_row = 9'(next_random());
                         sum_col = 8'(next_random());
                     end
