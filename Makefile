@@ -177,6 +177,7 @@ pnr-script:
 
 # Simulation
 include tools/sim.mk
+include tools/mutants.mk
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 .PHONY: model units bench xreset scan cases
