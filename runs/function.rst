@@ -47,8 +47,52 @@ Each got a better test in the bench, and each was applied by hand to a copy of t
 - The hold-off counter: a sweep of core resets across a status transfer while no snapshot is held. The mutant leaves ``STATUS`` at ``00000001``. Caught, though only at two of 60 offsets.
 - The ``last_column`` reset value: frames of 73 columns with lines one pixel short and one pixel long. The mutant misses ``short_line``. Caught.
 - The transfer bank copied during a load: the ``meet`` run commits at each of 24 ring cycles after a frame end and checks that a commit met a load, waited, and was loaded at the next frame end. Caught.
-- ``texture_hold[5]`` and ``side_plain`` inverted: the register's hold path inverts too, so the value is read unchanged (13 flips and an inverted read, or one flip and an inverted read). No port shows them. The config run now sets the texture floor at and just above a cell's texture, which catches a real error of that bit and a ``<=`` in place of ``<``.
-- ``state == IDLE`` inverted in ``col_first``: it repeats the line-start update on every column with the same values. No port shows it. The RTL's ``first_word_in_time`` assertion would, but the mutant check leaves assertions out.
-- ``sum_valid & sum_last`` inverted in the finalizer: it differs only when a configuration load meets a cell's first sums. A probe of that case found the real defect fixed in ``d964d4b``. Since then no load can land in that cycle, so by reasoning, not by proof, this mutant changes nothing at the ports either.
+- ``texture_hold[5]`` and ``side_plain`` inverted: the register's hold path inverts too, so the value is read unchanged (13 flips and an inverted read, or one flip and an inverted read). The config run now sets the texture floor at and just above a cell's texture, which catches a real error of that bit and a ``<=`` in place of ``<``.
+- ``state == IDLE`` inverted in ``col_first``: it repeats the line-start update on every column with the same values. It also drops the line start of the first column after an aborted frame, because the column count is not cleared by an abort, and the line buffer then clears its row tags one column late. That column and the two after it feed no cell. The RTL's ``first_word_in_time`` assertion would catch the mutant, but the mutant check leaves assertions out.
+- ``sum_valid & sum_last`` inverted in the finalizer: it differs only when a configuration load meets a cell's first sums. A probe of that case found the real defect fixed in ``d964d4b``.
 
-The mutant check then caught 27 or 28 of 30 and 18 of 20 in control over several draws. The four survivors that change nothing at the ports stay listed.
+The mutant check then caught 27 or 28 of 30 and 18 of 20 in control over several draws.
+
+Equivalence proofs of the four
+------------------------------
+
+The four survivors said to change nothing at the ports were each written out as a patch (``tests/cases/mutants``) and put to a sequential equivalence proof against the unmutated RTL. You run all four, and a control mutant that does change the ports, with ``make mutant-proofs``. It takes about 10 minutes on four cores and fails unless each mutant ends as recorded below.
+
+Each proof first goes to the equivalence checker, which compares the mutant's netlist with the original RTL after a reset, for all inputs, within a budget of 120 s. It gave no answer on any of the four (an earlier attempt on ``side_plain`` at the whole top also ran out of 300 s), so each then goes to a miter of the two RTL copies built with Yosys. ABC's sequential prover (signal correspondence, then interpolation or property-directed reachability) proves the miter from a start of zeros, with every input free in every cycle, the reset included.
+
+=================================== ============================== ============== ============== ========
+Mutant                              Scope of the proof             Kind           Outcome        Run time
+=================================== ============================== ============== ============== ========
+``texture_hold[5]`` inverted        cost array with its stream     miter          proved         132 s
+``side_plain`` inverted             finalizer                      miter          proved         1 s
+``state == IDLE`` in ``col_first``  top                            after reset    undecided      110 s
+``sum_valid & sum_last`` inverted   finalizer, with ``floor_held`` miter          proved (1)     2 s
+``side_plain`` stuck at 0           finalizer                      after reset    not equivalent 1 s
+=================================== ============================== ============== ============== ========
+
+(1) Proved under the ``floor_held`` invariant, which the bench checks but no proof covers. The last row is the control mutant.
+
+The run times are those of the deciding step, from the run of ``make mutant-proofs`` whose log excerpts are kept in ``tools/logs/mutant-proofs.txt``. Each undecided attempt of the equivalence checker adds about 110 s.
+
+``texture_hold[5]`` inverted needs the real column stream, because a gap in the descriptors between the load at phase 3 and the read 14 columns later would show it. The miter therefore drives two cost arrays ("cost array with its stream" in the table) from one pixel input stage, line buffer and census. The texture and both descriptors come from free inputs, and the line memories give free data, so the proof covers every texture the census could make. Note that ``part_cost`` is left out of the comparison. It comes from the lanes alone, which the texture registers do not reach. No compared output depends on a register behind a clock gate, so the stand-ins for the gates only pass the clock on. After signal correspondence, 224 of the 466 registers remain, and the prover closed them with an invariant of 925 clauses::
+
+   miter: i/o = 1341/    1  lat =  224  and =   5099  lev = 48
+   miter: Property UNDECIDED after interpolation.  Time =   123.12 sec
+   miter: Networks are equivalent.  Time =   131.61 sec
+
+``side_plain`` inverted is proved at the finalizer alone, with no condition on its inputs. Two loads in a row do give another value to ``fit_plain`` for one cycle, but the second load restarts the fit, so no port sees it::
+
+   miter: Property proved using interpolation.  Time =     0.81 sec
+   miter: Networks are equivalent.  Time =     1.05 sec
+
+``sum_valid & sum_last`` inverted is not equivalent at the finalizer alone. With free inputs the prover finds a difference in frame 12, where the floor changes in the cycle after a cell's last sums. The proof therefore takes as given that the floor and the texture stand still in that cycle. The active bank loads only with ``~cell_done``, which is ``sum_valid & sum_last``, and the cell accumulator changes the texture only around beat 9 of a cell. This invariant is not proved for the whole design. It is written as the ``floor_held`` assertion of the finalizer, which every bench run checks and which held in all twelve runs. With ``tests/faults/floor_moves_after_cell.patch``, which also loads the active bank at each cell's last sums, the bench fails in seven runs with the assertion's message::
+
+   [2966000] %Error: dpd_finalizer.v:241: Assertion failed in dpd_tb.dut.u_finalizer.floor_held: 'assert' failed.
+
+The finalizer unit testbench changed its texture on the idle beats after a cell's last sums, which the accumulator never does, and the assertion stopped it. It now holds the texture from the last beat through the next beat 0.
+
+``state == IDLE`` inverted in ``col_first`` stays undecided. The difference lives in the data of the three columns before the first cell of a frame, through the census window and the gated cost lanes, and the equivalence checker reached no answer. No miter was tried for it, because it would have to hold the census descriptors and all 32 lanes with their clock gates. It stays listed as a survivor and a weakness of the bench. The reasoning above, that no cell uses those columns, is not a proof.
+
+The control mutant, ``side_plain`` stuck at 0, shows that the same proofs can fail: the equivalence checker ends ``NOT-EQUIVALENT (exit 1)`` in 1 s, and the miter finds a difference in frame 14. Note that both proofs start from a reset or from zeros, as the mutant check's own proofs do, and that neither checks glitches or clock crossings.
+
+The draw of the whole sign-off on commit ``7ab20e7`` (working tree, before ``run7``) left one more survivor: ``fit_final`` stuck at 1 as the load condition of ``u_finalizer.cell_col``. The register then follows ``fit_col`` on every cycle, and the window merger reads it only in the cycle of ``cell_valid``, when it holds the same value. No port shows it by reasoning, but neither a proof nor a test that kills it has been run. It stays listed as a weakness.
