@@ -18,6 +18,7 @@ run3           18fce3f  whole sign-off   +133      0       +4.9      1 track    
 run4           f95c8ba  clean make       +133      0       +4.9      1 track    0     7,096          ``signoff-clean.rst``
 run5           c2cf482  whole sign-off   +133      0       +9.4      1 track    0     7,099          ``signoff-3.rst``
 run6           7a52db3  clean make       +134      0       +9.6      1 track    0     7,098          ``signoff-3.rst``
+pre7           7ab20e7  whole sign-off   +134      0       +9.6      0          0     7,098          ``signoff-4.rst``
 ============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
 
 (1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement. The "1 track" of global-route overflow in runs 1 to 6 was an old congestion marker of the trial route after detailed placement, which the global routing stage's report repeated. On run6's layout that stage's own routes have no overflow (``overflow.rst``).
