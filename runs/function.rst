@@ -53,37 +53,39 @@ Each got a better test in the bench, and each was applied by hand to a copy of t
 
 The mutant check then caught 27 or 28 of 30 and 18 of 20 in control over several draws.
 
-Equivalence proofs of the four
-------------------------------
+Equivalence proofs of the survivors
+-----------------------------------
 
-The four survivors said to change nothing at the ports were each written out as a patch (``tests/cases/mutants``) and put to a sequential equivalence proof against the unmutated RTL. You run all four, and a control mutant that does change the ports, with ``make mutant-proofs``. It takes about 10 minutes on four cores and fails unless each mutant ends as recorded below.
+The four survivors said to change nothing at the ports, and the fifth of the later draw (below), were each written out as a patch (``tests/cases/mutants``) and put to a sequential equivalence proof against the unmutated RTL. You run all five, and two control mutants that do change the ports, with ``make mutant-proofs``. It took 822 s on four cores and fails unless each mutant ends as recorded below.
 
-Each proof first goes to the equivalence checker, which compares the mutant's netlist with the original RTL after a reset, for all inputs, within a budget of 120 s. It gave no answer on any of the four (an earlier attempt on ``side_plain`` at the whole top also ran out of 300 s), so each then goes to a miter of the two RTL copies built with Yosys. ABC's sequential prover (signal correspondence, then interpolation or property-directed reachability) proves the miter from a start of zeros, with every input free in every cycle, the reset included.
+Each proof first goes to the equivalence checker, which compares the mutant's netlist with the original RTL after a reset, for all inputs, within a budget of 120 s. It gave no answer on any of the five (an earlier attempt on ``side_plain`` at the whole top also ran out of 300 s), so each then goes to a miter of the two RTL copies built with Yosys. ABC's sequential prover (signal correspondence, then interpolation or property-directed reachability) proves the miter from a start of zeros, with every input free in every cycle, the reset included.
 
 =================================== ============================== ============== ============== ========
 Mutant                              Scope of the proof             Kind           Outcome        Run time
 =================================== ============================== ============== ============== ========
-``texture_hold[5]`` inverted        cost array with its stream     miter          proved         132 s
-``side_plain`` inverted             finalizer                      miter          proved         1 s
+``texture_hold[5]`` inverted        cost array with its stream     miter          proved         218 s
+``side_plain`` inverted             finalizer                      miter          proved         2 s
 ``state == IDLE`` in ``col_first``  top                            after reset    undecided      110 s
-``sum_valid & sum_last`` inverted   finalizer, with ``floor_held`` miter          proved (1)     2 s
+``sum_valid & sum_last`` inverted   finalizer, with ``floor_held`` miter          proved (1)     1 s
+``fit_final`` in ``cell_col``       finalizer, merger and chain    miter          proved         20 s
 ``side_plain`` stuck at 0           finalizer                      after reset    not equivalent 1 s
+``cell_col`` control                finalizer, merger and chain    miter          not equivalent 5 s
 =================================== ============================== ============== ============== ========
 
-(1) Proved under the ``floor_held`` invariant, which the bench checks but no proof covers. The last row is the control mutant.
+(1) Proved under the ``floor_held`` invariant, which the bench checks but no proof covers. The two last rows are the control mutants.
 
-The run times are those of the deciding step, from the run of ``make mutant-proofs`` whose log excerpts are kept in ``tools/logs/mutant-proofs.txt``. Each undecided attempt of the equivalence checker adds about 110 s.
+The run times are those of the deciding step, from the run of ``make mutant-proofs`` whose log excerpts are kept in ``tools/logs/mutant-proofs.txt``. Each undecided attempt of the equivalence checker adds about 110 s. The same model of ``texture_hold[5]`` took 132 s in the first run of the target and 218 s in this one, nearly all in interpolation, so each miter now has 600 s (``MITER_SECONDS``), where that run had 300 s; a proof that runs out still ends undecided and fails the target.
 
 ``texture_hold[5]`` inverted needs the real column stream, because a gap in the descriptors between the load at phase 3 and the read 14 columns later would show it. The miter therefore drives two cost arrays ("cost array with its stream" in the table) from one pixel input stage, line buffer and census. The texture and both descriptors come from free inputs, and the line memories give free data, so the proof covers every texture the census could make. Note that ``part_cost`` is left out of the comparison. It comes from the lanes alone, which the texture registers do not reach. No compared output depends on a register behind a clock gate, so the stand-ins for the gates only pass the clock on. After signal correspondence, 224 of the 466 registers remain, and the prover closed them with an invariant of 925 clauses::
 
    miter: i/o = 1341/    1  lat =  224  and =   5099  lev = 48
-   miter: Property UNDECIDED after interpolation.  Time =   123.12 sec
-   miter: Networks are equivalent.  Time =   131.61 sec
+   miter: Property UNDECIDED after interpolation.  Time =   206.27 sec
+   miter: Networks are equivalent.  Time =   216.76 sec
 
 ``side_plain`` inverted is proved at the finalizer alone, with no condition on its inputs. Two loads in a row do give another value to ``fit_plain`` for one cycle, but the second load restarts the fit, so no port sees it::
 
-   miter: Property proved using interpolation.  Time =     0.81 sec
-   miter: Networks are equivalent.  Time =     1.05 sec
+   miter: Property proved using interpolation.  Time =     0.95 sec
+   miter: Networks are equivalent.  Time =     1.24 sec
 
 ``sum_valid & sum_last`` inverted is not equivalent at the finalizer alone. With free inputs the prover finds a difference in frame 12, where the floor changes in the cycle after a cell's last sums. The proof therefore takes as given that the floor and the texture stand still in that cycle. The active bank loads only with ``~cell_done``, which is ``sum_valid & sum_last``, and the cell accumulator changes the texture only around beat 9 of a cell. This invariant is not proved for the whole design. It is written as the ``floor_held`` assertion of the finalizer, which every bench run checks and which held in all twelve runs. With ``tests/faults/floor_moves_after_cell.patch``, which also loads the active bank at each cell's last sums, the bench fails in seven runs with the assertion's message::
 
@@ -95,4 +97,16 @@ The finalizer unit testbench changed its texture on the idle beats after a cell'
 
 The control mutant, ``side_plain`` stuck at 0, shows that the same proofs can fail: the equivalence checker ends ``NOT-EQUIVALENT (exit 1)`` in 1 s, and the miter finds a difference in frame 14. Note that both proofs start from a reset or from zeros, as the mutant check's own proofs do, and that neither checks glitches or clock crossings.
 
-The draw of the whole sign-off on commit ``7ab20e7`` (working tree, before ``run7``) left one more survivor: ``fit_final`` stuck at 1 as the load condition of ``u_finalizer.cell_col``. The register then follows ``fit_col`` on every cycle, and the window merger reads it only in the cycle of ``cell_valid``, when it holds the same value. No port shows it by reasoning, but neither a proof nor a test that kills it has been run. It stays listed as a weakness.
+The draw of the whole sign-off on commit ``7ab20e7`` (working tree, before ``run7``) left one more survivor: ``fit_final`` stuck at 1 as the load condition of ``u_finalizer.cell_col`` (``cell_col_load_stuck``). The register then follows ``fit_col`` on every cycle. The window merger stores it only with ``cell_valid``, which follows ``fit_final`` by one cycle, when both copies hold the same value; the merger's flit to the chain takes it on every cycle, but the chain stores that flit only with ``local_valid``. An earlier draw had judged the same mutant equivalent by the mutant check's own proof.
+
+The equivalence checker gave no answer at the top. The miter of ``tests/formal/cell_path_miter.sv`` then holds two copies of the path from the cell sums to the chain's output port: finalizer, window merger and flit chain, connected as the top connects them, one copy with the mutated finalizer. Every input is free, the cell sums, configuration, error events and the chain input included, and every output of the path is compared except the merger's flit to the chain; the chain's output flit, where a difference in it would show, is compared in full. ``cell_col`` is the only consumer's input that differs, and it goes nowhere else in the top. The prover needs no assumption::
+
+   miter: i/o = 1455/    1  lat = 2700  and =  35125  lev = 46
+   miter: Networks are equivalent.  Time =    13.47 sec
+
+The control ``cell_col_load_control`` loads ``cell_col`` on every cycle with its low bit flipped while the fit runs, so that the cell flit carries a wrong column, and the same miter finds the difference in frame 15::
+
+   miter: Output 0 of miter ".../cell_col_load_control/miter/miter" was asserted in frame 15. Time =     0.98 sec
+   miter: Networks are not equivalent.
+
+The miter script now maps memories to registers (Yosys's ``memory``), since the chain's FIFO is one; the other harnesses hold no memory and build the same model as before.

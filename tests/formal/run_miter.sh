@@ -14,7 +14,7 @@ harness=$(realpath "$3")
 read -r -a units <<< "$4"
 out=$5
 define=${6:-}
-limit=${MITER_SECONDS:-300}
+limit=${MITER_SECONDS:-600}
 mkdir -p "$out"
 out=$(realpath "$out")
 
@@ -36,6 +36,7 @@ read_verilog -formal -sv ${define:+-D$define} $harness
 hierarchy -top $(basename "$harness" .sv)
 proc
 flatten
+memory
 opt_clean
 setundef -undriven -anyseq
 setundef -zero -init
