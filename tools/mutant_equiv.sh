@@ -4,7 +4,7 @@ set -uo pipefail
 
 if [ $# -lt 4 ]; then
     echo "usage: tools/mutant_equiv.sh PATCH SCOPE OUT MITER [UNITS [DEFINE]]"
-    echo "  SCOPE: dpd or the unit's module; MITER: a harness in tests/formal, or none"
+    echo "  SCOPE: dpd, the unit's module, or none for the miter alone; MITER: a harness in tests/formal, or none"
     exit 4
 fi
 root=$PWD
@@ -29,6 +29,9 @@ if ! patch -s -d "$out/mutant" -p2 < "$patch_file"; then
     exit 4
 fi
 echo "$name: $(head -1 "$patch_file")"
+
+# SCOPE none goes straight to the miter (a control of the miter itself)
+if [ "$scope" != none ]; then
 
 # Read the SS corner as synthesis does
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -106,6 +109,8 @@ case $status in
 0) echo "$name: equivalent"; exit 0 ;;
 1) echo "$name: not equivalent"; exit 1 ;;
 esac
+
+fi
 
 # Without an answer, try the miter of the open tools
 if [ "$miter" = none ]; then

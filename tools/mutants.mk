@@ -15,8 +15,13 @@ side_capture_inverted_JOB   := dpd finalizer_miter dpd_finalizer FLOOR_HELD
 side_capture_inverted_WANT  := equivalent
 side_plain_stuck_JOB        := dpd_finalizer finalizer_miter dpd_finalizer
 side_plain_stuck_WANT       := not equivalent
+cell_col_load_stuck_JOB     := dpd cell_path_miter "dpd_finalizer dpd_window_merge dpd_chain"
+cell_col_load_stuck_WANT    := equivalent
+cell_col_load_control_JOB   := none cell_path_miter "dpd_finalizer dpd_window_merge dpd_chain"
+cell_col_load_control_WANT  := not equivalent
 
-MUTANT_NAMES := texture_hold_inverted side_plain_inverted col_first_idle_inverted side_capture_inverted side_plain_stuck
+MUTANT_NAMES ?= texture_hold_inverted side_plain_inverted col_first_idle_inverted side_capture_inverted \
+                cell_col_load_stuck side_plain_stuck cell_col_load_control
 
 .PHONY: mutant-proofs
 
@@ -32,6 +37,8 @@ mutant-proofs:
 	    col_first_idle_inverted) job='$(col_first_idle_inverted_JOB)'; want='$(col_first_idle_inverted_WANT)' ;; \
 	    side_capture_inverted)   job='$(side_capture_inverted_JOB)';   want='$(side_capture_inverted_WANT)' ;; \
 	    side_plain_stuck)        job='$(side_plain_stuck_JOB)';        want='$(side_plain_stuck_WANT)' ;; \
+	    cell_col_load_stuck)     job='$(cell_col_load_stuck_JOB)';     want='$(cell_col_load_stuck_WANT)' ;; \
+	    cell_col_load_control)   job='$(cell_col_load_control_JOB)';   want='$(cell_col_load_control_WANT)' ;; \
 	    esac; \
 	    eval "set -- $$job"; scope=$$1; miter=$$2; units=$${3:-}; define=$${4:-}; \
 	    taskset -c $(MUTANT_CPUS) tools/mutant_equiv.sh $(MUTANT_PATCHES)/$$name.patch $$scope \
