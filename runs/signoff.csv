@@ -1,17 +1,17 @@
 name,figure,value
 dpd,bench_chain_latency_cycles,2
 dpd,bench_line_period_cycles,3910
-dpd,cell_area_um2,7098.74
+dpd,cell_area_um2,7098.26
 dpd,core_area_um2,53472
 dpd,die_area_um2,54537.1
 dpd,excepted_endpoints,4640
-dpd,exceptions,24
-dpd,hold_slack_ns,0.009359
+dpd,exceptions,23
+dpd,hold_slack_ns,0.00962
 dpd,max_delays_ns,0.909
 dpd,multicycles,1
 dpd,period_ns,0.909
-dpd,power_mw,58.1813
-dpd,setup_slack_ns,0.133296
+dpd,power_mw,58.1817
+dpd,setup_slack_ns,0.133681
 dpd,synth_cells,32276
-dpd,timed_endpoints,49050
-dpd,wire_length_um,298618
+dpd,timed_endpoints,60272
+dpd,wire_length_um,298607
