@@ -54,17 +54,17 @@ Findings
      - The hold multicycle on ``wd_in`` assumes no write at a load edge. In shift the write-data registers load every cycle, and a line one column past a word boundary gives two loads one cycle apart
      - medium
      - The wrapper holds ``ce_in`` low during shift. HBMIN derived from the line-end schedule
-     - ``width``, the assertion in ``dpd_linebuf``, scan shift simulation. Shift mode now times ``scan_en`` to the SRAM enable gating too (``make scan-enable-report``)
+     - ``width``, the assertion in ``dpd_linebuf``, scan shift simulation. Shift mode now times ``scan_en`` to the SRAM enable gating too (``make scan-enable-report``, in ``run8`` and ``rel1``)
    * - 9
      - One row of eight SRAMs with 12 um channels needs about 804 nets through the cell pair's opening, against 708 tracks
      - high
      - Cell pair's channel widened to twice the line channels. Partials and finished sums cross the opening on narrow paths
-     - Global route of the placed design, ``make channel-report``. The global routing stage now stops on any overflow, and its routes have none (``runs/overflow.rst``)
+     - Global route of the placed design, ``make channel-report``. The global routing stage now stops on any overflow, and its routes have none (``runs/overflow.rst``; the layout of ``run8`` and ``rel1``)
    * - 10
      - The middle line channel held 1,024 scan flops at about 70% density, near the 74% at which routing failed on this kit
      - medium
      - Gather and write-data registers placed below the SRAM row
-     - ``make channel-report`` (22 to 37% in ``layout-1``). The placer put the registers at the top of the middle channel instead, where one gcell reaches 100% of its tracks at global routing without overflow (``runs/overflow.rst``)
+     - ``make channel-report`` (22 to 37% in ``layout-1``). The placer put the registers at the top of the middle channel instead, where one gcell reaches 100% of its tracks at global routing without overflow (``runs/overflow.rst``; the layout of ``run8`` and ``rel1``)
    * - 11
      - 700 ps of logic per stage at SS leaves nothing for 80 ps skew, tree OCV and clock-gate enable setup
      - medium
