@@ -24,4 +24,4 @@ run8           57e8d8c  clean make       +134      0       +9.6      0          
 rel1           7197447  release          +134      0       +9.6      0          0     7,098          ``release.rst``
 ============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
 
-(1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement. The "1 track" of global-route overflow in runs 1 to 6 was an old congestion marker of the trial route after detailed placement, which the global routing stage's report repeated. On run6's layout that stage's own routes have no overflow (``overflow.rst``). (3) Ended with its session while the whole sign-off ran; no verdict.
+(1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement. The "1 track" of global-route overflow in runs 1 to 6 was an old congestion marker of the trial route after detailed placement, which the global routing stage's report repeated. On run6's layout that stage's own routes have no overflow (``overflow.rst``). (3) Stopped while the whole sign-off ran; no verdict.

@@ -35,7 +35,7 @@ The draw of ``pre7``'s mutant check left five survivors, among them ``fit_final`
 ``run7``
 --------
 
-``run7`` was ``make signoff`` with ``--record`` from a clean clone of commit ``bf0cce4`` with an empty build folder and an empty HOME. The session that ran it ended while its whole sign-off was at the ``rtl`` check, so it has no verdict and recorded nothing. Its ``make signoff-ir`` had finished: SS 54.1 mW and 0.82%, FF 66.0 mW and 0.85%, the same as ``run8``'s below.
+``run7`` was ``make signoff`` with ``--record`` from a clean clone of commit ``bf0cce4`` with an empty build folder and an empty HOME. It was stopped, with every other run on the machine, while its whole sign-off was at the ``rtl`` check, so it has no verdict and recorded nothing. Its ``make signoff-ir`` had finished: SS 54.1 mW and 0.82%, FF 66.0 mW and 0.85%, the same as ``run8``'s below.
 
 ``run8``
 --------
