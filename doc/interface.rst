@@ -113,7 +113,7 @@ Each finished cell gives one result:
 Windows
 ~~~~~~~
 
-Window k (0 to 7) covers cells with ``COL0 <= c <= COL1`` and ``ROW0 <= r <= ROW1`` from its two registers. For every enabled window the engine sums, over the finished cells inside it, the weight ``Wsum = sum(confidence)`` (25 bits: 129,283 cells of 255 at most) and ``Dsum = sum(confidence * disparity)`` (34 bits, signed). After the frame's last cell, window k's disparity is ``trunc(Dsum / Wsum)`` (9 bits, signed), or 0 when ``Wsum`` is 0. The flit carries ``min(Wsum, 16,777,215)`` as its weight. An aborted frame sends no window flit.
+Window k (0 to 7) covers cells with ``COL0 <= c <= COL1`` and ``ROW0 <= r <= ROW1`` from its two registers. A finished cell enters the sums of the windows that contain it only if its confidence is at least ``16 x MIN_CONF`` (``CONF[15:12]``). Cell flits still carry every cell. ``MIN_CONF`` at 0, its reset value, takes every cell. For every enabled window the engine sums, over the finished cells inside it that reach this floor, the weight ``Wsum = sum(confidence)`` (25 bits: 129,283 cells of 255 at most) and ``Dsum = sum(confidence * disparity)`` (34 bits, signed). After the frame's last cell, window k's disparity is ``trunc(Dsum / Wsum)`` (9 bits, signed), or 0 when ``Wsum`` is 0, as it is for a window whose every cell falls below the floor. The flit carries ``min(Wsum, 16,777,215)`` as its weight. An aborted frame sends no window flit.
 
 Flits
 ~~~~~
@@ -181,7 +181,7 @@ Unlisted bits read as 0 and are ignored on write. Every reset value is 0.
 Address       Name      Access Fields
 ============= ========= ====== ================================================================================
 0x00          CTRL      RW     [0] ENABLE, [5:4] COPY_ID
-0x01          CONF      RW     [7:0] GAIN, [11:8] SHIFT, [31:16] TEXTURE_FLOOR
+0x01          CONF      RW     [7:0] GAIN, [11:8] SHIFT, [15:12] MIN_CONF, [31:16] TEXTURE_FLOOR
 0x02          COMMIT    RW     write: [7:0] tag, [11:8] group (broadcast only). read: [7:0] last tag written, [8] pending, [9] snapshot held
 0x03          GROUP     RW     [3:0] commit group of this copy, 0 for none
 0x04          STATUS    RO     [15:0] frame count, [23:16] loaded tag, [24] loaded, [25] overflow
