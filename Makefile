@@ -16,7 +16,8 @@ export NETLIST  = $(CURDIR)/$(SYNTH_NETLIST)
 export SDC_FILE = $(CURDIR)/constraints/func.sdc
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
-        cts route_global route_detail route finish final picture check-floorplan \
+        cts route_global route_detail route eco_start eco_patch eco_place eco_route eco_repair \
+        finish final frozen-except picture check-floorplan \
         check-floorplan-fail early pnr-script
 
 # Synthesis
@@ -38,11 +39,15 @@ cts_VARS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE S
                      SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PNR_CTS_OPTIONS
 route_global_VARS  = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 route_detail_VARS  = SIGNAL_LAYERS
+eco_place_VARS     = ECO_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAINS TIE_LO_CELL
+eco_route_VARS     = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
+eco_repair_VARS    = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
 finish_VARS        = FILL_CELLS SC_GDS KLAYOUT_TECH SRAM_MASTER SIGNAL_LAYERS
 
 # A stage's key hashes its script, the shared procedures, its input database
 # and its settings; the stages that time hash the constraints too
-timed_stages = place_global scan_stitch place_detail cts route_global route_detail finish
+timed_stages = place_global scan_stitch place_detail cts route_global route_detail \
+               eco_place eco_route eco_repair finish
 stage_files  = flow/common.tcl flow/$(1).tcl $(2) $(if $(filter $(1),$(timed_stages)),$(SDC_FILE))
 stage_key    = { sha256sum $(call stage_files,$(1),$(2)) | cut -d' ' -f1; \
                  printf '%s\n' $(foreach v,$(COMMON_VARS) $($(1)_VARS),'$(v)=$($(v))'); } \
@@ -103,8 +108,40 @@ route_detail: route_global
 
 route: route_detail
 
-finish: route_detail
-	$(call run_stage,finish,$(call stage_db,route_detail),final)
+# Release 1.1 is a functional ECO on the routed layout of release 1.0, which the
+# first step rebuilds from the release commit with that commit's own flow
+eco_start:
+	@dir=$(DPD_BUILD)/eco_start; key=$$(sha256sum flow/eco_start.sh | cut -d' ' -f1); \
+	if [ -f $$dir/$(DESIGN_NAME).odb ] && [ "$$(cat $$dir/inputs.sha256 2>/dev/null)" = "$$key" ]; then \
+	    echo "eco_start: inputs unchanged"; \
+	else \
+	    start=$$(date +%s); bash flow/eco_start.sh || exit 1; echo $$key > $$dir/inputs.sha256; \
+	    echo "eco_start: done in $$(( $$(date +%s) - start )) s"; \
+	fi
+
+# Print the [frozen] except list of signoff/dpd.toml from the patch report: the new
+# registers, the spares and the removed gates
+frozen-except: eco_patch
+	@awk '/^Registers added/ { part = "register" } /^Gates added/ { part = "" } \
+	     /^Cells removed/ { part = "removed" } /^$$/ { if (part == "removed") part = "" } \
+	     part && /^  / { names[part] = names[part] sprintf("    \"%s\",\n", $$1) } \
+	     END { printf "except = [\n    \"spare_*\",\n%s%s]\n", names["register"], names["removed"] }' \
+	    $(DPD_BUILD)/eco_patch/patch.rpt
+
+eco_patch: synth eco_start
+	$(call run_stage,eco_patch,$(call stage_db,eco_start) $(DPD_BUILD)/eco_start/synth.v $(NETLIST) flow/eco_patch.py)
+
+eco_place: eco_patch
+	$(call run_stage,eco_place,$(call stage_db,eco_patch) $(addprefix $(DPD_BUILD)/eco_patch/,new_cells.txt touched_nets.txt) flow/spares.tcl)
+
+eco_route: eco_place
+	$(call run_stage,eco_route,$(call stage_db,eco_place) $(DPD_BUILD)/eco_place/touched_nets.txt)
+
+eco_repair: eco_route
+	$(call run_stage,eco_repair,$(call stage_db,eco_route) $(DPD_BUILD)/eco_route/$(DESIGN_NAME).spef)
+
+finish: eco_repair
+	$(call run_stage,finish,$(call stage_db,eco_repair),final)
 
 # Extract the routed layout for the own checks and the hand-off with the
 # extractor and via resistances that sign-off uses. The router's extractor gave
@@ -152,6 +189,11 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(DPD_BUILD)/floorplan/$(DESIGN_NAME).def \
 	    --placed $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
+# The same check on the routed layout of the ECO, against release 1.0's floorplan
+check-floorplan-final: final
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(DPD_BUILD)/eco_start/floorplan.def \
+	    --placed $(DPD_BUILD)/final/$(DESIGN_NAME).def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
 # The same check on a copy of the placed layout with chain_out_flit[5] one M4 track up; it must fail
 MOVED_PIN_DEF = $(DPD_BUILD)/check/moved_pin.def
 
@@ -198,7 +240,11 @@ xreset:
 	$(XRESET_RECIPE)
 
 scan: final
-	bash tests/scan/run_scan.sh $(DPD_BUILD)/final/$(DESIGN_NAME).def
+	bash tests/scan/run_scan.sh $(DPD_BUILD)/final/$(DESIGN_NAME).def $(DPD_BUILD)/eco_place/chains.txt
+
+# Reach of the spare cells over the logic of the routed layout
+check-spares: final
+	$(PYTHON) scripts/check_spares.py --def $(DPD_BUILD)/final/$(DESIGN_NAME).def --lef $(SC_LEFS) $(MACRO_LEFS)
 
 # Equivalence of the stitched netlist after global placement with the RTL
 equiv-stitched: scan_stitch
@@ -228,7 +274,8 @@ signoff-ir: final
 # SIGNOFF_ARGS passes --record or --release to the last step.
 SIGNOFF_ARGS ?=
 
-signoff: final views xreset scan clock-report scan-enable-report check-vt check-floorplan check-views two-copies signoff-ir
+signoff: final views xreset scan clock-report scan-enable-report check-vt check-floorplan-final check-spares \
+         check-views two-copies signoff-ir
 	signoff run signoff/dpd.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-handoff-sdc
 

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage route_detail
+load_stage eco_repair
 set final [stage_dir final]
 file mkdir $final
 

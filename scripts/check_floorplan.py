@@ -629,7 +629,21 @@ def check_scan(layout):
             depth += 1
         return None, None
 
-    flops = [name for name, component in layout.components.items() if component["master"].startswith("SDFH")]
+    flops = [name for name, component in layout.components.items()
+             if component["master"].startswith("SDFH") and not name.startswith("spare_")]
+
+    # Spare flops wait for a metal-only fix: every input tied low, on no chain
+    spares = [name for name, component in layout.components.items()
+              if component["master"].startswith("SDFH") and name.startswith("spare_")]
+    loose = []
+    for spare in spares:
+        for pin in ("CLK", "D", "SI", "SE"):
+            kind, item = driver_of(layout, pin_net.get((spare, pin)), directions)
+            if kind != "inst" or not layout.components[item]["master"].startswith("TIELO"):
+                loose.append(f"{spare}/{pin}")
+    report(not loose, "spare flops",
+           f"{len(spares)} spare flops, {len(loose)} inputs not tied low"
+           + (f", first {loose[0]}" if loose else ""))
     plain = [name for name, component in layout.components.items()
              if re.match(r"DFF|DHL|DLL", component["master"])]
     report(bool(flops) and not plain, "scan flops",

@@ -425,7 +425,12 @@ def main():
     if sorted(chains) != list(range(count)):
         fail(f"chains file names chains {sorted(chains)}, the netlist has {count} scan inputs")
     on_chain = {name for members in chains.values() for name in members}
-    missing = [i["name"] for i in instances if SEQUENTIAL.match(i["cell"]) and i["name"] not in on_chain]
+    # Spare flip-flops stay off the chains until a metal-only fix takes one
+    spares = [i["name"] for i in instances if SEQUENTIAL.match(i["cell"]) and i["name"].startswith("spare_")]
+    if spares:
+        print(f"prepare: {len(spares)} spare flip-flops left off the chains")
+    missing = [i["name"] for i in instances if SEQUENTIAL.match(i["cell"]) and i["name"] not in on_chain
+               and not i["name"].startswith("spare_")]
     if missing:
         failures.append(f"{len(missing)} flip-flops on no chain, first {missing[0]}")
     lengths = []
