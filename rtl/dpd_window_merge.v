@@ -13,6 +13,7 @@ module dpd_window_merge (
     input  wire         cell_frame_abort,
     input  wire         cfg_enable,
     input  wire [1:0]   cfg_copy_id,
+    input  wire [3:0]   cfg_min_conf,
     input  wire [279:0] cfg_rect,
     input  wire [7:0]   err_event,
     output reg          local_valid,
@@ -89,9 +90,11 @@ module dpd_window_merge (
     wire [24:0]  weight_next   = weight + {17'd0, held_confidence};
     wire [33:0]  sum_next      = sum + {{16{product[17]}}, product};
 
-    // Visit the eight windows once per cell
+    // Visit the eight windows once per cell. A cell below the confidence floor of 16 x MIN_CONF
+    // enters no window; since the floor is a multiple of 16, the upper nibble decides.
     reg  accumulating;
-    wire hit = accumulating & rect_enable & covered;
+    wire above_floor = (held_confidence[7:4] >= cfg_min_conf);
+    wire hit         = accumulating & rect_enable & covered & above_floor;
 
     always @(posedge clk) begin
         if (!rst_n)
