@@ -124,7 +124,9 @@ eco_start:
 frozen-except: eco_patch
 	@awk '/^Registers added/ { part = "register" } /^Gates added/ { part = "" } \
 	     /^Cells removed/ { part = "removed" } /^$$/ { if (part == "removed") part = "" } \
-	     part && /^  / { names[part] = names[part] sprintf("    \"%s\",\n", $$1) } \
+	     part == "register" && /^  / { name = $$1; sub(/\[.*/, "*", name); \
+	         if (!(name in seen)) names[part] = names[part] sprintf("    \"%s\",\n", name); seen[name] = 1 } \
+	     part == "removed" && /^  / { names[part] = names[part] sprintf("    \"%s\",\n", $$1) } \
 	     END { printf "except = [\n    \"spare_*\",\n%s%s]\n", names["register"], names["removed"] }' \
 	    $(DPD_BUILD)/eco_patch/patch.rpt
 
@@ -243,8 +245,25 @@ scan: final
 	bash tests/scan/run_scan.sh $(DPD_BUILD)/final/$(DESIGN_NAME).def $(DPD_BUILD)/eco_place/chains.txt
 
 # Reach of the spare cells over the logic of the routed layout
-check-spares: final
-	$(PYTHON) scripts/check_spares.py --def $(DPD_BUILD)/final/$(DESIGN_NAME).def --lef $(SC_LEFS) $(MACRO_LEFS)
+SPARES_DEF ?= $(DPD_BUILD)/final/$(DESIGN_NAME).def
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --lef $(SC_LEFS) $(MACRO_LEFS)
+
+# The same check on a copy of the layout with every XOR2 spare east of x = 100 um moved
+# to the west edge; it must fail
+check-spares-fail:
+	mkdir -p $(DPD_BUILD)/check
+	awk '$$1 == "-" && $$2 ~ /^spare_xor2_/ && $$5 == "PLACED" && $$7 > 100000 { $$7 = 1000 } { print }' \
+	    $(SPARES_DEF) > $(DPD_BUILD)/check/spares_moved.def
+	if $(MAKE) --no-print-directory check-spares SPARES_DEF=$(DPD_BUILD)/check/spares_moved.def \
+	        > $(DPD_BUILD)/check/spares_moved.log 2>&1; then \
+	    cat $(DPD_BUILD)/check/spares_moved.log; echo "check-spares-fail: the moved spares were not found"; exit 1; fi
+	grep 'check-spares: FAILED xor2' $(DPD_BUILD)/check/spares_moved.log
+
+# Equivalence of the ECO's routed netlist with the RTL
+equiv-final: final
+	@$(MAKE) --no-print-directory -f tools/tools.mk equiv-placed PLACED_NETLIST=$(DPD_BUILD)/final/$(DESIGN_NAME).v
 
 # Equivalence of the stitched netlist after global placement with the RTL
 equiv-stitched: scan_stitch
@@ -275,7 +294,7 @@ signoff-ir: final
 SIGNOFF_ARGS ?=
 
 signoff: final views xreset scan clock-report scan-enable-report check-vt check-floorplan-final check-spares \
-         check-views two-copies signoff-ir
+         check-spares-fail check-abstract check-abstract-fail equiv-final check-views two-copies signoff-ir
 	signoff run signoff/dpd.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-handoff-sdc
 
@@ -372,7 +391,7 @@ export VIEW_LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
 export VIEW_SDC_func  = $(SDC_FILE)
 export VIEW_SDC_shift = $(CURDIR)/constraints/shift.sdc
 
-.PHONY: extract keep-views views check-views check-views-lef check-views-fail two-copies two-copies-fail
+.PHONY: check-spares check-spares-fail check-abstract check-abstract-fail equiv-final extract keep-views views check-views check-views-lef check-views-fail two-copies two-copies-fail
 
 views: PNR_CPUS = $(VIEWS_CPUS)
 views: export NUM_CORES = $(VIEWS_THREADS)
@@ -405,6 +424,33 @@ views: $(FINAL_FILES)
 	    echo "layout $$(sha256sum < $(FINAL_DIR)/$(DESIGN_NAME).def | cut -c1-16) (dpd.def), written $$(date -u -r $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb '+%F %T') UTC"; \
 	    echo; sha256sum $$(ls | grep -v '^provenance.txt$$'); } > provenance.txt
 	@echo "views: wrote $(VIEWS_DIR)"; ls $(VIEWS_DIR)
+
+# The ECO keeps the abstract and the pin order of release 1.0, byte for byte
+ABSTRACT_VIEWS ?= $(VIEWS_DIR)
+ABSTRACT_START  = $(DPD_BUILD)/eco_start
+
+check-abstract:
+	@for view in $(DESIGN_NAME).lef $(DESIGN_NAME).pins; do \
+	    [ -s $(ABSTRACT_VIEWS)/$$view ] && [ -s $(ABSTRACT_START)/$$view ] \
+	        || { echo "check-abstract: FAILED, no $$view to compare"; exit 1; }; \
+	    if cmp -s $(ABSTRACT_VIEWS)/$$view $(ABSTRACT_START)/$$view; then \
+	        echo "check-abstract: $$view equal to release 1.0's (sha256 $$(sha256sum < $(ABSTRACT_VIEWS)/$$view | cut -c1-16))"; \
+	    else \
+	        diff $(ABSTRACT_START)/$$view $(ABSTRACT_VIEWS)/$$view | head -8; \
+	        echo "check-abstract: FAILED, $$view differs from release 1.0's"; exit 1; \
+	    fi; \
+	done
+
+# The same check on a copy of the abstract with one pin moved by one M4 track; it must fail
+check-abstract-fail:
+	mkdir -p $(DPD_BUILD)/check/abstract
+	cp $(VIEWS_DIR)/$(DESIGN_NAME).pins $(DPD_BUILD)/check/abstract/
+	awk '/PIN chain_out_flit\[5\]/ { moved = 1 } moved && /RECT/ { $$3 = $$3 + 0.048; $$5 = $$5 + 0.048; moved = 0 } { print }' \
+	    $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(DPD_BUILD)/check/abstract/$(DESIGN_NAME).lef
+	if $(MAKE) --no-print-directory check-abstract ABSTRACT_VIEWS=$(DPD_BUILD)/check/abstract \
+	        > $(DPD_BUILD)/check/abstract.log 2>&1; then \
+	    cat $(DPD_BUILD)/check/abstract.log; echo "check-abstract-fail: the moved pin was not found"; exit 1; fi
+	grep 'check-abstract: FAILED, $(DESIGN_NAME).lef differs' $(DPD_BUILD)/check/abstract.log
 
 # Copy the views that the repository keeps, with their provenance, into views/
 KEPT_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME).pins $(foreach view,$(MODEL_VIEWS),$(DESIGN_NAME)_$(view).lib) provenance.txt

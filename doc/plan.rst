@@ -186,6 +186,80 @@ Outline                     ``(7,500 + 22,344) / 0.52 = 57,392 um2``, so about 3
                             (54,537 um2) and a core of 327.888 x 163.080 um at 52.0%. This outline was then frozen
 =========================== ======================================================================================
 
+Functional ECO
+--------------
+
+Release 1.1 adds ``MIN_CONF`` as a functional ECO on the routed layout of release 1.0, so that every cell of 1.0 stays where it is and the outline, pins and LEF abstract do not change. ``make final`` builds it in five steps, each a script with a checkpoint under ``build/dpd``, rerun only when the content of its inputs changes.
+
+=============== ======================= ===============================================================================
+Step            Script                  Work
+=============== ======================= ===============================================================================
+``eco_start``   ``flow/eco_start.sh``   Rebuilds release 1.0 from commit ``7197447`` with that commit's own flow and settings, and stops unless its DEF hash is ``4d4982c2a11f90ed``. A checkout without that commit stops here with that reason. Keeps the routed database (``route_detail``), its netlist and its floorplan
+``eco_patch``   ``flow/eco_patch.tcl``  Synthesizes the 1.1 RTL with the settings of 1.0 and runs ``flow/eco_patch.py``, which compares the two netlists register by register and copies the changed cones into the routed database
+``eco_place``   ``flow/eco_place.tcl``  Places the new cells with every cell of 1.0 locked, hooks the new flip-flops into the clock tree and the scan chains, buffers the patch's own nets, and places the spare cells
+``eco_route``   ``flow/eco_route.tcl``  Destroys the wires of every net whose pins changed or moved, routes them again globally (stopping on any overflow), then in detail, and extracts
+``eco_repair``  ``flow/eco_repair.tcl`` Repairs setup or hold on the paths that miss on the extracted routes, if any, and routes their nets again. Otherwise it only passes the database on
+=============== ======================= ===============================================================================
+
+The finish stage (fill, GDS, picture) and the extraction, views and checks then run as in release 1.0. To build release 1.0 itself, check out commit ``7197447`` and run ``make final`` there. ``eco_start`` does exactly that in ``build/dpd/release-1.0``.
+
+The patch
+~~~~~~~~~
+
+No tool computes the patch. ``flow/eco_patch.py`` reads release 1.0's synthesized netlist, the 1.1 netlist and the routed netlist, and compares the next-state function of every register, clock gate, SRAM input and output port of the two synthesized netlists, over shared register outputs and ports. A point whose cone has the same structure in both is unchanged. The rest are simulated on 4,096 random patterns, and a point that agrees on all of them is proved equal by a SAT solver or else counted as changed. Rare differences hide from random patterns, so only the proof decides (for ``MIN_CONF``, 226 points that the patterns could not tell apart were proved changed).
+
+For each changed or new point the script walks back through the 1.1 cone. It takes a net from the layout where a net of 1.0 has the same structure, or the same value on every pattern once the solver has proved the two equal. Otherwise it copies the driving gate. Each new gate that takes over the load of a removed gate is placed where that gate stood. Then the script rewires the changed pins and removes every gate that nothing reads any more. It writes ``patch.rpt`` with the counts of each class of point, the registers and gates that it added, each rewired pin and each removed gate with the net that freed it. For ``MIN_CONF`` the changed registers are exactly those that the specification change implies: ``Wsum``, ``Dsum`` and ``used`` of the eight windows (480 registers), four bits of the ring's read data, and the 12 new ``MIN_CONF`` registers of the working, transfer and active banks.
+
+New registers are made as the scan flip-flop of their drive. Each takes its clock from the leaf net of its nearest neighbour under the same clock gate, and ``scan_en`` from that neighbour's enable net. It joins a shortest chain of its clock after the nearest flip-flop that is not the chain's last, so chains 0 to 6 stay within one flip-flop of each other. The patch's nets are then buffered and repaired for setup with a margin of 120 ps (``ECO_SETUP_MARGIN``, release 1.0's worst slack at detailed routing) and for hold with the flow's 15 ps, while every other net and every cell of 1.0 is held. Release 1.0's timing is therefore never traded for the new logic.
+
+What the ECO may change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` section of ``signoff/dpd.toml`` compares the final layout with release 1.0's routed DEF and keeps placement, pins, pin order, outline, ports and the clock tree. Its ``except`` list holds the spare cells, the 12 new registers (new clock sinks) and the removed gates. ``make frozen-except`` prints that list from the patch report, and the check fails on an unlisted change and on a name that matches nothing. ``make check-abstract`` compares the LEF abstract and the pin order with release 1.0's.
+
+Spare cells
+-----------
+
+The ECO leaves about 1% of the placed logic cells as spares, so that you can mend a later logic fault with a change to the metal layers alone. ``place_spare_cells`` (``flow/spares.tcl``) finds the core's rows and the placed logic by query and cuts the core into a grid of tiles of about 40 um (8 columns of 40.986 um and 4 rows of 40.770 um). Each tile that holds placed logic gets one cluster, centred on the logic cell nearest to the centre of the tile, so no cluster lands on an SRAM or its halo. A tile in which at least one logic cell in twenty belongs to the finalizer, the window merger, the chain node, the ring node or the crossings is split into quarters, each with its own cluster, which gives four times the density over that control logic.
+
+Each cluster holds one cell of each kind below and a tie cell that holds all of its inputs low. Cells left over after one of each kind go to the busiest clusters as extra NAND2, NOR2, inverters, buffers, AOI21 and OAI21. The kit has no two-input multiplexer, so an ``AO22x1`` serves as one, with a spare inverter on its select.
+
+===== ======================= =================
+Kind  Master                  Spares in 1.1
+===== ======================= =================
+inv   ``INVx1_ASAP7_75t_L``   48
+buf   ``BUFx2_ASAP7_75t_L``   48
+nand2 ``NAND2x1_ASAP7_75t_L`` 48
+nor2  ``NOR2x1_ASAP7_75t_L``  48
+aoi21 ``AOI21x1_ASAP7_75t_L`` 47
+oai21 ``OAI21x1_ASAP7_75t_L`` 47
+xor2  ``XOR2x1_ASAP7_75t_L``  44
+mux2  ``AO22x1_ASAP7_75t_L``  44
+sdfh  ``SDFHx1_ASAP7_75t_L``  44
+tie   ``TIELOx1_ASAP7_75t_L`` 44
+===== ======================= =================
+
+A spare is named ``spare_<kind>_<n>`` and a cluster's tie ``spare_tie_<n>``, on net ``spare_tie_net_<n>``. Every input of a spare is on its cluster's tie net and every output is open. Reuse cuts the input from the tie net whatever its level, so no tie-high cell is used. The gates and ties are dont_touch. The flip-flops are not, because a dont_touch flip-flop stops the clock tree builder, and they stay off the scan chains.
+
+``make check-spares`` reports for each kind the largest distance from a logic cell (any placed standard cell that is not a spare, tap, fill or tie) to the nearest spare of that kind, centre to centre, and fails above 70 um. Every logic cell shares a tile with a cluster that holds every kind, so no cell is farther from a kind than the tile diagonal (58 um) plus the legalizer's spread of a cluster, for which 12 um is allowed. ``make check-spares-fail`` moves every XOR2 spare east of x = 100 um to the west edge, on a copy of the layout, and must see the check fail (it reads 262 um).
+
+Using a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before a spare flip-flop can replace or add a register, it needs a clock, usually a reset and a place on a scan chain. Cut each pin from its cluster's tie net and connect it in metal as below.
+
+========= ======================================================================================
+Pin       Connection
+========= ======================================================================================
+CLK       the output net of the nearest leaf clock buffer or clock gate of the wanted clock
+D         the new data, through a spare gate that applies the reset where the register has one
+SE        the nearest buffer net of the ``scan_en`` tree
+SI        the QN net of the flip-flop before it on the chain
+QN        the SI pin of the flip-flop after it on the chain, and the new register's loads
+========= ======================================================================================
+
+The scan flip-flop has no reset pin, and the block's resets are synchronous. For a reset to 0, gate D with the synchronized reset of its domain (``u_core_reset``, ``u_chain_reset`` or ``u_ring_reset``) through a spare NAND2 and inverter. For a reset to 1, a NAND2 of the inverted data and the reset serves. To put the flip-flop on a chain, break the link between two neighbouring flip-flops of a chain of the same clock near it, on one of the shorter ``core_clk`` chains so that chains 0 to 6 stay balanced. The chain inverts at every flip-flop, because the scan flip-flop has only QN, so the scan patterns must be made again from the changed netlist. Then rerun the clock report, the scan-enable report and the scan run on the changed layout.
+
 RTL freeze
 ----------
 

@@ -536,11 +536,13 @@ def main():
         def create_register(name):
             master, _ = new.cells[name]
             twin = scan_twin(master)
-            created_cells[name] = (name, twin)
-            commands.append(f'eco_create {twin} {tcl_name(name)}')
-            make_outputs(name, name)
+            # Escape the bus brackets as the layout's own register names have them
+            instance = name.replace('[', '\\[').replace(']', '\\]')
+            created_cells[name] = (instance, twin)
+            commands.append(f'eco_create {twin} {tcl_name(instance)}')
+            make_outputs(name, instance)
             for pin, net in new.inputs(name):
-                connect(name, pin, resolve(net))
+                connect(instance, pin, resolve(net))
 
         for point in sorted(changed + added):
             name, pin = point

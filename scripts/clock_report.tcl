@@ -39,9 +39,16 @@ unset_timing_derate
 
 # Gather the sinks: registers and SRAMs, and the clock gates for the record
 set sinks [dict create]
+set spares 0
 foreach pin [all_registers -clock_pins] {
+    # Skip the spare flip-flops, whose clock pins are tied low until a fix takes one
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
     dict set sinks [get_full_name $pin] register
 }
+puts "spare flip-flops left out: $spares"
 foreach kind {gate sram} pattern [list ICG* $::env(SRAM_MASTER)] pin_name {CLK clk} {
     set cells [get_cells -quiet -filter "ref_name =~ $pattern"]
     if {[llength $cells] == 0} {

@@ -27,17 +27,24 @@ set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Every scan flop and clock gate takes scan_en on its SE pin
+# Every scan flop and clock gate takes scan_en on its SE pin, but for the spare flops,
+# whose SE is tied low until a fix takes one
 set port [get_ports scan_en]
 set loads [dict create]
+set spares 0
 foreach pattern {SDF* ICG*} kind {"scan flop SE" "clock gate SE"} {
     foreach cell [get_cells -quiet -filter "ref_name =~ $pattern"] {
+        if {[string match spare_* [get_full_name $cell]]} {
+            incr spares
+            continue
+        }
         dict lappend loads $kind [get_full_name [get_pins [get_full_name $cell]/SE]]
     }
     if {![dict exists $loads $kind]} {
         error "no $pattern cell in the layout"
     }
 }
+puts "spare flops left out: $spares"
 
 # Take the worst setup and hold slack of each endpoint from scan_en
 proc worst_from {port delay} {
