@@ -105,6 +105,11 @@ Findings
      - medium
      - ``COMMIT`` carries a tag. The engine returns the tag that it loaded in ``STATUS``
      - ``rect``, ``ring``
+   * - 19
+     - Cells of low confidence (a texture just over the floor, a shallow cost curve) still enter the window sums, so a window over a mostly flat region reports their noise, and the processor has no way to leave them out (release 1.1)
+     - medium
+     - ``MIN_CONF`` (``CONF[15:12]``, reset 0): a cell enters the sums only at a confidence of at least 16 x ``MIN_CONF``. It takes effect through ``COMMIT``, and a frame keeps the value that was active at its first finished cell
+     - ``config`` (ten ``MIN_CONF`` frames), ``ring``, ``tests/unit/merge_tb.sv``
 
 Rechecked figures
 -----------------

@@ -263,4 +263,4 @@ The scan flip-flop has no reset pin, and the block's resets are synchronous. For
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change has been made since: commit ``c2cf482`` passes the cost array's frame tokens through a delay line, because the ``close_aborts`` bench run found that two aborts less than 20 cycles apart gave one frame-end flit.
+The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes have been made since. Commit ``c2cf482`` passes the cost array's frame tokens through a delay line, because the ``close_aborts`` bench run found that two aborts less than 20 cycles apart gave one frame-end flit. Commit ``8c6ff63`` adds ``MIN_CONF`` for release 1.1, a change of the specification (review finding 19), and is built as the functional ECO above.
