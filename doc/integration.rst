@@ -40,7 +40,7 @@ Both clocks must run while their resets are low. Hold each reset low for at leas
 Timing at the boundary
 ----------------------
 
-The functional Liberty models (``dpd_func_SS.lib``, ``_TT`` and ``_FF``) carry the block's clock latency, so you can time the block as a cell against your own clock tree. Each was written from the routed layout and its extracted parasitics with one corner loaded (SS, TT or FF), and its port setup, hold and clock-to-output agree with the extracted block within 5.6 ps (the limit is 10 ps, ``make check-views`` on the layout of ``run8``). Time the top with propagated clocks and set the 5% early and late derates yourself: the models' clock-to-output and latency arcs carry no derate, while their setup and hold arcs include the block's own. With ideal clocks the timer strips the model's latency and reports about 49 ps more slack at SS than the copies have. Exceptions inside the block that use ``-through`` or ``-to`` are left out of the models, so they are slightly pessimistic.
+The functional Liberty models (``dpd_func_SS.lib``, ``_TT`` and ``_FF``) carry the block's clock latency, so you can time the block as a cell against your own clock tree. Each was written from the routed layout and its extracted parasitics with one corner loaded (SS, TT or FF), and its port setup, hold and clock-to-output agree with the extracted block within 5.6 ps (the limit is 10 ps, ``make check-views`` on the layout of ``run9``, release 1.1). Time the top with propagated clocks and set the 5% early and late derates yourself: the models' clock-to-output and latency arcs carry no derate, while their setup and hold arcs include the block's own. With ideal clocks the timer strips the model's latency and reports about 49 ps more slack at SS than the copies have. Exceptions inside the block that use ``-through`` or ``-to`` are left out of the models, so they are slightly pessimistic.
 
 ========================== ===================================== ==========================================
 Interface                  Budget inside the block               What is left for you
@@ -51,24 +51,27 @@ Resets                     bounded at 909 ps                     asynchronous
 ``scan_en`` (shift)        35% of the 10 ns shift period         65% of the period, see Scan test
 ========================== ===================================== ==========================================
 
-Between two abutted copies the chain output register of the western copy drives the chain input register of the eastern copy through two pins and a stub of 0.48 um of M4. ``make two-copies`` times two copies on the models alone, with one balanced clock: the chain closes with 517 ps of setup and 157 ps of hold slack at SS and 682 ps and 84 ps at FF, and the ring with 154 ps and 80 ps of hold at SS and FF (layout of ``run8``).
+Between two abutted copies the chain output register of the western copy drives the chain input register of the eastern copy through two pins and a stub of 0.48 um of M4. ``make two-copies`` times two copies on the models alone, with one balanced clock: the chain closes with 517 ps of setup and 157 ps of hold slack at SS and 682 ps and 84 ps at FF, and the ring with 154 ps and 80 ps of hold at SS and FF (layout of ``run9``, release 1.1).
 
 For scan shift, time the top with the shift models (``dpd_shift_SS.lib``, ``_TT`` and ``_FF``), written from the shift constraints with both clocks at 100 MHz. Leave ``scan_en`` free in your shift constraints, as the block's are: the models then hold its setup and hold to each clock, besides the setup and hold of ``scan_in`` and the clock-to-output of ``scan_out``. The chain, ring and pixel arcs are those of shift: a model written with ``scan_en`` held at 1 gave the same tables. Do not hold ``scan_en`` at 1 when you time the top in OpenSTA, because it then passes no rising edge through a clock gate whose test enable is 1, and the registers behind the gates lose their clock. The latency, derates and exceptions are as in the functional models.
 
 Scan test
 ---------
 
-Every flip-flop is on one of eight chains, and both clocks shift at 100 MHz in the shift mode. A chain enters at ``scan_in[k]`` and leaves at ``scan_out[k]``, both on the south edge. ``scan_out`` is taken from the inverting output of the last scan flip-flop, so compare it with the pattern as ``make scan`` does. The lengths below are those that the scan stitching gave the layout of ``run8``:
+Every flip-flop but the spares is on one of eight chains, and both clocks shift at 100 MHz in the shift mode. A chain enters at ``scan_in[k]`` and leaves at ``scan_out[k]``, both on the south edge. ``scan_out`` is taken from the inverting output of the last scan flip-flop, so compare it with the pattern as ``make scan`` does. The lengths below are those of release 1.1 (``run9``). Its ECO put the four new ``core_clk`` registers on chains 3 to 6 and the eight new ``ring_clk`` registers on chain 7, so release 1.0's patterns do not fit it:
 
 ========= =========== ============ =====================================
 Chain     Clock       Flip-flops   Shift time of one load at 100 MHz
 ========= =========== ============ =====================================
 0, 1      core_clk    1,475 each   14.75 us
-2 to 6    core_clk    1,474 each   14.74 us
-7         ring_clk    817          8.17 us
+2         core_clk    1,474        14.74 us
+3 to 6    core_clk    1,475 each   14.75 us
+7         ring_clk    825          8.25 us
 ========= =========== ============ =====================================
 
-Drive ``scan_en`` from your test controller on ``core_clk``. In the shift constraints its input delay is at most 3.5 ns (35% of the shift period) and at least 0 after the mean clock arrival, and it reaches every scan flip-flop's SE pin, the test enable of all 77 clock gates and the enable gating of the eight SRAMs within the cycle. ``make scan-enable-report`` on the layout of ``run8`` gave its worst setup slack as 5.88 ns at SS and its worst hold slack as 63 ps at FF. Raise ``scan_en`` at least one shift cycle before the first shift edge and hold it for the whole load. While it is high every clock gate is open and no SRAM is accessed. Lower it at least one shift cycle before a capture pulse, and run capture at the functional period with the functional constraints. Hold the three resets high during shift and capture, or the synchronous resets take over after the first capture edge.
+The 44 spare flip-flops of the ECO (``spare_sdfh_*``) are on no chain, with every input tied low. ``doc/plan.rst`` (Spare cells) says how a metal-only fix puts one on a chain.
+
+Drive ``scan_en`` from your test controller on ``core_clk``. In the shift constraints its input delay is at most 3.5 ns (35% of the shift period) and at least 0 after the mean clock arrival, and it reaches every scan flip-flop's SE pin, the test enable of all 77 clock gates and the enable gating of the eight SRAMs within the cycle. ``make scan-enable-report`` on the layout of ``run9`` (release 1.1) gave its worst setup slack as 5.88 ns at SS and its worst hold slack as 63 ps at FF. Raise ``scan_en`` at least one shift cycle before the first shift edge and hold it for the whole load. While it is high every clock gate is open and no SRAM is accessed. Lower it at least one shift cycle before a capture pulse, and run capture at the functional period with the functional constraints. Hold the three resets high during shift and capture, or the synchronous resets take over after the first capture edge.
 
 Timing models by mode
 ---------------------
@@ -90,12 +93,12 @@ Every model and SDC exists at SS, TT and FF. The SRAM arcs inside them rest on t
 Power
 -----
 
-On the bench's sustained workload at 909 ps, sign-off gave the power below: the SS and FF rows come from ``make signoff-ir`` in ``run8``, the TT row from the whole sign-off of the same run. The SRAMs' power comes from the macro's typical-only Liberty, and the drop takes a fixed 1 mW per SRAM, so both are estimates. The drop is static, with the supply fed over the 15 M9 straps of each rail, and it is the block's own: yours adds to it, within the 2% that the specification shares between the levels.
+On the bench's sustained workload at 909 ps, sign-off gave the power below: each row comes from sign-off's power and drop checks alone at that corner on the layout of release 1.1 (``eco2``, ``runs/eco.rst``); ``make signoff-ir`` in ``run9`` and the whole sign-off of ``eco1`` gave the same totals and drops at SS, FF and TT. The SRAMs' power comes from the macro's typical-only Liberty, and the drop takes a fixed 1 mW per SRAM, so both are estimates. The drop is static, with the supply fed over the 15 M9 straps of each rail, and it is the block's own: yours adds to it, within the 2% that the specification shares between the levels.
 
 ====== ========== ================ ===================== ============
 Corner Total      of which SRAMs   Leakage               Worst drop
 ====== ========== ================ ===================== ============
-SS     54.1 mW    32.9 mW          1.62 mW               0.82%
+SS     54.1 mW    32.9 mW          1.63 mW               0.82%
 TT     58.2 mW    32.9 mW          1.10 mW               0.81%
 FF     66.0 mW    32.9 mW          1.07 mW               0.85%
 ====== ========== ================ ===================== ============

@@ -110,3 +110,20 @@ The control ``cell_col_load_control`` loads ``cell_col`` on every cycle with its
    miter: Networks are not equivalent.
 
 The miter script now maps memories to registers (Yosys's ``memory``), since the chain's FIFO is one; the other harnesses hold no memory and build the same model as before.
+
+Release 1.1
+-----------
+
+The ``MIN_CONF`` frames at the end of the ``config`` run (``tests/cases/README.rst``) were written from the specification and the model. Before the sign-off, the bench was run on ten copies of the RTL with a planted fault in the new logic. The ``config`` run, or the ``ring`` run for the read-back and the register store, failed on nine: ``>`` for ``>=`` in the floor, the window logic reading ``MIN_CONF`` from the transfer bank or from the working bank, each of four stuck bits of the active ``MIN_CONF``, the field missing from the read-back, and one bit not stored on a write. The tenth, a ``CONF`` write in the ring edge that captures the snapshot not joining it, passes the top-level bench, and only the ring unit bench catches it. The same arm of the other transfer-bank fields was already uncovered in release 1.0.
+
+The whole sign-off of ``eco1`` (``eco.rst``) gave for the bench, coverage and mutants:
+
+.. code-block:: text
+
+   coverage lines 99.451 % (at least 90), 906 of 911 covered
+   coverage branches 97.783 % (at least 90), 397 of 406 covered; not ... rtl/dpd_ring.v:232 (cond_then),
+     rtl/dpd_ring.v:233 (cond_then) and 5 more
+   mutants all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   mutants control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The uncovered branches are those of release 1.0 and the capture arm of ``transfer_min_conf`` (``dpd_ring.v`` line 237), the case of the tenth planted fault above. The five survivors are those of release 1.0, none in the new logic. ``make mutant-proofs`` on the 1.1 RTL, with ``MIN_CONF`` as a free input of the cell path miter, gave every outcome on record in 793 s (``tools/logs/mutant-proofs.txt``): four survivors equivalent, ``col_first`` undecided, and both controls not equivalent.

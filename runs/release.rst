@@ -1,7 +1,18 @@
-Release 1.0
-===========
+Releases
+========
 
-``rel1`` is the release run of commit ``7197447``, tagged ``v1.0``. It ran from a clean clone with an empty build folder and an empty HOME, on 8 threads: ``make signoff``, which rebuilt everything from the RTL and ran every own check and the whole sign-off, and then ``signoff run signoff/dpd.toml --release``, where nothing may be open. Both ended in SIGNOFF PASS (logs kept outside the repository). The layout is the one of ``run8`` and ``run6``, byte for byte (DEF hash ``4d4982c2a11f90ed``), and the release commit differs from ``run8``'s only in the record, the provenance of the kept views and the documents.
+======= =========== ==================== ============ =============================================
+Release Commit      Layout (DEF hash)    Run          Change
+======= =========== ==================== ============ =============================================
+1.0     ``7197447`` ``4d4982c2a11f90ed`` ``rel1``     first release
+======= =========== ==================== ============ =============================================
+
+A release is named by its commit, and a row is added here with its release run. To build release 1.0 itself, check out commit ``7197447`` and run ``make final``. Release 1.1's ``make final`` does the same inside its first ECO step (``eco_start``) and starts from that layout.
+
+Release 1.0
+-----------
+
+``rel1`` is the release run of commit ``7197447``. It ran from a clean clone with an empty build folder and an empty HOME, on 8 threads: ``make signoff``, which rebuilt everything from the RTL and ran every own check and the whole sign-off, and then ``signoff run signoff/dpd.toml --release``, where nothing may be open. Both ended in SIGNOFF PASS (logs kept outside the repository). The layout is the one of ``run8`` and ``run6``, byte for byte (DEF hash ``4d4982c2a11f90ed``), and the release commit differs from ``run8``'s only in the record, the provenance of the kept views and the documents.
 
 The release run's verdict lines:
 
