@@ -117,3 +117,8 @@ Each was seen to fail on a bad input:
 - ``equiv-final`` proves the ECO's routed netlist equal to the 1.1 RTL in functional mode (``EQUIVALENT (exit 0)``).
 
 The clock report, the scan-enable report and the scan run leave out the 44 spare flip-flops, whose pins are tied low, and say so in their logs.
+
+Release run
+-----------
+
+The release run ``rel2`` (``release.rst``) built the same layout from a clean checkout of commit ``0156bb2``: ``eco_start`` in 80 s with the DEF hash of ``rel1``, then 26 s, 10 s, 7 s and 2 s for the patch, placement, routing and timing check, and ``finish`` in 19 s, to the DEF hash ``f35af65fd4f09751``. Its ``frozen`` check, clock report, spare, floorplan and abstract checks gave the figures above, and its whole sign-off those of ``eco1``.

@@ -116,7 +116,7 @@ Release 1.1
 
 The ``MIN_CONF`` frames at the end of the ``config`` run (``tests/cases/README.rst``) were written from the specification and the model. Before the sign-off, the bench was run on ten copies of the RTL with a planted fault in the new logic. The ``config`` run, or the ``ring`` run for the read-back and the register store, failed on nine: ``>`` for ``>=`` in the floor, the window logic reading ``MIN_CONF`` from the transfer bank or from the working bank, each of four stuck bits of the active ``MIN_CONF``, the field missing from the read-back, and one bit not stored on a write. The tenth, a ``CONF`` write in the ring edge that captures the snapshot not joining it, passes the top-level bench, and only the ring unit bench catches it. The same arm of the other transfer-bank fields was already uncovered in release 1.0.
 
-The whole sign-off of ``eco1`` (``eco.rst``) gave for the bench, coverage and mutants:
+The whole sign-off of ``eco1`` (``eco.rst``) and both sign-off runs of the release run ``rel2`` (``release.rst``) gave for the bench, coverage and mutants:
 
 .. code-block:: text
 

@@ -5,9 +5,46 @@ Releases
 Release Commit      Layout (DEF hash)    Run          Change
 ======= =========== ==================== ============ =============================================
 1.0     ``7197447`` ``4d4982c2a11f90ed`` ``rel1``     first release
+1.1     ``0156bb2`` ``f35af65fd4f09751`` ``rel2``     ``MIN_CONF``, a functional ECO on 1.0's layout
 ======= =========== ==================== ============ =============================================
 
 A release is named by its commit, and a row is added here with its release run. To build release 1.0 itself, check out commit ``7197447`` and run ``make final``. Release 1.1's ``make final`` does the same inside its first ECO step (``eco_start``) and starts from that layout.
+
+Release 1.1
+-----------
+
+``rel2`` is the release run of commit ``0156bb2``. It ran from a clean clone with an empty build folder and an empty HOME, on 8 threads: ``make signoff``, which synthesized the 1.1 RTL, rebuilt release 1.0 from commit ``7197447`` inside ``eco_start``, ran the ECO stages, wrote the views and ran every own check and the whole sign-off (54 minutes), and then ``signoff run signoff/dpd.toml --release``, where nothing may be open (24 minutes). Both ended in SIGNOFF PASS (logs kept outside the repository). ``equiv`` compared the routed netlist with the 1.1 netlist that this run synthesized again. The layout is that of ``run9``, ``eco1`` and ``eco2`` byte for byte (DEF hash ``f35af65fd4f09751``), and the release commit differs from ``run9``'s commit ``d20e4d0`` only in the record, the documents, a free input of one mutant-proof miter and the log of the mutant proofs.
+
+The release run's verdict lines:
+
+.. code-block:: text
+
+   signoff 1.6d: dpd (block, asap7); logs in build/signoff/dpd
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 146 s
+   PASS  slack        36 of 36 items passed, 161 s
+   PASS  frozen       7 of 7 items passed, 171 s
+           note: placement: frozen.except allows 705 changes
+           note: clock_tree: frozen.except allows 56 changes
+   PASS  drc          3 of 3 items passed, 1219 s
+   PASS  mutants      2 of 2 items passed, 1257 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 199 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_line_period_cycles=3910 bench_chain_latency_cycles=2 synth_cells=32232 die_area_um2=54537
+     core_area_um2=53472 cell_area_um2=7162 wire_length_um=3.0045e+05 power_mw=58.185 period_ns=0.909
+     setup_slack_ns=0.13364 hold_slack_ns=0.009617 timed_endpoints=60332 exceptions=23 excepted_endpoints=4656
+     max_delays_ns=0.909 multicycles=1
+   SIGNOFF PASS dpd: 32 passed; not applicable: antenna, levels
+
+Its ``equiv`` items: the same port bits, 90 of 90 outputs, 11,149 of 11,149 registers' next states, clocks and resets, and 2,136 of 2,136 SRAM inputs proved equal to the synthesized netlist. Its ``frozen`` figures: ``cells_added 1150 cells_removed 705 cells_resized 0 cells_moved 0 nets_rerouted 2057``, and ``placed_cells 42371``. The two checks that did not apply: ``antenna`` (the kit has no antenna rules) and ``levels`` (no macro is a hardened block). The whole sign-off of ``make signoff`` before it gave the same figures and verdict, with ``record`` compared against the record of ``run9`` in ``runs/signoff.csv`` (18 of 18).
+
+The own checks of ``make signoff`` in this run: all 8 chains shift with 0 mismatches (1,475, 1,475, 1,474, 1,475, 1,475, 1,475, 1,475 and 825 flip-flops); no unknown control output after reset; ``core_clk`` insertion 272.1 ps and skew 33.9 ps, ``ring_clk`` 183.1 ps and 16.4 ps at SS; ``scan_en`` timed to all 11,234 loads, worst setup 5,882.8 ps at SS and hold 63.3 ps at FF; SLVT 1.78%; the outline, pins, reserved M7 tracks, chains and spare flip-flops of ``check-floorplan-final``; the spare cells within 36.2 um of every logic cell; the LEF abstract and pin order equal to release 1.0's, sha256 ``4b05add495208edb`` and ``e3ced43ac598873b`` (``check-abstract``), with ``check-spares-fail`` and ``check-abstract-fail`` failing as they must; the routed netlist equivalent to the RTL (``equiv-final``); the models within 5.59 ps of the extracted block in both modes (10,080 figures); two copies closing at SS and FF; the drop at SS and FF within 0.85%; and the hand-off SDCs 0.000 ps from sign-off's worst setup and hold in both modes at SS and FF. The views written from the release commit equal the kept ones (``rebuilt``).
+
+The release run's notes are those of release 1.0 with one change: the design rule deck, on the same 116 of 578 windows, left 84,956 markers in 12 rules that stock blocks also break, which it does not judge (release 1.0: 84,532 in 11). The deck alone on release 1.0's layout, as ``eco_start`` rebuilds it, gave those 84,532 markers in 11 rules. The twelfth rule, ``LIG.LISD.S.7``, has 68 markers, all inside the ``TIELOx1`` cells that tie the spare cells' inputs, four in each of the 17 ties in the sampled windows: they lie in the kit's own drawing of that cell, which release 1.0 did not place. The other 11 rules hold 356 markers more than in release 1.0, net; where they lie was not traced. The mutant check listed the same five survivors (``function.rst``).
+
+What was not run for the release: ``make mutant-proofs`` (last run on the 1.1 RTL in 793 s, ``tools/logs/mutant-proofs.txt``). Continuous integration (``make ci``) passed on commit ``0156bb2`` in a fresh clone with an empty HOME in 374 s.
 
 Release 1.0
 -----------
