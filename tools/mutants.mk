@@ -1,6 +1,7 @@
 # Equivalence of the surviving mutants
 
 MUTANT_DIR     ?= build/mutant-proofs
+MUTANT_ROOT    ?= .
 MUTANT_CPUS    ?= 8-11
 MUTANT_PATCHES := tests/cases/mutants
 
@@ -41,8 +42,8 @@ mutant-proofs:
 	    cell_col_load_control)   job='$(cell_col_load_control_JOB)';   want='$(cell_col_load_control_WANT)' ;; \
 	    esac; \
 	    eval "set -- $$job"; scope=$$1; miter=$$2; units=$${3:-}; define=$${4:-}; \
-	    taskset -c $(MUTANT_CPUS) tools/mutant_equiv.sh $(MUTANT_PATCHES)/$$name.patch $$scope \
-	        $(MUTANT_DIR)/$$name $$miter "$$units" $$define 2>&1 | grep -v '^Warning' | tee $$log; \
+	    (cd $(MUTANT_ROOT) && taskset -c $(MUTANT_CPUS) $(CURDIR)/tools/mutant_equiv.sh $(MUTANT_PATCHES)/$$name.patch \
+	        $$scope $(abspath $(MUTANT_DIR))/$$name $$miter "$$units" $$define) 2>&1 | grep -v '^Warning' | tee $$log; \
 	    got=$$(tail -1 $$log | sed -e "s/^$$name: //"); \
 	    if [ "$$got" = "$$want" ]; then \
 	        if [ "$$got" = UNDECIDED ]; then echo "$$name: UNDECIDED, as on record; it stays a survivor"; \
