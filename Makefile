@@ -10,19 +10,23 @@ OPENROAD ?= openroad
 YOSYS    ?= yosys
 PYTHON   ?= python3
 
+# Release to build: the latest unless ECO names the folder of an earlier ECO in
+# eco/, or is empty for the base design (release 1.0)
+include eco/eco.mk
+
 # Netlist and constraints
-SYNTH_NETLIST := build/dpd/synth/dpd.v
+SYNTH_NETLIST := build/$(CONFIG)/synth/dpd.v
 export NETLIST  = $(CURDIR)/$(SYNTH_NETLIST)
 export SDC_FILE = $(CURDIR)/constraints/func.sdc
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
-        cts route_global route_detail route eco_start eco_patch eco_place eco_route eco_repair \
+        cts route_global route_detail route eco_patch eco_place eco_route eco_repair \
         finish final frozen-except picture check-floorplan \
         check-floorplan-fail early pnr-script
 
 # Synthesis
-synth:
-	@$(MAKE) --no-print-directory -f tools/tools.mk synth
+synth: $(if $(ECO),eco-source)
+	@$(MAKE) --no-print-directory -f tools/tools.mk synth SYNTH_DIR=build/$(CONFIG)/synth RTL_FILES="$(RTL_FILES)"
 
 # Layout stages, each rerun only when the content of its inputs changes
 COMMON_VARS        = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS NUM_CORES
@@ -42,7 +46,7 @@ route_detail_VARS  = SIGNAL_LAYERS
 eco_place_VARS     = ECO_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAINS TIE_LO_CELL
 eco_route_VARS     = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
 eco_repair_VARS    = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
-finish_VARS        = FILL_CELLS SC_GDS KLAYOUT_TECH SRAM_MASTER SIGNAL_LAYERS
+finish_VARS        = FINISH_FROM FINISH_FILL FILL_CELLS SC_GDS KLAYOUT_TECH SRAM_MASTER SIGNAL_LAYERS
 
 # A stage's key hashes its script, the shared procedures, its input database
 # and its settings; the stages that time hash the constraints too
@@ -77,6 +81,9 @@ endef
 
 stage_db = $(DPD_BUILD)/$(1)/$(DESIGN_NAME).odb
 
+# Base design
+ifeq ($(ECO),)
+
 floorplan: synth
 	$(call run_stage,floorplan,$(NETLIST))
 
@@ -108,30 +115,12 @@ route_detail: route_global
 
 route: route_detail
 
-# Release 1.1 is a functional ECO on the routed layout of release 1.0, which the
-# first step rebuilds from the release commit with that commit's own flow
-eco_start:
-	@dir=$(DPD_BUILD)/eco_start; key=$$(sha256sum flow/eco_start.sh | cut -d' ' -f1); \
-	if [ -f $$dir/$(DESIGN_NAME).odb ] && [ "$$(cat $$dir/inputs.sha256 2>/dev/null)" = "$$key" ]; then \
-	    echo "eco_start: inputs unchanged"; \
-	else \
-	    start=$$(date +%s); bash flow/eco_start.sh || exit 1; echo $$key > $$dir/inputs.sha256; \
-	    echo "eco_start: done in $$(( $$(date +%s) - start )) s"; \
-	fi
+else
 
-# Print the [frozen] except list of signoff/dpd.toml from the patch report: the new
-# registers, the spares and the removed gates
-frozen-except: eco_patch
-	@awk '/^Registers added/ { part = "register" } /^Gates added/ { part = "" } \
-	     /^Cells removed/ { part = "removed" } /^$$/ { if (part == "removed") part = "" } \
-	     part == "register" && /^  / { name = $$1; sub(/\[.*/, "*", name); \
-	         if (!(name in seen)) names[part] = names[part] sprintf("    \"%s\",\n", name); seen[name] = 1 } \
-	     part == "removed" && /^  / { names[part] = names[part] sprintf("    \"%s\",\n", $$1) } \
-	     END { printf "except = [\n    \"spare_*\",\n%s%s]\n", names["register"], names["removed"] }' \
-	    $(DPD_BUILD)/eco_patch/patch.rpt
-
-eco_patch: synth eco_start
-	$(call run_stage,eco_patch,$(call stage_db,eco_start) $(DPD_BUILD)/eco_start/synth.v $(NETLIST) flow/eco_patch.py)
+# Functional ECO on the routed database of the release before, with its
+# netlist, against the netlist of the patched copy
+eco_patch: synth eco-base
+	$(call run_stage,eco_patch,$(ECO_START_DB) $(ECO_OLD_NETLIST) $(NETLIST) flow/eco_patch.py)
 
 eco_place: eco_patch
 	$(call run_stage,eco_place,$(call stage_db,eco_patch) $(addprefix $(DPD_BUILD)/eco_patch/,new_cells.txt touched_nets.txt) flow/spares.tcl)
@@ -142,8 +131,29 @@ eco_route: eco_place
 eco_repair: eco_route
 	$(call run_stage,eco_repair,$(call stage_db,eco_route) $(DPD_BUILD)/eco_route/$(DESIGN_NAME).spef)
 
-finish: eco_repair
-	$(call run_stage,finish,$(call stage_db,eco_repair),final)
+# Print the [frozen] except list of the ECO's configuration from the patch report:
+# the new registers, the spares and the removed gates
+frozen-except: eco_patch
+	@awk '/^Registers added/ { part = "register" } /^Gates added/ { part = "" } \
+	     /^Cells removed/ { part = "removed" } /^$$/ { if (part == "removed") part = "" } \
+	     part == "register" && /^  / { name = $$1; sub(/\[.*/, "*", name); \
+	         if (!(name in seen)) names[part] = names[part] sprintf("    \"%s\",\n", name); seen[name] = 1 } \
+	     part == "removed" && /^  / { names[part] = names[part] sprintf("    \"%s\",\n", $$1) } \
+	     END { printf "except = [\n    \"spare_*\",\n%s%s]\n", names["register"], names["removed"] }' \
+	    $(DPD_BUILD)/eco_patch/patch.rpt
+
+# The base design's own stages and checks, whichever release is chosen
+BASE_TARGETS = floorplan scan_swap pdn place_global scan_stitch place_detail place cts route_global \
+               route_detail route picture check-floorplan check-floorplan-fail early equiv-stitched \
+               early-stitched channel-report
+
+$(BASE_TARGETS):
+	@$(MAKE) --no-print-directory $@ ECO=
+
+endif
+
+finish: $(FINISH_FROM)
+	$(call run_stage,finish,$(call stage_db,$(FINISH_FROM)),final)
 
 # Extract the routed layout for the own checks and the hand-off with the
 # extractor and via resistances that sign-off uses. The router's extractor gave
@@ -164,6 +174,8 @@ extract: finish
 
 final: extract
 
+ifeq ($(ECO),)
+
 # Picture of the placed layout
 PLACED_DEF = $(DPD_BUILD)/place_detail/$(DESIGN_NAME).def
 PICTURE    = $(DPD_BUILD)/place_detail/$(DESIGN_NAME).png
@@ -174,6 +186,8 @@ picture: place
 	    taskset -c $(PNR_CPUS) $(OPENROAD) -no_init -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1 \
 	    || { tail -20 picture.log; exit 1; }
 	@echo "picture: $(PICTURE)"
+
+endif
 
 # Picture of the routed layout for the README, cells and signal wires without the density map
 ROUTED_PICTURE = doc/layout.png
@@ -186,15 +200,21 @@ picture-routed:
 	    || { tail -20 picture.log; exit 1; }
 	@echo "picture: $(ROUTED_PICTURE)"
 
+ifeq ($(ECO),)
+
 # Floorplan and scan targets held against the placed layout
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(DPD_BUILD)/floorplan/$(DESIGN_NAME).def \
 	    --placed $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
-# The same check on the routed layout of the ECO, against release 1.0's floorplan
+endif
+
+# The same check on the routed layout of a release, against the base design's floorplan
 check-floorplan-final: final
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(DPD_BUILD)/eco_start/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(CURDIR)/build/dpd/floorplan/$(DESIGN_NAME).def \
 	    --placed $(DPD_BUILD)/final/$(DESIGN_NAME).def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+ifeq ($(ECO),)
 
 # The same check on a copy of the placed layout with chain_out_flit[5] one M4 track up; it must fail
 MOVED_PIN_DEF = $(DPD_BUILD)/check/moved_pin.def
@@ -212,8 +232,10 @@ check-floorplan-fail: place
 
 # Constraints and taps on the placed layout
 early: place
-	taskset -c $(PNR_CPUS) signoff run signoff/dpd.toml -j $(NUM_CORES) --early $(PLACED_DEF) \
-	    --out build/signoff/dpd.early-place
+	taskset -c $(PNR_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF) \
+	    --out build/signoff/$(CONFIG).early-place
+
+endif
 
 # Run a script of your own with the flow's settings, e.g. make pnr-script SCRIPT=my.tcl
 pnr-script:
@@ -222,27 +244,35 @@ pnr-script:
 # Simulation
 include tools/sim.mk
 include tools/mutants.mk
-RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+MUTANT_ROOT := $(SOURCE_DIR)
+MUTANT_DIR  := $(DPD_BUILD)/mutant-proofs
+mutant-proofs: $(if $(ECO),eco-source)
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
+XRESET_DIR := $(DPD_BUILD)/xreset
 
 .PHONY: model units bench xreset scan cases
 
-model:
-	$(PYTHON) model/test_model.py
+# The model, cases and benches of a later release run in its patched copy
+model: $(if $(ECO),eco-source)
+	cd $(SOURCE_DIR) && $(PYTHON) model/test_model.py
 
-cases:
-	$(PYTHON) tests/cases/gen_cases.py
+cases: $(if $(ECO),eco-source)
+	cd $(SOURCE_DIR) && $(PYTHON) tests/cases/gen_cases.py
 
-units:
-	@for test in tests/unit/run_*.sh; do echo "== $$test"; bash $$test || exit 1; done
+units: $(if $(ECO),eco-source)
+	@for test in $(SOURCE_DIR)/tests/unit/run_*.sh; do echo "== $$test"; bash $$test || exit 1; done
 
-bench:
-	bash tests/run_bench.sh
+bench: $(if $(ECO),eco-source)
+	bash $(SOURCE_DIR)/tests/run_bench.sh
 
-xreset:
+xreset: $(if $(ECO),eco-source)
 	$(XRESET_RECIPE)
 
+# Scan chains as the base flow stitched them, or as the ECO's placement joined its flops
+SCAN_CHAIN_FILE = $(DPD_BUILD)/$(if $(ECO),eco_place,scan_stitch)/chains.txt
+
 scan: final
-	bash tests/scan/run_scan.sh $(DPD_BUILD)/final/$(DESIGN_NAME).def $(DPD_BUILD)/eco_place/chains.txt
+	SCAN_BUILD=build/$(CONFIG)/scan bash tests/scan/run_scan.sh $(DPD_BUILD)/final/$(DESIGN_NAME).def $(SCAN_CHAIN_FILE)
 
 # Reach of the spare cells over the logic of the routed layout
 SPARES_DEF ?= $(DPD_BUILD)/final/$(DESIGN_NAME).def
@@ -261,49 +291,100 @@ check-spares-fail:
 	    cat $(DPD_BUILD)/check/spares_moved.log; echo "check-spares-fail: the moved spares were not found"; exit 1; fi
 	grep 'check-spares: FAILED xor2' $(DPD_BUILD)/check/spares_moved.log
 
-# Equivalence of the ECO's routed netlist with the RTL
+# Equivalence of the routed netlist with the RTL
+EQUIV_ARGS = SYNTH_DIR=build/$(CONFIG)/synth RTL_FILES="$(RTL_FILES)"
+
 equiv-final: final
-	@$(MAKE) --no-print-directory -f tools/tools.mk equiv-placed PLACED_NETLIST=$(DPD_BUILD)/final/$(DESIGN_NAME).v
+	@$(MAKE) --no-print-directory -f tools/tools.mk equiv-placed $(EQUIV_ARGS) PLACED_NETLIST=$(DPD_BUILD)/final/$(DESIGN_NAME).v
+
+ifeq ($(ECO),)
 
 # Equivalence of the stitched netlist after global placement with the RTL
 equiv-stitched: scan_stitch
-	@$(MAKE) --no-print-directory -f tools/tools.mk equiv-placed \
+	@$(MAKE) --no-print-directory -f tools/tools.mk equiv-placed $(EQUIV_ARGS) \
 	    PLACED_NETLIST=$(DPD_BUILD)/scan_stitch/$(DESIGN_NAME).v
 
 # Constraints and taps on the stitched layout after global placement
 early-stitched: scan_stitch
-	taskset -c $(PNR_CPUS) signoff run signoff/dpd.toml -j $(NUM_CORES) \
-	    --early $(DPD_BUILD)/scan_stitch/$(DESIGN_NAME).def --out build/signoff/dpd.early-stitch
+	taskset -c $(PNR_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) \
+	    --early $(DPD_BUILD)/scan_stitch/$(DESIGN_NAME).def --out build/signoff/$(CONFIG).early-stitch
+
+endif
 
 # Sign-off
-.PHONY: signoff signoff-function signoff-ir ci equiv-stitched early-stitched
+.PHONY: signoff signoff-release signoff-function signoff-ir ci layouts equiv-stitched early-stitched channel-report drc-compare
 
-signoff-function:
-	signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-	    --out build/signoff/dpd.function
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_CPUS ?= 0-14
+SIGNOFF_OUT   = build/signoff/$(CONFIG)
+
+signoff-function: $(if $(ECO),eco-source)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/$(CONFIG).function
 
 # The drop limit holds at SS and FF as well as at the typical corner of the whole run
 signoff-ir: final
 	for corner in SS FF; do \
-	    signoff run signoff/dpd.toml --only power,ir -D power_corner=$$corner -j $(NUM_CORES) \
-	        --out build/signoff/dpd.ir-$$corner || exit 1; \
+	    taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=$$corner \
+	        -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG).ir-$$corner || exit 1; \
 	done
 
-# The whole sign-off, with every own check of what the command does not measure.
-# SIGNOFF_ARGS passes --record or --release to the last step.
+# Own checks of what the command does not measure, on the layout of one release
+BASE_CHECKS    = check-floorplan
+ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-abstract check-abstract-fail equiv-final
+RELEASE_CHECKS = final check-layout-hash views xreset scan clock-report scan-enable-report check-vt \
+                 $(if $(ECO),$(ECO_CHECKS),$(BASE_CHECKS)) check-views two-copies signoff-ir
+
+# The whole sign-off of one release, after its own checks. SIGNOFF_ARGS passes
+# --record or --release.
 SIGNOFF_ARGS ?=
 
-signoff: final views xreset scan clock-report scan-enable-report check-vt check-floorplan-final check-spares \
-         check-spares-fail check-abstract check-abstract-fail equiv-final check-views two-copies signoff-ir
-	signoff run signoff/dpd.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+signoff-release: $(RELEASE_CHECKS)
+	set -o pipefail; taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	    $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).verdict.log
 	$(MAKE) --no-print-directory check-handoff-sdc
 
-# What continuous integration runs
-CI_STEPS = model units signoff-function xreset scan_stitch equiv-stitched early-stitched place \
-           check-floorplan check-floorplan-fail
+# Every release's layout, each ECO on the one before
+layouts:
+	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory final ECO=$$eco || exit 1; done
 
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+# One release's layout by its number, e.g. make layout-1.0
+layout-%:
+	@$(if $(filter $*,$(RELEASES)),,echo "layout-$*: no release $* of $(RELEASES)"; exit 1;) \
+	$(MAKE) --no-print-directory final ECO=$(ECO_OF_$*)
+
+# Every release signed off: the layouts one after another, then the releases
+# side by side, each on cores of its own and with its log in build/signoff
+RELEASE_NAMES = base $(ECOS)
+CPUS_base     = 0-6
+CPUS_min_conf = 7-13
+release_eco   = $(filter-out base,$(1))
+
+signoff: layouts
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory -j $(words $(RELEASE_NAMES)) $(addprefix signoff-of-,$(RELEASE_NAMES))
+
+signoff-of-%:
+	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: release $* on cores $$cpus, log in $$log"; \
+	if ! $(MAKE) --no-print-directory signoff-release ECO=$(call release_eco,$*) SIGNOFF_CPUS=$$cpus \
+	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus SIGNOFF_JOBS=7 > $$log 2>&1; then \
+	    tail -40 $$log; echo "signoff: release $* FAILED"; exit 1; fi; \
+	{ grep -E 'check-layout-hash:' $$log; grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(if $(call release_eco,$*),dpd_$*,dpd).verdict.log; \
+	  grep -E '^check-handoff-sdc: passed' $$log; } | sed "s/^/$*: /"
+
+# What continuous integration runs: the function of every release, then the
+# base design's flow through global placement with its early checks
+CI_FUNCTION = model units signoff-function xreset
+CI_FLOW     = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
+
+ci:
+	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco || exit 1; done
+	@$(MAKE) --no-print-directory $(CI_FLOW) ECO=
+	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASE_NAMES)) releases and $(words $(CI_FLOW)) flow steps passed"
+
+# Design rule markers of each release's sign-off run against release 1.0's, traced to the ECO's area
+drc-compare:
+	$(PYTHON) scripts/drc_compare.py
 
 # Worst setup path into each unit of the routed layout at SS
 stage-paths: final
@@ -313,10 +394,14 @@ stage-paths: final
 	    > $(DPD_BUILD)/report/stage_paths.log 2>&1 || { tail -20 $(DPD_BUILD)/report/stage_paths.log; exit 1; }
 	grep -A20 '^unit ' $(DPD_BUILD)/report/stage_paths.log
 
+ifeq ($(ECO),)
+
 # Cell density and global-route congestion in each SRAM channel
 channel-report: route_global
 	$(PYTHON) scripts/channel_report.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 	    --congestion $(DPD_BUILD)/route_global/congestion.rpt
+
+endif
 
 # Clock insertion delay and skew of the routed layout, one timer session a corner
 CLOCK_CORNERS = SS TT FF
@@ -376,7 +461,7 @@ check-vt:
 # Hand-off views: abstract, pin order and one timing model a mode and corner,
 # each in a session of its own, with copies of the layout, netlist, SPEF and modes
 VIEWS_DIR     = $(DPD_BUILD)/views
-VIEWS_WORK    = $(CURDIR)/build/views-work
+VIEWS_WORK    = $(DPD_BUILD)/views-work
 VIEWS_CPUS   ?= 11-14
 VIEWS_THREADS = 4
 VIEW_MODES    = func shift
@@ -417,17 +502,21 @@ views: $(FINAL_FILES)
 	@# State where the views come from; keep-views copies this with them
 	@cd $(VIEWS_DIR) && { \
 	    echo "# dpd hand-off views, written by make views from $(FINAL_DIR)"; \
-	    echo "source commit $$(git -C $(CURDIR) rev-parse --short HEAD)"; \
-	    changed=$$(git -C $(CURDIR) status --porcelain -- rtl constraints flow scripts tools design.json | wc -l); \
-	    echo "files changed against that commit in rtl, constraints, flow, scripts, tools and design.json: $$changed"; \
+	    if commit=$$(git -C $(CURDIR) rev-parse --short HEAD 2>/dev/null); then \
+	        echo "source commit $$commit"; \
+	        changed=$$(git -C $(CURDIR) status --porcelain -- rtl constraints flow scripts tools eco design.json | wc -l); \
+	        echo "files changed against that commit in rtl, constraints, flow, scripts, tools, eco and design.json: $$changed"; \
+	    else \
+	        echo "source: a tree without git history, so no commit is named"; \
+	    fi; \
 	    echo "layout key $$(cat $(DPD_BUILD)/finish/inputs.sha256) (hash of every input of the layout)"; \
 	    echo "layout $$(sha256sum < $(FINAL_DIR)/$(DESIGN_NAME).def | cut -c1-16) (dpd.def), written $$(date -u -r $(VIEWS_WORK)/layout/$(DESIGN_NAME).odb '+%F %T') UTC"; \
 	    echo; sha256sum $$(ls | grep -v '^provenance.txt$$'); } > provenance.txt
 	@echo "views: wrote $(VIEWS_DIR)"; ls $(VIEWS_DIR)
 
-# The ECO keeps the abstract and the pin order of release 1.0, byte for byte
+# An ECO keeps the abstract and the pin order of release 1.0, byte for byte
 ABSTRACT_VIEWS ?= $(VIEWS_DIR)
-ABSTRACT_START  = $(DPD_BUILD)/eco_start
+ABSTRACT_START  = views/dpd
 
 check-abstract:
 	@for view in $(DESIGN_NAME).lef $(DESIGN_NAME).pins; do \
@@ -452,14 +541,17 @@ check-abstract-fail:
 	    cat $(DPD_BUILD)/check/abstract.log; echo "check-abstract-fail: the moved pin was not found"; exit 1; fi
 	grep 'check-abstract: FAILED, $(DESIGN_NAME).lef differs' $(DPD_BUILD)/check/abstract.log
 
-# Copy the views that the repository keeps, with their provenance, into views/
+# Copy the views that the repository keeps, with their provenance, into the
+# release's folder in views/
 KEPT_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME).pins $(foreach view,$(MODEL_VIEWS),$(DESIGN_NAME)_$(view).lib) provenance.txt
+KEPT_DIR   = views/$(CONFIG)
 
 keep-views:
 	@for file in $(KEPT_VIEWS); do [ -s $(VIEWS_DIR)/$$file ] || { echo "keep-views: no $(VIEWS_DIR)/$$file"; exit 1; }; done
-	rm -f views/*.lib views/$(DESIGN_NAME).lef views/$(DESIGN_NAME).pins views/provenance.txt
-	cd $(VIEWS_DIR) && cp $(KEPT_VIEWS) $(CURDIR)/views/
-	@sed -n '1,5p' views/provenance.txt
+	mkdir -p $(KEPT_DIR)
+	rm -f $(addprefix $(KEPT_DIR)/,$(KEPT_VIEWS))
+	cd $(VIEWS_DIR) && cp $(KEPT_VIEWS) $(CURDIR)/$(KEPT_DIR)/
+	@sed -n '1,5p' $(KEPT_DIR)/provenance.txt
 
 # Liberty against extracted timing: setup, hold and clock-to-output of every
 # clocked pix, chain and ring bit, and in shift mode of every scan bit against
@@ -564,7 +656,6 @@ handoff-sdc:
 # with the kit's Liberty and the hand-off netlist and SPEF alone: worst setup
 # and hold of each mode at SS and FF within 1 ps, and the constraints as read
 # equal to those sign-off read. Arguments: mode, corner, SDC, log
-SIGNOFF_OUT          ?= build/signoff/$(DESIGN_NAME)
 HANDOFF_LIMIT_PS      = 1
 HANDOFF_CHECK_CORNERS = SS FF
 handoff_check = libs=VIEW_LIBS_$(2); log=$(4); echo "check-handoff-sdc: $(1) $(2) on $(3), log in $$log"; \

@@ -106,6 +106,6 @@ FF     66.0 mW    32.9 mW          1.07 mW               0.85%
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/dpd/views`` from the routed layout: GDS, the netlist, the SPEF (extracted as sign-off extracts it), the hand-off SDC of each mode and corner, the LEF abstract, the functional and shift Liberty models at SS, TT and FF, and the pin order (``dpd.pins``: edge, layer, position and direction of every pin, in order along each edge, then the supply straps). ``make check-views`` holds the LEF to the port list and the reserved tracks and the models to the extracted block. The LEF, the models and the pin order are also kept in ``views/``, and sign-off holds those copies equal to a fresh build. ``scan_en`` has arcs in the shift models only, because the functional constraints hold it at 0.
+``make views`` writes the hand-off set of the latest release into ``build/dpd_min_conf/views`` from its routed layout (``make views ECO=`` writes release 1.0's into ``build/dpd/views``): GDS, the netlist, the SPEF (extracted as sign-off extracts it), the hand-off SDC of each mode and corner, the LEF abstract, the functional and shift Liberty models at SS, TT and FF, and the pin order (``dpd.pins``: edge, layer, position and direction of every pin, in order along each edge, then the supply straps). ``make check-views`` holds the LEF to the port list and the reserved tracks and the models to the extracted block. The LEF, the models and the pin order are also kept in ``views/dpd_min_conf`` (``views/dpd`` for 1.0), and sign-off holds those copies equal to a fresh build. ``scan_en`` has arcs in the shift models only, because the functional constraints hold it at 0.
 
-The hand-off SDCs (``dpd_func_SS.sdc``, ``_TT``, ``_FF`` and the same three for ``shift``) are each mode's constraints with every value written out, so you need nothing but the netlist, the SPEF and the kit's Liberty files of that corner, with ``fakeram7_256x256.lib``. Times are in ps and loads in fF. The port delays count from the clock arrival at one register clock pin, given by ``-reference_pin``. That pin is the register nearest the mean clock arrival at the corner, so it differs between corners, and you must read each corner's file with that corner's Liberty. A comment above the port delays gives the mean arrival of each clock. The files set propagated clocks and on-chip variation. Turn on recovery, removal and clock-gating checks in your timer. Fill, decap and tap cells have no timing view, and the timer's black-box warnings for them can be ignored. ``make check-handoff-sdc`` times these files in a session of their own and holds the worst setup and hold at SS and FF to sign-off's within 1 ps. ``views/provenance.txt`` names the commit and layout of the kept views.
+The hand-off SDCs (``dpd_func_SS.sdc``, ``_TT``, ``_FF`` and the same three for ``shift``) are each mode's constraints with every value written out, so you need nothing but the netlist, the SPEF and the kit's Liberty files of that corner, with ``fakeram7_256x256.lib``. Times are in ps and loads in fF. The port delays count from the clock arrival at one register clock pin, given by ``-reference_pin``. That pin is the register nearest the mean clock arrival at the corner, so it differs between corners, and you must read each corner's file with that corner's Liberty. A comment above the port delays gives the mean arrival of each clock. The files set propagated clocks and on-chip variation. Turn on recovery, removal and clock-gating checks in your timer. Fill, decap and tap cells have no timing view, and the timer's black-box warnings for them can be ignored. ``make check-handoff-sdc`` times these files in a session of their own and holds the worst setup and hold at SS and FF to sign-off's within 1 ps. ``provenance.txt`` beside the kept views names the commit and layout that they come from.

@@ -189,19 +189,27 @@ Outline                     ``(7,500 + 22,344) / 0.52 = 57,392 um2``, so about 3
 Functional ECO
 --------------
 
-Release 1.1 adds ``MIN_CONF`` as a functional ECO on the routed layout of release 1.0, so that every cell of 1.0 stays where it is and the outline, pins and LEF abstract do not change. ``make final`` builds it in five steps, each a script with a checkpoint under ``build/dpd``, rerun only when the content of its inputs changes.
+Release 1.1 adds ``MIN_CONF`` as a functional ECO on the routed layout of release 1.0, so that every cell of 1.0 stays where it is and the outline, pins and LEF abstract do not change. The base design, release 1.0, keeps its own RTL, constraints, flow and configuration (``rtl/``, ``constraints/``, ``flow/``, ``signoff/dpd.toml``), and make builds its database from the checkout alone. Each later release is an ECO in a folder of ``eco/`` with its own sign-off configuration, and builds in a folder of its own:
+
+======= ============ ======================== =============================== ========================
+Release ECO          Build folder             Configuration                   Starts from
+======= ============ ======================== =============================== ========================
+1.0     none         ``build/dpd``            ``signoff/dpd.toml``            the RTL
+1.1     ``min_conf`` ``build/dpd_min_conf``   ``signoff/dpd_min_conf.toml``   1.0's routed database
+======= ============ ======================== =============================== ========================
+
+An ECO folder holds the RTL change and the test change as patches (``rtl.patch``, ``tests.patch``), the settings of that ECO alone (``eco.mk``), and the design description that points the sign-off at the patched copy (``design.json``). ``make eco-source ECO=min_conf`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json`` of the release before into ``build/dpd_min_conf/src`` and applies the patches there. The model, the benches and synthesis of that release read the copy. The ECO's steps are the scripts of ``flow/`` below, given the ECO's start database and build folder by make, so that a later ECO on this one uses them as they are.
 
 =============== ======================= ===============================================================================
 Step            Script                  Work
 =============== ======================= ===============================================================================
-``eco_start``   ``flow/eco_start.sh``   Rebuilds release 1.0 from commit ``7197447`` with that commit's own flow and settings, and stops unless its DEF hash is ``4d4982c2a11f90ed``. A checkout without that commit stops here with that reason. Keeps the routed database (``route_detail``), its netlist and its floorplan
-``eco_patch``   ``flow/eco_patch.tcl``  Synthesizes the 1.1 RTL with the settings of 1.0 and runs ``flow/eco_patch.py``, which compares the two netlists register by register and copies the changed cones into the routed database
-``eco_place``   ``flow/eco_place.tcl``  Places the new cells with every cell of 1.0 locked, hooks the new flip-flops into the clock tree and the scan chains, buffers the patch's own nets, and places the spare cells
+``eco_patch``   ``flow/eco_patch.tcl``  Reads the start database (1.0's ``route_detail``, before fill), synthesizes the patched copy with the settings of 1.0, and runs ``flow/eco_patch.py``, which compares that netlist with the start's register by register and copies the changed cones into the database
+``eco_place``   ``flow/eco_place.tcl``  Places the new cells with every cell of the start locked, hooks the new flip-flops into the clock tree and the scan chains, buffers the patch's own nets, and places the spare cells
 ``eco_route``   ``flow/eco_route.tcl``  Destroys the wires of every net whose pins changed or moved, routes them again globally (stopping on any overflow), then in detail, and extracts
 ``eco_repair``  ``flow/eco_repair.tcl`` Repairs setup or hold on the paths that miss on the extracted routes, if any, and routes their nets again. Otherwise it only passes the database on
 =============== ======================= ===============================================================================
 
-The finish stage (fill, GDS, picture) and the extraction, views and checks then run as in release 1.0. To build release 1.0 itself, check out commit ``7197447`` and run ``make final`` there. ``eco_start`` does exactly that in ``build/dpd/release-1.0``.
+The finish stage then fills the rows (``FINISH_FROM`` and ``FINISH_FILL`` in ``eco.mk``), and the extraction, views and checks run as for release 1.0. ``make final`` builds the latest release, with every release before it. ``make layout-1.0`` and ``make layout-1.1`` build one release, and ``ECO=`` (empty) or ``ECO=min_conf`` chooses the release for any other target. ``make check-layout-hash`` compares the routed DEF with the released one: ``4d4982c2a11f90ed`` for 1.0 and ``f35af65fd4f09751`` for 1.1.
 
 The patch
 ~~~~~~~~~
@@ -215,7 +223,18 @@ New registers are made as the scan flip-flop of their drive. Each takes its cloc
 What the ECO may change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``[frozen]`` section of ``signoff/dpd.toml`` compares the final layout with release 1.0's routed DEF and keeps placement, pins, pin order, outline, ports and the clock tree. Its ``except`` list holds the spare cells, the 12 new registers (new clock sinks) and the removed gates. ``make frozen-except`` prints that list from the patch report, and the check fails on an unlisted change and on a name that matches nothing. ``make check-abstract`` compares the LEF abstract and the pin order with release 1.0's.
+The ``[frozen]`` section of ``signoff/dpd_min_conf.toml`` compares the final layout with release 1.0's routed DEF (``build/dpd/route_detail/dpd.def``) and keeps placement, pins, pin order, outline, ports and the clock tree. Its ``except`` list holds the spare cells, the 12 new registers (new clock sinks) and the removed gates. ``make frozen-except`` prints that list from the patch report, and the check fails on an unlisted change and on a name that matches nothing. ``make check-abstract`` compares the LEF abstract and the pin order with release 1.0's kept views (``views/dpd``).
+
+The configuration also bounds the frozen check's figures:
+
+================= ======= ==========================================================================================
+Figure            Bound   Derivation
+================= ======= ==========================================================================================
+``cells_moved``   0       every cell of the start is locked while the new cells are placed
+``cells_resized`` 0       repair sizes only the patch's own cells
+``cells_added``   1,187   the patch's 12 registers and 592 gates, 418 spares with 44 ties, and repair buffers on the patch's nets of at most 20% of its 604 cells (121; this release took 84)
+``nets_rerouted`` 2,198   1.5 times the 1,465 nets that placement leaves touched, since the detailed router also rewires neighbours of the nets that it routes again (this release: 2,057)
+================= ======= ==========================================================================================
 
 Spare cells
 -----------

@@ -64,9 +64,6 @@ export SCAN_CHAINS      = 8
 export SCAN_ENABLE_FANOUT = 32
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 15
-# Setup margin of the ECO's repair of its own nets: release 1.0 left 118 ps at
-# detailed routing, and the patch is to give none of it away
-export ECO_SETUP_MARGIN = 120
 
 # Clock tree
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -3,7 +3,9 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage eco_start 0
+log_step "reading $::env(ECO_START_DB)"
+read_libraries
+read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dir [stage_dir eco_patch]
@@ -13,7 +15,7 @@ file mkdir $dir
 write_verilog $dir/layout.v
 log_step "computing the patch"
 exec python3 [file dirname [info script]]/eco_patch.py \
-    --old [stage_dir eco_start]/synth.v --new $::env(NETLIST) --layout $dir/layout.v \
+    --old $::env(ECO_OLD_NETLIST) --new $::env(NETLIST) --layout $dir/layout.v \
     --lef {*}$::env(SC_LEFS) {*}$::env(MACRO_LEFS) --lib {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS) \
     --tcl $dir/patch.tcl --report $dir/patch.rpt --cells $dir/new_cells.txt >@ stdout 2>@ stderr
 

@@ -3,12 +3,14 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage eco_repair
+load_stage $::env(FINISH_FROM)
 set final [stage_dir final]
 file mkdir $final
 
-# Fill the rows
-filler_placement $::env(FILL_CELLS)
+# Fill the rows, unless the start was filled already
+if {$::env(FINISH_FILL)} {
+    filler_placement $::env(FILL_CELLS)
+}
 connect_supplies
 check_placement
 

@@ -28,7 +28,6 @@ TEXTURE_BITS = 16
 WSUM_BITS = 25
 DSUM_BITS = 34
 WEIGHT_MAX = (1 << 24) - 1
-MIN_CONF_STEP = 16
 
 CELL_TYPE = 0
 WINDOW_TYPE = 1
@@ -91,12 +90,11 @@ class Config:
     gain: int = 0
     shift: int = 0
     texture_floor: int = 0
-    min_conf: int = 0
     windows: list = field(default_factory=lambda: [Window() for _ in range(8)])
 
     def check(self):
         for name, value, top in (("COPY_ID", self.copy_id, 3), ("GAIN", self.gain, 255),
-                                 ("SHIFT", self.shift, 15), ("MIN_CONF", self.min_conf, 15),
+                                 ("SHIFT", self.shift, 15),
                                  ("TEXTURE_FLOOR", self.texture_floor, 65535)):
             if not 0 <= value <= top:
                 raise ValueError(f"{name} {value} outside 0 to {top}")
@@ -113,12 +111,8 @@ class Config:
                           enable=bool(col >> 31 & 1))
                    for col, row in zip(rect_col, rect_row)]
         return cls(enable=bool(ctrl & 1), copy_id=(ctrl >> 4) & 3,
-                   gain=conf & 0xFF, shift=(conf >> 8) & 0xF, min_conf=(conf >> 12) & 0xF,
+                   gain=conf & 0xFF, shift=(conf >> 8) & 0xF,
                    texture_floor=(conf >> 16) & 0xFFFF, windows=windows)
-
-    def confidence_floor(self):
-        """Least confidence with which a cell enters the window sums (16 x MIN_CONF)."""
-        return MIN_CONF_STEP * self.min_conf
 
 
 # Census, texture and cost
@@ -266,16 +260,14 @@ def finalize(sums, texture_sums, config, shifts=32):
 
 # Windows
 
-def window_sums(cells, window, floor=0):
-    """Wsum and Dsum of the cells inside one window whose confidence is at least floor."""
+def window_sums(cells, window):
+    """Wsum and Dsum of the cells inside one window."""
     rows, cols = cells.confidence.shape
     if window.row0 > window.row1 or window.col0 > window.col1:
         return 0, 0
     region = (slice(window.row0, min(rows, window.row1 + 1)),
               slice(window.col0, min(cols, window.col1 + 1)))
     confidence = cells.confidence[region]
-    # a cell below the floor enters no window sum, and its cell flit is unchanged
-    confidence = np.where(confidence >= floor, confidence, 0)
     weight_sum = int(confidence.sum())
     disparity_sum = int((confidence * cells.disparity[region]).sum())
     assert weight_sum < 1 << WSUM_BITS
@@ -355,7 +347,7 @@ def window_flits(cells, config):
     flits = []
     for index, window in enumerate(config.windows):
         if window.enable:
-            disparity, weight = window_result(*window_sums(cells, window, config.confidence_floor()))
+            disparity, weight = window_result(*window_sums(cells, window))
             flits.append(window_flit(config.copy_id, index, disparity, weight))
     return flits
 

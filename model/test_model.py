@@ -336,87 +336,6 @@ def test_windows():
     equal("a window past the frame is empty", dpd.window_sums(small, dpd.Window(5, 9, 0, 1, True)), (0, 0))
 
 
-def test_min_conf():
-    section("window confidence floor (MIN_CONF)")
-    equal("MIN_CONF resets to 0", dpd.Config().min_conf, 0)
-    equal("MIN_CONF 0 gives floor 0", config().confidence_floor(), 0)
-    equal("MIN_CONF 1 gives floor 16", config(min_conf=1).confidence_floor(), 16)
-    equal("MIN_CONF 15 gives floor 240", config(min_conf=15).confidence_floor(), 240)
-    for value in (-1, 16):
-        try:
-            config(min_conf=value).check()
-            check(f"MIN_CONF {value} is refused", False, "accepted")
-        except ValueError:
-            check(f"MIN_CONF {value} is refused", True)
-    for value in range(16):
-        equal(f"CONF[15:12] = {value} decodes to MIN_CONF {value}",
-              dpd.Config.from_registers(0, value << 12, [0] * 8, [0] * 8).min_conf, value)
-    equal("CONF[15:12] leaves GAIN, SHIFT and TEXTURE_FLOOR alone",
-          dpd.Config.from_registers(0, 0xFFFF_F0FF | 0x0000_0F00, [0] * 8, [0] * 8),
-          dpd.Config(gain=255, shift=15, min_conf=15, texture_floor=65535))
-
-    # one row of cells with confidences around the floors of 16 and 32
-    confidence = np.array([[0, 15, 16, 17, 31, 32, 255, 240, 239]], dtype=np.int64)
-    disparity = np.array([[100, -200, 30, -40, 50, -60, 70, -80, 90]], dtype=np.int64)
-    row = dpd.Cells(s0=None, edge=None, curvature=None, offset=None,
-                    disparity=disparity, confidence=confidence)
-    every = dpd.Window(0, 8, 0, 0, True)
-
-    def hand(floor):
-        keep = confidence[0] >= floor
-        return int(confidence[0][keep].sum()), int((confidence[0] * disparity[0])[keep].sum())
-
-    for floor in (0, 16, 32, 240, 256):
-        equal(f"window sums over cells at or above {floor}", dpd.window_sums(row, every, floor), hand(floor))
-    equal("a cell at exactly 16 x MIN_CONF enters the sums",
-          dpd.window_sums(row, dpd.Window(2, 2, 0, 0, True), 16), (16, 16 * 30))
-    equal("a cell one below 16 x MIN_CONF stays out",
-          dpd.window_sums(row, dpd.Window(1, 1, 0, 0, True), 16), (0, 0))
-    equal("confidence 240 enters at MIN_CONF 15, 239 does not",
-          dpd.window_sums(row, dpd.Window(7, 8, 0, 0, True), 240), (240, 240 * -80))
-
-    # through the window flits: every cell below the floor gives disparity 0 and weight 0
-    windows = [dpd.Window(0, 8, 0, 0, True), dpd.Window(0, 1, 0, 0, True),
-               dpd.Window(6, 6, 0, 0, True)] + [dpd.Window()] * 5
-    flits = {m: [dpd.decode_flit(f) for f in dpd.window_flits(row, config(min_conf=m, windows=windows))]
-             for m in (0, 1, 2, 15)}
-    low = dict(copy_id=1, type="window", index=1, disparity=0, weight=0)
-    equal("MIN_CONF 0 takes every cell", flits[0][0]["weight"], int(confidence.sum()))
-    equal("a window whose every cell is below the floor gives disparity 0 and weight 0", flits[1][1], low)
-    equal("MIN_CONF 2 leaves the window of cells 0 and 1 empty", flits[2][1], low)
-    equal("MIN_CONF 15 keeps the cell of 255 alone in window 2", flits[15][2],
-          dict(copy_id=1, type="window", index=2, disparity=70, weight=255))
-    equal("MIN_CONF 15 over the row keeps 255 and 240",
-          (flits[15][0]["disparity"], flits[15][0]["weight"]),
-          (dpd.trunc_div(255 * 70 + 240 * -80, 495), 495))
-    equal("every enabled window still sends a flit under any floor",
-          [len(flits[m]) for m in flits], [3, 3, 3, 3])
-
-    # a whole frame: the cell flits are the same under every floor, the window flits follow it
-    left, right = random_frame(np.random.default_rng(5), 32, 134)
-    setup = config(gain=64, shift=8, windows=[dpd.Window(0, 5, 0, 1, True)] * 8)
-    cells = dpd.frame_cells(left, right, setup)
-    base = dpd.frame_flits(left, right, setup)
-    count = cells.confidence.size
-    spread = sorted(set(int(v) for v in cells.confidence.ravel()))
-    check("the frame's confidences spread over several floors", len(spread) > 4 and spread[0] < 240,
-          f"confidences {spread}")
-    for m in (6, 14, 15):
-        other = dpd.frame_flits(left, right, config(gain=64, shift=8, min_conf=m, windows=setup.windows))
-        equal(f"MIN_CONF {m} leaves the cell flits alone", other[:count], base[:count])
-        equal(f"MIN_CONF {m} leaves the frame-end flit alone", other[-1], base[-1])
-        weight, total = dpd.window_sums(cells, setup.windows[0], 16 * m)
-        equal(f"MIN_CONF {m} window flit from the kept cells", other[count],
-              dpd.window_flit(1, 0, *dpd.window_result(weight, total)))
-        check(f"MIN_CONF {m} changes the window flit of this frame", other[count] != base[count])
-    engine = dpd.Engine(config=config(gain=64, shift=8, min_conf=14, windows=setup.windows))
-    engine.feed_frame(left, right)
-    record = engine.frames[0]
-    equal("the Engine takes MIN_CONF from the frame's configuration", record.flits,
-          dpd.frame_flits(left, right, record.config))
-    equal("flits_with() applies another configuration's MIN_CONF", record.flits_with(setup), base)
-
-
 def test_flits():
     section("flit fields")
     equal("cell flit bit positions", dpd.cell_flit(3, 510, 252, -256, 255, 1), 0x3FF7E601FF)
@@ -437,8 +356,6 @@ def test_flits():
                                     [0x0012_0003] + [0] * 7),
           dpd.Config(enable=True, copy_id=2, gain=7, shift=10, texture_floor=1000,
                      windows=[dpd.Window(2, 5, 3, 18, True)] + [dpd.Window()] * 7))
-    equal("registers decode MIN_CONF from CONF[15:12]",
-          dpd.Config.from_registers(0x21, 0x03E8_9A07, [0] * 8, [0] * 8).min_conf, 9)
 
 
 def one_frame(engine_config, left, right, cycles):
@@ -708,7 +625,6 @@ def main():
     test_parabola()
     test_confidence()
     test_windows()
-    test_min_conf()
     test_flits()
     test_stream(rng)
     test_errors(rng)

@@ -287,7 +287,6 @@ module dpd #(
     wire [7:0]   cfg_gain;
     wire [3:0]   cfg_shift;
     wire [15:0]  cfg_floor;
-    wire [3:0]   cfg_min_conf;
     wire [279:0] cfg_rect;
 
     // Finalizer
@@ -353,7 +352,6 @@ module dpd #(
         .cell_frame_abort(cell_frame_abort),
         .cfg_enable      (cfg_enable),
         .cfg_copy_id     (cfg_copy_id),
-        .cfg_min_conf    (cfg_min_conf),
         .cfg_rect        (cfg_rect),
         .err_event       ({overflow_event, input_err_event}),
         .local_valid     (local_valid),
@@ -388,7 +386,6 @@ module dpd #(
     wire [7:0]   transfer_gain;
     wire [3:0]   transfer_shift;
     wire [15:0]  transfer_floor;
-    wire [3:0]   transfer_min_conf;
     wire [279:0] transfer_rect;
     wire [7:0]   transfer_tag;
     wire         status_request;
@@ -410,7 +407,6 @@ module dpd #(
         .transfer_gain   (transfer_gain),
         .transfer_shift  (transfer_shift),
         .transfer_floor  (transfer_floor),
-        .transfer_min_conf(transfer_min_conf),
         .transfer_rect   (transfer_rect),
         .transfer_tag    (transfer_tag),
         .status_request  (status_request),
@@ -437,7 +433,6 @@ module dpd #(
         .transfer_gain   (transfer_gain),
         .transfer_shift  (transfer_shift),
         .transfer_floor  (transfer_floor),
-        .transfer_min_conf(transfer_min_conf),
         .transfer_rect   (transfer_rect),
         .transfer_tag    (transfer_tag),
         .status_request  (status_request),
@@ -448,7 +443,6 @@ module dpd #(
         .cfg_gain        (cfg_gain),
         .cfg_shift       (cfg_shift),
         .cfg_floor       (cfg_floor),
-        .cfg_min_conf    (cfg_min_conf),
         .cfg_rect        (cfg_rect)
     );
 

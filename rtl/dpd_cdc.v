@@ -18,7 +18,6 @@ module dpd_cdc (
     input  wire [7:0]   transfer_gain,
     input  wire [3:0]   transfer_shift,
     input  wire [15:0]  transfer_floor,
-    input  wire [3:0]   transfer_min_conf,
     input  wire [279:0] transfer_rect,
     input  wire [7:0]   transfer_tag,
     output reg          status_request,
@@ -29,7 +28,6 @@ module dpd_cdc (
     output reg  [7:0]   cfg_gain,
     output reg  [3:0]   cfg_shift,
     output reg  [15:0]  cfg_floor,
-    output reg  [3:0]   cfg_min_conf,
     output reg  [279:0] cfg_rect
 );
 
@@ -93,7 +91,6 @@ module dpd_cdc (
             cfg_gain <= 8'd0;
             cfg_shift <= 4'd0;
             cfg_floor <= 16'd0;
-            cfg_min_conf <= 4'd0;
             cfg_rect <= 280'd0;
             loaded_tag <= 8'd0;
             loaded <= 1'b0;
@@ -103,7 +100,6 @@ module dpd_cdc (
             cfg_gain <= transfer_gain;
             cfg_shift <= transfer_shift;
             cfg_floor <= transfer_floor;
-            cfg_min_conf <= transfer_min_conf;
             cfg_rect <= transfer_rect;
             loaded_tag <= transfer_tag;
             loaded <= 1'b1;

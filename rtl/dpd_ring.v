@@ -15,7 +15,6 @@ module dpd_ring (
     output reg  [7:0]   transfer_gain,
     output reg  [3:0]   transfer_shift,
     output reg  [15:0]  transfer_floor,
-    output reg  [3:0]   transfer_min_conf,
     output reg  [279:0] transfer_rect,
     output reg  [7:0]   transfer_tag,
     input  wire         status_request,
@@ -102,7 +101,6 @@ module dpd_ring (
     reg [7:0]  conf_gain;
     reg [3:0]  conf_shift;
     reg [15:0] conf_floor;
-    reg [3:0]  conf_min_conf;
 
     dpd_clock_gate u_ctrl_gate (
         .clk        (clk),
@@ -133,12 +131,10 @@ module dpd_ring (
             conf_gain <= 8'd0;
             conf_shift <= 4'd0;
             conf_floor <= 16'd0;
-            conf_min_conf <= 4'd0;
         end else begin
             conf_gain <= packet_data[7:0];
             conf_shift <= packet_data[11:8];
             conf_floor <= packet_data[31:16];
-            conf_min_conf <= packet_data[15:12];
         end
     end
 
@@ -234,7 +230,6 @@ module dpd_ring (
         transfer_gain <= write_conf ? packet_data[7:0] : conf_gain;
         transfer_shift <= write_conf ? packet_data[11:8] : conf_shift;
         transfer_floor <= write_conf ? packet_data[31:16] : conf_floor;
-        transfer_min_conf <= write_conf ? packet_data[15:12] : conf_min_conf;
         transfer_rect <= rect_next;
         transfer_tag <= commit_tag_next;
     end
@@ -299,7 +294,7 @@ module dpd_ring (
         if (select_ctrl)
             read_value = {26'd0, ctrl_copy_id, 3'd0, ctrl_enable};
         if (select_conf)
-            read_value = {conf_floor, conf_min_conf, conf_shift, conf_gain};
+            read_value = {conf_floor, 4'd0, conf_shift, conf_gain};
         if (select_commit)
             read_value = {22'd0, snapshot_held, commit_pending, commit_tag};
         if (select_group)

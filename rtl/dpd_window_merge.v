@@ -13,7 +13,6 @@ module dpd_window_merge (
     input  wire         cell_frame_abort,
     input  wire         cfg_enable,
     input  wire [1:0]   cfg_copy_id,
-    input  wire [3:0]   cfg_min_conf,
     input  wire [279:0] cfg_rect,
     input  wire [7:0]   err_event,
     output reg          local_valid,
@@ -90,11 +89,9 @@ module dpd_window_merge (
     wire [24:0]  weight_next   = weight + {17'd0, held_confidence};
     wire [33:0]  sum_next      = sum + {{16{product[17]}}, product};
 
-    // Visit the eight windows once per cell. A cell below the confidence floor of 16 x MIN_CONF
-    // enters no window; since the floor is a multiple of 16, the upper nibble decides.
+    // Visit the eight windows once per cell
     reg  accumulating;
-    wire above_floor = (held_confidence[7:4] >= cfg_min_conf);
-    wire hit         = accumulating & rect_enable & covered & above_floor;
+    wire hit = accumulating & rect_enable & covered;
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -8,7 +8,7 @@ Release Commit      Layout (DEF hash)    Run          Change
 1.1     ``0156bb2`` ``f35af65fd4f09751`` ``rel2``     ``MIN_CONF``, a functional ECO on 1.0's layout
 ======= =========== ==================== ============ =============================================
 
-A release is named by its commit, and a row is added here with its release run. To build release 1.0 itself, check out commit ``7197447`` and run ``make final``. Release 1.1's ``make final`` does the same inside its first ECO step (``eco_start``) and starts from that layout.
+A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, and ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
 
 Release 1.1
 -----------
@@ -42,7 +42,7 @@ Its ``equiv`` items: the same port bits, 90 of 90 outputs, 11,149 of 11,149 regi
 
 The own checks of ``make signoff`` in this run: all 8 chains shift with 0 mismatches (1,475, 1,475, 1,474, 1,475, 1,475, 1,475, 1,475 and 825 flip-flops); no unknown control output after reset; ``core_clk`` insertion 272.1 ps and skew 33.9 ps, ``ring_clk`` 183.1 ps and 16.4 ps at SS; ``scan_en`` timed to all 11,234 loads, worst setup 5,882.8 ps at SS and hold 63.3 ps at FF; SLVT 1.78%; the outline, pins, reserved M7 tracks, chains and spare flip-flops of ``check-floorplan-final``; the spare cells within 36.2 um of every logic cell; the LEF abstract and pin order equal to release 1.0's, sha256 ``4b05add495208edb`` and ``e3ced43ac598873b`` (``check-abstract``), with ``check-spares-fail`` and ``check-abstract-fail`` failing as they must; the routed netlist equivalent to the RTL (``equiv-final``); the models within 5.59 ps of the extracted block in both modes (10,080 figures); two copies closing at SS and FF; the drop at SS and FF within 0.85%; and the hand-off SDCs 0.000 ps from sign-off's worst setup and hold in both modes at SS and FF. The views written from the release commit equal the kept ones (``rebuilt``).
 
-The release run's notes are those of release 1.0 with one change: the design rule deck, on the same 116 of 578 windows, left 84,956 markers in 12 rules that stock blocks also break, which it does not judge (release 1.0: 84,532 in 11). The deck alone on release 1.0's layout, as ``eco_start`` rebuilds it, gave those 84,532 markers in 11 rules. The twelfth rule, ``LIG.LISD.S.7``, has 68 markers, all inside the ``TIELOx1`` cells that tie the spare cells' inputs, four in each of the 17 ties in the sampled windows: they lie in the kit's own drawing of that cell, which release 1.0 did not place. The other 11 rules hold 356 markers more than in release 1.0, net; where they lie was not traced. The mutant check listed the same five survivors (``function.rst``).
+The release run's notes are those of release 1.0 with one change: the design rule deck, on the same 116 of 578 windows, left 84,956 markers in 12 rules that stock blocks also break, which it does not judge (release 1.0: 84,532 in 11). The deck alone on release 1.0's layout, as ``eco_start`` rebuilds it, gave those 84,532 markers in 11 rules. The twelfth rule, ``LIG.LISD.S.7``, has 68 markers, all inside the ``TIELOx1`` cells that tie the spare cells' inputs, four in each of the 17 ties in the sampled windows: they lie in the kit's own drawing of that cell, which release 1.0 did not place. The other 11 rules hold 356 markers more than in release 1.0, net. ``scripts/drc_compare.py`` traced them on the reports of ``rel2`` and of the deck's run on release 1.0, matching the markers of both runs by rule and place and holding each count to the run's report: 84,103 match exactly and 40 more within 0.1 um. Of the 1,202 markers that match nothing in the 12 rules (813 new, 389 gone), 1,201 lie within 1 um of a cell that the ECO added or removed or of a net that it routed again, an area that holds 17% of release 1.0's markers. The cell rules grew by 72 (``LIG.S.4-5`` +27 and ``M1.S.2`` +28 on the new and spare scan flip-flops, ``V0.S.1`` +17 on the spare ties), and the wire rules by 284, on the rerouted nets' own layers (``V5.M6.AUX.2`` +238, ``M4.S.5`` +48). The one marker outside that area is a ``V5.M6.AUX.2`` marker at (198.636, 50.000) um, beside net ``_04732_``, which the detailed router rewired although the ECO did not touch it. With a margin of 0.25 um in place of 1 um, 26 markers fall outside, all of that rule. The mutant check listed the same five survivors (``function.rst``).
 
 What was not run for the release: ``make mutant-proofs`` (last run on the 1.1 RTL in 793 s, ``tools/logs/mutant-proofs.txt``). Continuous integration (``make ci``) passed on commit ``0156bb2`` in a fresh clone with an empty HOME in 374 s.
 

@@ -1,17 +1,33 @@
 name,figure,value
 dpd,bench_chain_latency_cycles,2
 dpd,bench_line_period_cycles,3910
-dpd,cell_area_um2,7161.96
+dpd,cell_area_um2,7098.26
 dpd,core_area_um2,53472
 dpd,die_area_um2,54537.1
-dpd,excepted_endpoints,4656
+dpd,excepted_endpoints,4640
 dpd,exceptions,23
-dpd,hold_slack_ns,0.009617
+dpd,hold_slack_ns,0.00962
 dpd,max_delays_ns,0.909
 dpd,multicycles,1
 dpd,period_ns,0.909
-dpd,power_mw,58.1852
-dpd,setup_slack_ns,0.133642
-dpd,synth_cells,32232
-dpd,timed_endpoints,60332
-dpd,wire_length_um,300449
+dpd,power_mw,58.1817
+dpd,setup_slack_ns,0.133681
+dpd,synth_cells,32276
+dpd,timed_endpoints,60272
+dpd,wire_length_um,298607
+dpd_min_conf,bench_chain_latency_cycles,2
+dpd_min_conf,bench_line_period_cycles,3910
+dpd_min_conf,cell_area_um2,7161.96
+dpd_min_conf,core_area_um2,53472
+dpd_min_conf,die_area_um2,54537.1
+dpd_min_conf,excepted_endpoints,4656
+dpd_min_conf,exceptions,23
+dpd_min_conf,hold_slack_ns,0.009617
+dpd_min_conf,max_delays_ns,0.909
+dpd_min_conf,multicycles,1
+dpd_min_conf,period_ns,0.909
+dpd_min_conf,power_mw,58.1852
+dpd_min_conf,setup_slack_ns,0.133642
+dpd_min_conf,synth_cells,32232
+dpd_min_conf,timed_endpoints,60332
+dpd_min_conf,wire_length_um,300449

@@ -251,7 +251,6 @@
         case (name)
             "workload": return 260000;
             "sweep":    return 700000;
-            "config":   return 400000;
             default:    return 250000;
         endcase
     endfunction

@@ -17,16 +17,14 @@
         figures_wanted = 1'b1;
     endtask
 
-    // A new configuration every frame at VBMIN, then commits around a ring reset, then MIN_CONF
+    // A new configuration every frame at VBMIN, then commits around a ring reset
     task automatic run_config();
         logic [31:0] value;
-        int lead_in;
-        lead_in = int'(frame_mem[0][63:32]);
         west_mode = 1;
         write_config(0);
         commit_and_load(0);
         fork
-            drive_frames(0, lead_in - 1);
+            drive_frames(0, frame_total - 1);
         join_none
 
         // commit the next frame's bank during each frame
@@ -80,7 +78,7 @@
             fail("bench: late commit ended after the last pixel of frame 8");
 
         // texture floor at the texture sum of every cell, then one above it
-        for (int index = lead_in - 3; index < lead_in - 1; index++) begin
+        for (int index = frame_total - 3; index < frame_total - 1; index++) begin
             wait_line(index, 0);
             wait_loaded(config_tag(index - 2));
             write_config(index - 1);
@@ -88,12 +86,9 @@
             if (frame_done[index])
                 fail($sformatf("bench: commit %0d ended after the last pixel of frame %0d", index - 1, index));
         end
-        wait_frame_flits(lead_in - 1);
+        wait_frame_flits(frame_total - 1);
         check_register();
         check_register();
-        wait_driver_idle();
-        min_conf_frames(lead_in, int'(frame_mem[0][95:64]), int'(frame_mem[0][127:96]),
-                        int'(frame_mem[0][159:128]));
     endtask
 
     // Rectangle halves around frame ends, with and without commit
@@ -189,7 +184,7 @@
         // implemented bits of every writable register
         note("register masks");
         addresses = '{CTRL, CONF, GROUP};
-        masks = '{32'h0000_0031, 32'hFFFF_FFFF, 32'h0000_000F};
+        masks = '{32'h0000_0031, 32'hFFFF_0FFF, 32'h0000_000F};
         for (int k = 0; k < 8; k++) begin
             addresses.push_back(RECT + 8'(2 * k));
             masks.push_back(32'h8000_FFFF);
@@ -228,9 +223,9 @@
         ring_expect("broadcast write", ring_packet(0, 0, 7, 1, 1, GROUP, 32'h0000_0005),
                     ring_packet(1, 0, 7, 1, 1, GROUP, 32'h0000_0005));
         reg_expect(GROUP, 32'h5);
-        ring_expect("broadcast write already served", ring_packet(1, 0, 2, 1, 1, CONF, 32'h0003_9210),
-                    ring_packet(1, 0, 2, 1, 1, CONF, 32'h0003_9210));
-        reg_expect(CONF, 32'h0003_9210);
+        ring_expect("broadcast write already served", ring_packet(1, 0, 2, 1, 1, CONF, 32'h0003_0210),
+                    ring_packet(1, 0, 2, 1, 1, CONF, 32'h0003_0210));
+        reg_expect(CONF, 32'h0003_0210);
         ring_expect("broadcast write to STATUS", ring_packet(0, 0, 1, 1, 1, STATUS, 32'h0000_00FF),
                     ring_packet(1, 1, 1, 1, 1, STATUS, 32'h0000_00FF));
         ring_expect("broadcast write to unknown", ring_packet(0, 0, 0, 1, 1, 8'h30, 32'h0000_00FF),
@@ -832,52 +827,5 @@
         if (met == 0)
             fail("no commit of the sweep met the engine's read of the transfer bank");
         wait_frame_flits(frame_total - 1);
-        check_register();
-    endtask
-
-    // MIN_CONF through the banks, from a lead-in frame under the last bank (frame lead_in) on. Each
-    // frame takes the bank committed in the frame before, after that frame's first cell row, so a
-    // design that read MIN_CONF from the working or transfer bank would apply it to the later rows
-    // of the frame. In one frame only CONF is written, with no commit, and the next frame must keep
-    // its bank; the commit follows in that frame.
-    task automatic min_conf_frames(int lead_in, int first_config, int commit_line, int bank_frame);
-        note($sformatf("MIN_CONF frames %0d to %0d, configurations from %0d", lead_in + 1, frame_total - 1,
-                       first_config));
-        fork
-            drive_frames(lead_in, frame_total - 1);
-        join_none
-
-        // the change made during frame lead_in + 1 + k, for k from -1, is the one for MIN_CONF frame k + 1
-        for (int k = -1; k < frame_total - lead_in - 2; k++) begin
-            int index;
-            int active;
-            index = lead_in + 1 + k;
-            active = k <= bank_frame ? k : k - 1;
-            wait_line(index, commit_line);
-            wait_loaded(config_tag(first_config + active));
-            if (k == bank_frame) begin
-                write_slot(first_config + active + 1, 1);
-                note($sformatf("CONF %08h written without a commit in frame %0d line %0d",
-                               config_word(first_config + active + 1, 1), index, drive_line));
-            end else begin
-                if (k != bank_frame + 1)
-                    write_config(first_config + active + 1);
-                commit(config_tag(first_config + active + 1));
-                note($sformatf("configuration %0d (CONF %08h) committed in frame %0d line %0d",
-                               first_config + active + 1, config_word(first_config + active + 1, 1), index,
-                               drive_line));
-                if (k == -1)
-                    check_register();
-            end
-
-            // the change began after cell row 0 took its last sums (line 18), and must end before
-            // cell row 1 takes its own (line 34)
-            if (drive_index != index || drive_line >= 34)
-                fail($sformatf("bench: the bank change of frame %0d ended in frame %0d line %0d", index,
-                               drive_index, drive_line));
-        end
-        wait_frame_flits(frame_total - 1);
-        check_register();
-        check_register();
         check_register();
     endtask

@@ -124,11 +124,10 @@ def window(col0, col1, row0, row1, enable=True):
 def config_words(config, extra=0):
     """CTRL, CONF and the RECT words of a configuration.
 
-    extra is ORed into the unlisted bits, which every node must ignore. CONF has none
-    since MIN_CONF took bits 15 to 12.
+    extra is ORed into the unlisted bits, which every node must ignore.
     """
     words = [int(config.enable) | config.copy_id << 4 | (extra & 0xFFFFFFC0),
-             config.gain | config.shift << 8 | config.min_conf << 12 | config.texture_floor << 16]
+             config.gain | config.shift << 8 | config.texture_floor << 16 | (extra & 0x0000F000)]
     for item in config.windows:
         words.append(item.col0 | item.col1 << 8 | int(item.enable) << 31 | (extra & 0x7FFF0000))
         words.append(item.row0 | item.row1 << 16 | (extra & 0xFE00FE00))
@@ -151,7 +150,6 @@ def random_config(rng, copy_id, enable=True, windows=8, rows=4, cols=8):
 def copy_config(config, **changes):
     result = dm.Config(enable=config.enable, copy_id=config.copy_id, gain=config.gain,
                        shift=config.shift, texture_floor=config.texture_floor,
-                       min_conf=config.min_conf,
                        windows=[dm.Window(w.col0, w.col1, w.row0, w.row1, w.enable)
                                 for w in config.windows])
     for name, value in changes.items():
@@ -518,9 +516,6 @@ def config_run():
         assert np.all(confidence > 0) if number == 0 else not confidence.any()
     case.status(0x29)
     case.register(ERRORS, case.engine.errors())
-
-    # then MIN_CONF, led in by one frame under the last bank
-    add_min_conf(case, config)
     return case
 
 
@@ -862,133 +857,6 @@ def meet_run():
 
 MEET_STEPS = 24
 MEET_FIRST = 20
-
-
-def floor_flits(cells, config, floor, later_floor=None, from_row=0):
-    """Window flits under confidence floors that change at cell row from_row.
-
-    With later_floor None this is the interface's rule with the given floor. Otherwise rows
-    from from_row on use later_floor, as a design would that read MIN_CONF from the working or
-    transfer bank and so took a commit in the middle of a frame.
-    """
-    rows = np.arange(cells.confidence.shape[0])[:, None]
-    limit = np.where(rows < from_row, floor, floor if later_floor is None else later_floor)
-    kept = np.where(cells.confidence >= limit, cells.confidence, 0)
-    masked = dm.Cells(s0=cells.s0, edge=cells.edge, curvature=cells.curvature, offset=cells.offset,
-                      disparity=cells.disparity, confidence=kept)
-    return dm.window_flits(masked, copy_config(config, min_conf=0))
-
-
-def add_min_conf(case, previous):
-    """MIN_CONF frames at the end of a run: its floor, each of its bits, and its timing.
-
-    A lead-in frame under the previous bank comes first. Then MIN_CONF frames 0 to 7 each use the
-    configuration committed during the frame before, at line MIN_CONF_COMMIT_LINE, after the
-    first cell row has finished. During MIN_CONF frame MIN_CONF_BANK_FRAME only CONF of the next
-    configuration is written, with no commit, so the frame after it keeps its bank; the commit
-    follows in that frame. The sign-off allows twelve bench runs, so these frames end the
-    config run instead of making a run of their own.
-    """
-    first_frame = len(case.frames)
-    first_config = len(case.configs)
-    offset = case.image(48, 200, 131)
-    left, right = case.images[offset]
-    sums, textures = dm.cell_sums(left, right)
-    rows, cols = textures.shape
-    assert (rows, cols) == (3, 10)
-
-    # confidences from 0 to 138 (low), 0 to 69 (half) and 0 to 255 (high), so that each
-    # change of MIN_CONF moves a cell of rows 1 and 2 across the floor
-    low = dict(gain=26, shift=9)
-    half = dict(gain=13, shift=9)
-    high = dict(gain=40, shift=8)
-    schedule = [(low, 0), (low, 5), (low, 8), (half, 2), (half, 4), (half, 1), (high, 15), (high, 13),
-                (high, 12)]
-    base = dm.Config(enable=True, copy_id=3, texture_floor=3000)
-
-    # windows on the cells at the floors of 80 and 128 and one below each
-    def where(config, value):
-        found = np.argwhere(dm.finalize(sums, textures, config).confidence == value)
-        assert len(found), f"min_conf: no cell of confidence {value}"
-        return [int(v) for v in found[0]]
-
-    at80, under80 = (where(copy_config(base, **low), value) for value in (80, 79))
-    at128, under128 = (where(copy_config(base, **low), value) for value in (128, 127))
-    box = (min(at128[1], under128[1]), max(at128[1], under128[1]),
-           min(at128[0], under128[0]), max(at128[0], under128[0]))
-    base.windows = [window(0, 255, 0, 511), window(at80[1], at80[1], at80[0], at80[0]),
-                    window(under80[1], under80[1], under80[0], under80[0]),
-                    window(0, cols - 1, 0, 0), window(0, 255, 1, 2), window(cols - 1, cols - 1, 2, 2),
-                    window(*box), window(3, 6, 0, 2)]
-    configs = [copy_config(base, min_conf=floor, **fields) for fields, floor in schedule]
-    for index, config in enumerate(configs):
-        case.config(config, 0xC0 + index)
-        assert case.config_of(first_config + index) == config, \
-            f"min_conf: configuration {index} does not decode back"
-    assert config_words(configs[8])[1] != config_words(configs[7])[1]
-    assert config_words(configs[8])[:1] + config_words(configs[8])[2:] \
-        == config_words(configs[7])[:1] + config_words(configs[7])[2:], "min_conf: 8 differs beyond CONF"
-
-    uses = [0, 1, 2, 3, 4, 5, 6, 7, 7, 8]
-    # the bank that arrives in the working and transfer banks during each frame
-    arriving = [1, 2, 3, 4, 5, 6, 7, 8, 8, None]
-    case.frame(offset, config=previous)
-    assert previous.min_conf == 0
-    case.register(0x01, config_words(configs[0])[1])
-    for use in uses:
-        case.frame(offset, config=configs[use])
-    case.status(0xC8)
-    case.register(ERRORS, case.engine.errors())
-    case.register(0x01, config_words(configs[8])[1])
-
-    # every check below is a way the bench tells a wrong design from a right one
-    frames = [(configs[use], dm.frame_cells(left, right, configs[use])) for use in uses]
-    right_flits = [floor_flits(cells, config, config.confidence_floor()) for config, cells in frames]
-    for (config, cells), flits in zip(frames, right_flits):
-        assert flits == dm.window_flits(cells, config)
-
-    def differs(rule):
-        return any(floor_flits(cells, config, rule(config.min_conf)) != flits
-                   for (config, cells), flits in zip(frames, right_flits))
-
-    for bit in range(4):
-        for value in (0, 1):
-            stuck = (lambda m, b=bit, v=value: 16 * ((m & ~(1 << b)) | v << b))
-            assert differs(stuck), f"min_conf: MIN_CONF bit {bit} stuck at {value} changes nothing"
-    assert differs(lambda m: 16 * m + 1), "min_conf: a floor above 16 x MIN_CONF changes nothing"
-    assert differs(lambda m: 16 * m - 1 if m else 0), "min_conf: a floor below 16 x MIN_CONF changes nothing"
-    assert differs(lambda m: m), "min_conf: a floor of MIN_CONF changes nothing"
-    assert differs(lambda m: 0), "min_conf: ignoring MIN_CONF changes nothing"
-
-    # a cell at exactly 16 x MIN_CONF stays and one below it goes, at 80 and at 128
-    for config, cells in frames:
-        for cell, value in ((at80, 80), (under80, 79), (at128, 128), (under128, 127)):
-            if config.gain == low["gain"]:
-                assert cells.confidence[tuple(cell)] == value
-    assert dm.decode_flit(right_flits[1][1])["weight"] == 80
-    assert dm.decode_flit(right_flits[1][2])["weight"] == 0
-    empty = [dm.decode_flit(flit) for flits in right_flits for flit in flits]
-    assert any(f["index"] == 2 and f["weight"] == 0 and f["disparity"] == 0 for f in empty)
-
-    # each frame's flits tell its bank from the one before and from one taken in mid-frame
-    for index, ((config, cells), flits) in enumerate(zip(frames, right_flits)):
-        if index:
-            previous = frames[index - 1][0]
-            if previous is not config:
-                assert floor_flits(cells, config, previous.confidence_floor()) != flits, \
-                    f"min_conf: frame {index} under the MIN_CONF of frame {index - 1} looks right"
-        if arriving[index] is not None:
-            later = configs[arriving[index]].confidence_floor()
-            assert floor_flits(cells, config, config.confidence_floor(), later, 1) != flits, \
-                f"min_conf: frame {index} taking MIN_CONF in mid-frame looks right"
-    # the CONF written without a commit must not reach the frame after it
-    config, cells = frames[MIN_CONF_BANK_FRAME + 1]
-    assert floor_flits(cells, config, configs[8].confidence_floor()) != right_flits[MIN_CONF_BANK_FRAME + 1]
-    case.steps = [first_frame, first_config, MIN_CONF_COMMIT_LINE, MIN_CONF_BANK_FRAME]
-
-
-MIN_CONF_COMMIT_LINE = 20
-MIN_CONF_BANK_FRAME = 7
 
 
 RUNS = (workload, config_run, rect_run, ring_run, reset_run, sweep_run, idle_run, errors_run,

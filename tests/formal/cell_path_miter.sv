@@ -21,7 +21,6 @@ module cell_path_miter (
     input wire [7:0]   cfg_gain,
     input wire [3:0]   cfg_shift,
     input wire [15:0]  cfg_floor,
-    input wire [3:0]   cfg_min_conf,
     input wire         cfg_enable,
     input wire [1:0]   cfg_copy_id,
     input wire [279:0] cfg_rect,
@@ -49,7 +48,6 @@ module cell_path_miter (
         .cfg_gain        (cfg_gain),
         .cfg_shift       (cfg_shift),
         .cfg_floor       (cfg_floor),
-        .cfg_min_conf    (cfg_min_conf),
         .cfg_enable      (cfg_enable),
         .cfg_copy_id     (cfg_copy_id),
         .cfg_rect        (cfg_rect),
@@ -75,7 +73,6 @@ module cell_path_miter (
         .cfg_gain        (cfg_gain),
         .cfg_shift       (cfg_shift),
         .cfg_floor       (cfg_floor),
-        .cfg_min_conf    (cfg_min_conf),
         .cfg_enable      (cfg_enable),
         .cfg_copy_id     (cfg_copy_id),
         .cfg_rect        (cfg_rect),
@@ -97,7 +94,6 @@ module NAME ( \
     input wire [27:0] sum_pair, input wire [15:0] sum_texture, input wire [7:0] sum_col, \
     input wire [8:0] sum_row, input wire sum_frame_end, input wire sum_frame_abort, \
     input wire [7:0] cfg_gain, input wire [3:0] cfg_shift, input wire [15:0] cfg_floor, \
-    input wire [3:0] cfg_min_conf, \
     input wire cfg_enable, input wire [1:0] cfg_copy_id, input wire [279:0] cfg_rect, \
     input wire [6:0] input_err_event, input wire chain_in_valid, input wire [39:0] chain_in_flit, \
     output wire [132:0] compared \
@@ -119,8 +115,7 @@ module NAME ( \
         .clk(clk), .rst_n(rst_n), .cell_valid(cell_valid), .cell_row(cell_row), .cell_col(cell_col), \
         .cell_disparity(cell_disparity), .cell_confidence(cell_confidence), .cell_edge(cell_edge), \
         .cell_frame_end(cell_frame_end), .cell_frame_abort(cell_frame_abort), .cfg_enable(cfg_enable), \
-        .cfg_copy_id(cfg_copy_id), .cfg_min_conf(cfg_min_conf), .cfg_rect(cfg_rect), \
-        .err_event({overflow_event, input_err_event}), \
+        .cfg_copy_id(cfg_copy_id), .cfg_rect(cfg_rect), .err_event({overflow_event, input_err_event}), \
         .local_valid(local_valid), .local_flit(local_flit), .frame_done(frame_done), \
         .frame_count(frame_count), .error_flags(error_flags), .error_frames(error_frames)); \
     dpd_chain u_chain ( \

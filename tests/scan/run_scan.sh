@@ -33,7 +33,8 @@ sram_model=tb/models/fakeram7_256x256.v
 # Name the work folder after the stage folder, or after the file if it is not dpd
 stem=$(basename "${input%.*}")
 [ "$stem" = dpd ] && stem=$(basename "$(dirname "$input")")
-work=build/scan/run_$stem
+scan_build=${SCAN_BUILD:-build/scan}
+work=$scan_build/run_$stem
 work_path=$(realpath -m "$work")
 case "$input" in
     "$work_path"/*) fail "the netlist lies inside the work folder $work" ;;
@@ -82,18 +83,18 @@ for flavour in LVT SLVT; do
     done
 done
 script=$(printf 'read_liberty -ignore_miss_func %s; ' "${libs[@]}")
-TMPDIR=/tmp timeout 300 yosys -l "$work/cells.log" -p "$script opt -purge; write_verilog -noattr build/scan/cells.$stem.v" \
+TMPDIR=/tmp timeout 300 yosys -l "$work/cells.log" -p "$script opt -purge; write_verilog -noattr $scan_build/cells.$stem.v" \
     > /dev/null 2>&1 || fail "yosys could not read the Liberty files (see $work/cells.log)"
-mv "build/scan/cells.$stem.v" build/scan/cells.v
+mv "$scan_build/cells.$stem.v" $scan_build/cells.v
 skipped=$(grep -o "^Ignoring cell [^ ]*" "$work/cells.log" | awk '{print $3}')
 unmodelled=$(echo "$skipped" | grep -v "^ICG" | grep -v "^$")
 [ -z "$unmodelled" ] || fail "Liberty cells without a function: $unmodelled"
-echo "run_scan: $(grep -c "^module" build/scan/cells.v) cell models from ${#libs[@]} Liberty files," \
+echo "run_scan: $(grep -c "^module" $scan_build/cells.v) cell models from ${#libs[@]} Liberty files," \
     "$(echo "$skipped" | grep -c "^ICG") clock gates from $here/asap7_icg.v"
 
 # Check the chains against the netlist and write the testbench header
 python3 "$here/prepare.py" --netlist "$netlist" --chains "$chains" \
-    --models build/scan/cells.v "$here/asap7_icg.v" "$sram_model" \
+    --models $scan_build/cells.v "$here/asap7_icg.v" "$sram_model" \
     --out-netlist "$work/dpd_scan.v" \
     --out-header "$work/scan_netlist.svh" | tee "$work/prepare.log"
 prepared=${PIPESTATUS[0]}
@@ -107,7 +108,7 @@ timeout 900 verilator --binary --timing --top-module scan_tb -j 4 --threads 1 \
     --timescale 1ns/1ps -Wno-fatal -Wno-LATCH --x-assign unique --x-initial unique \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     -I"$work" -Mdir "$work/obj" -o scan_tb \
-    build/scan/cells.v "$here/asap7_icg.v" "$sram_model" \
+    $scan_build/cells.v "$here/asap7_icg.v" "$sram_model" \
     "$work/dpd_scan.v" "$here/scan_tb.sv" > "$work/build.log" 2>&1 \
     || { tail -30 "$work/build.log"; fail "the simulation did not build"; }
 echo "run_scan: built in $(elapsed "$build_start") s, $(grep -c "^%Warning" "$work/build.log") warnings in $work/build.log"

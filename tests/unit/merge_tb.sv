@@ -29,7 +29,6 @@ module merge_tb;
     reg          cfg_enable = 1'b0;
     reg  [1:0]   cfg_copy_id = 2'd0;
     reg  [279:0] cfg_rect = 280'd0;
-    reg  [3:0]   cfg_min_conf = 4'd0;
 
     wire         cell_valid       = generator_on ? generated_valid : drive_valid;
     wire [8:0]   cell_row         = generator_on ? generated_row : drive_row;
@@ -61,7 +60,6 @@ module merge_tb;
         .cfg_enable      (cfg_enable),
         .cfg_copy_id     (cfg_copy_id),
         .cfg_rect        (cfg_rect),
-        .cfg_min_conf    (cfg_min_conf),
         .err_event       (drive_event),
         .local_valid     (local_valid),
         .local_flit      (local_flit),
@@ -109,9 +107,7 @@ module merge_tb;
             flits_expected.push_back({2'b00, cfg_copy_id, 9'(row), 8'(col), 10'(disparity), 8'(confidence), edge_flag});
         for (int k = 0; k < 8; k++) begin
             rect = cfg_rect[35 * k +: 35];
-            // a cell below 16 x MIN_CONF enters no window, and its cell flit is unchanged
-            if (rect[34] && col >= rect[7:0] && col <= rect[15:8] && row >= rect[24:16] && row <= rect[33:25]
-                && confidence >= 16 * int'(cfg_min_conf)) begin
+            if (rect[34] && col >= rect[7:0] && col <= rect[15:8] && row >= rect[24:16] && row <= rect[33:25]) begin
                 weight_model[k] += longint'(confidence);
                 sum_model[k] += longint'(confidence) * disparity;
             end
@@ -322,19 +318,6 @@ module merge_tb;
         end
     endtask
 
-    // One cell of row 0 for the MIN_CONF checks
-    task automatic min_conf_cell(input int col, input int disparity, input int confidence);
-        repeat (16) cycle();
-        @(negedge clk);
-        drive_valid = 1'b1;
-        drive_row = 9'd0;
-        drive_col = 8'(col);
-        drive_disparity = 10'(disparity);
-        drive_confidence = 8'(confidence);
-        drive_edge = 1'b0;
-        model_cell(0, col, disparity, confidence, 1'b0);
-    endtask
-
     // Random small frames against the model
     task automatic random_frame(input int frame);
         int rows;
@@ -348,7 +331,6 @@ module merge_tb;
         density = pick(0, 100);
         cfg_enable = (pick(0, 4) != 0);
         cfg_copy_id = 2'(pick(0, 3));
-        cfg_min_conf = (pick(0, 2) == 0) ? 4'd0 : 4'(pick(1, 15));
         for (int k = 0; k < 8; k++)
             cfg_rect[35 * k +: 35] = rect_of(pick(0, 13), pick(0, 13), pick(0, 10), pick(0, 10), pick(0, 3) != 0);
         if (frame % 16 == 0)
@@ -360,17 +342,8 @@ module merge_tb;
                     int selector;
                     repeat (gap) cycle();
                     gap = 0;
-                    selector = pick(0, 11);
-                    if (selector < 2)
-                        confidence = 0;
-                    else if (selector < 4)
-                        confidence = 255;
-                    else if (selector < 6)
-                        confidence = 16 * int'(cfg_min_conf) - pick(0, 1);
-                    else
-                        confidence = pick(0, 255);
-                    if (confidence < 0)
-                        confidence = 0;
+                    selector = pick(0, 9);
+                    confidence = (selector < 2) ? 0 : ((selector < 4) ? 255 : pick(0, 255));
                     @(negedge clk);
                     drive_valid = 1'b1;
                     drive_row = 9'(r);
@@ -458,33 +431,6 @@ module merge_tb;
             check_window(6, disparity, 8 * 253 * 255);
         end
         $display("merge_tb: largest frames done, %0d flits checked, %0d errors", flits_checked, errors);
-
-        // MIN_CONF: cells at 16 x MIN_CONF and one below it, for every value of each bit
-        for (int floor = 0; floor < 16; floor++) begin
-            longint weight;
-            longint total;
-            cfg_copy_id = 2'(floor);
-            cfg_min_conf = 4'(floor);
-            cfg_rect = 280'd0;
-            cfg_rect[35 * 0 +: 35] = rect_of(0, 3, 0, 0, 1'b1);
-            cfg_rect[35 * 1 +: 35] = rect_of(0, 0, 0, 0, 1'b1);
-            cfg_rect[35 * 2 +: 35] = rect_of(1, 1, 0, 0, 1'b1);
-            cfg_rect[35 * 3 +: 35] = rect_of(2, 3, 0, 0, 1'b1);
-            min_conf_cell(0, -100, 16 * floor);
-            min_conf_cell(1, 37, floor == 0 ? 0 : 16 * floor - 1);
-            min_conf_cell(2, 50, 255);
-            min_conf_cell(3, -20, floor == 15 ? 239 : 16 * floor + 16);
-            send_token(1'b0);
-            wait_frames();
-            // hand sums: cells 0 and 2 stay, cell 1 goes, cell 3 stays below MIN_CONF 15
-            weight = 16 * floor + 255 + (floor == 15 ? 0 : 16 * floor + 16);
-            total = -100 * 16 * floor + 50 * 255 + (floor == 15 ? 0 : -20 * (16 * floor + 16));
-            check_window(0, int'(total / weight), int'(weight));
-            check_window(1, floor == 0 ? 0 : -100, 16 * floor);
-            check_window(2, 0, 0);
-        end
-        cfg_min_conf = 4'd0;
-        $display("merge_tb: MIN_CONF floors done, %0d flits checked, %0d errors", flits_checked, errors);
 
         // random small frames, aborts, token bursts and error events at any cycle
         events_on = 1'b1;

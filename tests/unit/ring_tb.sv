@@ -46,8 +46,8 @@ module ring_tb;
     wire [NODES-1:0] status_ack_w;
     wire [NODES-1:0] loaded_w;
     wire [7:0]       loaded_tag_w [0:NODES-1];
-    wire [314:0]     cfg_bits_w [0:NODES-1];
-    wire [322:0]     transfer_bits_w [0:NODES-1];
+    wire [310:0]     cfg_bits_w [0:NODES-1];
+    wire [318:0]     transfer_bits_w [0:NODES-1];
     wire [65:0]      status_data_w [0:NODES-1];
     wire [65:0]      mirror_w [0:NODES-1];
 
@@ -84,7 +84,6 @@ module ring_tb;
             wire [1:0]   transfer_copy_id;
             wire [7:0]   transfer_gain;
             wire [3:0]   transfer_shift;
-            wire [3:0]   transfer_min_conf;
             wire [15:0]  transfer_floor;
             wire [279:0] transfer_rect;
             wire [7:0]   transfer_tag;
@@ -95,7 +94,6 @@ module ring_tb;
             wire [1:0]   cfg_copy_id;
             wire [7:0]   cfg_gain;
             wire [3:0]   cfg_shift;
-            wire [3:0]   cfg_min_conf;
             wire [15:0]  cfg_floor;
             wire [279:0] cfg_rect;
 
@@ -125,7 +123,6 @@ module ring_tb;
                 .transfer_copy_id(transfer_copy_id),
                 .transfer_gain   (transfer_gain),
                 .transfer_shift  (transfer_shift),
-                .transfer_min_conf(transfer_min_conf),
                 .transfer_floor  (transfer_floor),
                 .transfer_rect   (transfer_rect),
                 .transfer_tag    (transfer_tag),
@@ -151,7 +148,6 @@ module ring_tb;
                 .transfer_copy_id(transfer_copy_id),
                 .transfer_gain   (transfer_gain),
                 .transfer_shift  (transfer_shift),
-                .transfer_min_conf(transfer_min_conf),
                 .transfer_floor  (transfer_floor),
                 .transfer_rect   (transfer_rect),
                 .transfer_tag    (transfer_tag),
@@ -162,7 +158,6 @@ module ring_tb;
                 .cfg_copy_id     (cfg_copy_id),
                 .cfg_gain        (cfg_gain),
                 .cfg_shift       (cfg_shift),
-                .cfg_min_conf    (cfg_min_conf),
                 .cfg_floor       (cfg_floor),
                 .cfg_rect        (cfg_rect)
             );
@@ -175,9 +170,9 @@ module ring_tb;
             assign status_ack_w[c] = status_ack;
             assign loaded_w[c] = u_cdc.loaded;
             assign loaded_tag_w[c] = u_cdc.loaded_tag;
-            assign cfg_bits_w[c] = {cfg_enable, cfg_copy_id, cfg_gain, cfg_shift, cfg_min_conf, cfg_floor, cfg_rect};
+            assign cfg_bits_w[c] = {cfg_enable, cfg_copy_id, cfg_gain, cfg_shift, cfg_floor, cfg_rect};
             assign transfer_bits_w[c] = {transfer_enable, transfer_copy_id, transfer_gain, transfer_shift,
-                                         transfer_min_conf, transfer_floor, transfer_rect, transfer_tag};
+                                         transfer_floor, transfer_rect, transfer_tag};
             assign status_data_w[c] = status_data;
             assign mirror_w[c] = u_ring.status_mirror;
 
@@ -189,7 +184,7 @@ module ring_tb;
             end
 
             // Check that the transfer bank changes only while the acknowledge is low
-            reg [322:0] transfer_last;
+            reg [318:0] transfer_last;
             reg         ack_last = 1'b0;
 
             always @(negedge ring_clk) begin
@@ -202,8 +197,8 @@ module ring_tb;
             // Check every load against the acknowledge and the cell_done rule
             bit         blocked = 1'b0;
             bit         load_pending = 1'b0;
-            reg [322:0] load_value;
-            reg [314:0] cfg_last;
+            reg [318:0] load_value;
+            reg [310:0] cfg_last;
 
             always @(posedge core_clk) begin
                 if (!snapshot_request)
@@ -276,25 +271,25 @@ module ring_tb;
     bit [31:0]  work_column [0:NODES-1][0:7];
     bit [31:0]  work_row [0:NODES-1][0:7];
     bit [3:0]   work_group [0:NODES-1];
-    bit [314:0] snapshot_bits [0:NODES-1];
+    bit [310:0] snapshot_bits [0:NODES-1];
     bit [7:0]   snapshot_tag [0:NODES-1];
     bit [7:0]   last_tag [0:NODES-1];
     bit         snapshot_valid [0:NODES-1];
 
-    function automatic bit [314:0] bank_bits(input int node);
+    function automatic bit [310:0] bank_bits(input int node);
         bit [279:0] rect;
         for (int k = 0; k < 8; k = k + 1)
             rect[35*k +: 35] = {work_column[node][k][31], work_row[node][k][24:16], work_row[node][k][8:0],
                                 work_column[node][k][15:0]};
         bank_bits = {work_ctrl[node][0], work_ctrl[node][5:4], work_conf[node][7:0], work_conf[node][11:8],
-                     work_conf[node][15:12], work_conf[node][31:16], rect};
+                     work_conf[node][31:16], rect};
     endfunction
 
     function automatic bit [31:0] read_mask(input bit [7:0] address);
         if (address == CTRL)
             read_mask = 32'h0000_0031;
         else if (address == CONF)
-            read_mask = 32'hFFFF_FFFF;
+            read_mask = 32'hFFFF_0FFF;
         else if (address == GROUP)
             read_mask = 32'h0000_000F;
         else if (address[7:4] == 4'h1 && !address[0])
@@ -727,7 +722,7 @@ module ring_tb;
             for (int index = 0; index < bank_size; index = index + 1)
                 write_register(node, bank_address(index), 32'hFFFF_FFFF);
             expect_register(node, CTRL, 32'h0000_0031);
-            expect_register(node, CONF, 32'hFFFF_FFFF);
+            expect_register(node, CONF, 32'hFFFF_0FFF);
             expect_register(node, GROUP, 32'h0000_000F);
             expect_register(node, 8'h1E, 32'h8000_FFFF);
             expect_register(node, 8'h1F, 32'h01FF_01FF);
@@ -766,11 +761,11 @@ module ring_tb;
             check_working_bank(1);
 
             // Broadcast rules
-            ring_transfer(packet(1'b0, 1'b0, 4'd9, 1'b1, 1'b1, CONF, 32'h00AB_3C5A), response);
-            if (response !== packet(1'b1, 1'b0, 4'd9, 1'b1, 1'b1, CONF, 32'h00AB_3C5A))
+            ring_transfer(packet(1'b0, 1'b0, 4'd9, 1'b1, 1'b1, CONF, 32'h00AB_0C5A), response);
+            if (response !== packet(1'b1, 1'b0, 4'd9, 1'b1, 1'b1, CONF, 32'h00AB_0C5A))
                 fail($sformatf("broadcast write: %h", response));
-            work_conf[0] = 32'h00AB_3C5A;
-            work_conf[1] = 32'h00AB_3C5A;
+            work_conf[0] = 32'h00AB_0C5A;
+            work_conf[1] = 32'h00AB_0C5A;
             ring_transfer(packet(1'b0, 1'b0, 4'd3, 1'b1, 1'b0, CONF, 32'h1111_2222), response);
             if (response !== packet(1'b0, 1'b1, 4'd3, 1'b1, 1'b0, CONF, 32'h1111_2222))
                 fail($sformatf("broadcast read: %h", response));
@@ -795,7 +790,7 @@ module ring_tb;
         settle_status(1, "first commit");
 
         $display("ring: writes after the commit stay out of the snapshot");
-        write_register(0, CONF, 32'h0F0F_C707);
+        write_register(0, CONF, 32'h0F0F_0707);
         pulse_frame_done(0);
         ring_cycles(30);
         if (cfg_bits_w[0] !== snapshot_bits[0])
@@ -816,10 +811,10 @@ module ring_tb;
             end while (!snapshot_ack_w[0] && cycles < 100);
             burst_requests = {};
             burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0013));
-            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, CONF, 32'h1234_9567));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, CONF, 32'h1234_0567));
             burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b0, COMMIT, 32'h0));
             ring_burst();
-            work_conf[0] = 32'h1234_9567 & read_mask(CONF);
+            work_conf[0] = 32'h1234_0567 & read_mask(CONF);
             last_tag[0] = 8'h13;
             commit_word = burst_responses[2];
             if (commit_word[31:0] !== {22'd0, 1'b1, 1'b1, 8'h13})
@@ -835,9 +830,9 @@ module ring_tb;
             @(negedge ring_clk);
             burst_requests = {};
             burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0016));
-            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, CONF, 32'h7654_6A98));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, CONF, 32'h7654_0A98));
             ring_burst();
-            work_conf[0] = 32'h7654_6A98 & read_mask(CONF);
+            work_conf[0] = 32'h7654_0A98 & read_mask(CONF);
             last_tag[0] = 8'h16;
             wait_commit_taken(0, 8'h16);
             pulse_frame_done(0);
@@ -915,8 +910,8 @@ module ring_tb;
 
             write_register(0, GROUP, 32'd7);
             write_register(1, GROUP, 32'd7);
-            write_register(0, CONF, 32'hAAAA_A155);
-            write_register(1, CONF, 32'h5555_52AA);
+            write_register(0, CONF, 32'hAAAA_0155);
+            write_register(1, CONF, 32'h5555_02AA);
             ring_transfer(packet(1'b0, 1'b0, 4'd0, 1'b1, 1'b1, COMMIT, 32'h0000_0735), response);
             if (response !== packet(1'b1, 1'b0, 4'd0, 1'b1, 1'b1, COMMIT, 32'h0000_0735))
                 fail($sformatf("broadcast commit to both: %h", response));

@@ -1,0 +1,86 @@
+# Releases and their ECOs
+
+# ECO folders in the order of the releases; each starts from the one before it,
+# and the first from the base design
+ECOS       = min_conf
+LATEST_ECO = $(lastword $(ECOS))
+ECO       ?= $(LATEST_ECO)
+
+# Release numbers and the ECO that makes each
+RELEASES       = 1.0 1.1
+ECO_OF_1.0     =
+ECO_OF_1.1     = min_conf
+
+ifeq ($(ECO),)
+
+# Base design, release 1.0
+CONFIG      = dpd
+SOURCE_DIR  = .
+DESIGN_JSON = design.json
+RELEASE     = 1.0
+RELEASE_DEF_HASH = 4d4982c2a11f90ed
+export FINISH_FROM = route_detail
+export FINISH_FILL = 1
+
+else
+
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO=$(ECO) names no folder of ECOS: $(ECOS))
+endif
+include eco/$(ECO)/eco.mk
+CONFIG      = dpd_$(ECO)
+SOURCE_DIR  = build/$(CONFIG)/src
+DESIGN_JSON = eco/$(ECO)/design.json
+export DPD_BUILD := $(CURDIR)/build/$(CONFIG)
+
+# Start database and the netlist that it was built from
+BASE_BUILD    = $(CURDIR)/build/dpd$(if $(ECO_BASE),_$(ECO_BASE))
+BASE_SOURCE   = $(if $(ECO_BASE),build/dpd_$(ECO_BASE)/src,.)
+export ECO_START_DB    = $(BASE_BUILD)/$(ECO_START_STAGE)/$(DESIGN_NAME).odb
+export ECO_OLD_NETLIST = $(BASE_BUILD)/synth/$(DESIGN_NAME).v
+
+endif
+
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+SOURCE_FILES   = rtl tb tests model design.json
+
+.PHONY: eco-source eco-base check-layout-hash
+
+ifneq ($(ECO),)
+
+# Copy the sources of the release before, and apply this ECO's patches. The copy is
+# made again only when the content of its inputs changes.
+ECO_SOURCE_KEY = { cd $(BASE_SOURCE) && find $(SOURCE_FILES) -type f -not -path '*/build/*' | LC_ALL=C sort \
+                       | xargs sha256sum; cd $(CURDIR) && sha256sum $(addprefix eco/$(ECO)/,$(ECO_PATCHES)); } \
+                 | sha256sum | cut -d' ' -f1
+
+eco-source:
+	@$(if $(ECO_BASE),$(MAKE) --no-print-directory eco-source ECO=$(ECO_BASE) || exit 1;) \
+	key=$$($(ECO_SOURCE_KEY)); \
+	if [ -f $(SOURCE_DIR)/design.json ] && [ "$$(cat $(DPD_BUILD)/source.sha256 2>/dev/null)" = "$$key" ]; then \
+	    echo "eco-source: $(ECO) inputs unchanged"; \
+	else \
+	    rm -rf $(SOURCE_DIR) $(DPD_BUILD)/source.sha256; mkdir -p $(SOURCE_DIR); \
+	    (cd $(BASE_SOURCE) && tar -c --exclude=build $(SOURCE_FILES)) | tar -x -C $(SOURCE_DIR); \
+	    for patch in $(ECO_PATCHES); do \
+	        if ! patch -d $(SOURCE_DIR) -p1 -s -f --no-backup-if-mismatch < eco/$(ECO)/$$patch; then \
+	            echo "eco-source: eco/$(ECO)/$$patch does not apply to $(BASE_SOURCE)"; exit 1; fi; \
+	        echo "eco-source: applied eco/$(ECO)/$$patch"; \
+	    done; \
+	    echo $$key > $(DPD_BUILD)/source.sha256; echo "eco-source: wrote $(SOURCE_DIR)"; \
+	fi
+
+# Build the layout that the ECO starts from, with the flow of its own release
+eco-base:
+	@$(MAKE) --no-print-directory $(ECO_START_TARGET) ECO=$(ECO_BASE)
+
+endif
+
+# DEF hash of the routed layout against the release's
+check-layout-hash: final
+	@hash=$$(sha256sum < $(DPD_BUILD)/final/$(DESIGN_NAME).def | cut -c1-16); \
+	if [ "$$hash" = "$(RELEASE_DEF_HASH)" ]; then \
+	    echo "check-layout-hash: $(CONFIG) DEF hash $$hash, equal to release $(RELEASE)'s"; \
+	else \
+	    echo "check-layout-hash: FAILED, $(CONFIG) DEF hash $$hash, release $(RELEASE)'s is $(RELEASE_DEF_HASH)"; exit 1; \
+	fi
