@@ -10,6 +10,53 @@ Release Commit      Layout (DEF hash)    Run          Change
 
 A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, and ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
 
+Both releases from an exported tree
+-----------------------------------
+
+``export1`` built and signed off both releases from commit ``e0556cd``, exported with ``git archive`` into an empty folder with no ``.git``, with an empty build folder and an empty HOME. ``make signoff`` synthesized the base design, laid out release 1.0, made the patched copy of ``eco/min_conf``, synthesized it and built the ECO on 1.0's routed database, and then ran every own check and the whole sign-off of both configurations side by side, on seven cores each (68 minutes). Both layouts came out as released, and each configuration ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   base: check-layout-hash: dpd DEF hash 4d4982c2a11f90ed, equal to release 1.0's
+   base: PASS  rebuilt      8 of 8 items passed, 2 s
+   base: PASS  equiv        6 of 6 items passed, 88 s
+   base: PASS  drc          3 of 3 items passed, 1372 s
+   base: PASS  goals        3 of 3 items passed, 0 s
+   base: PASS  faults       3 of 3 items passed, 201 s
+   base: PASS  record       18 of 18 items passed, 0 s
+   base: SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+   base: check-handoff-sdc: passed
+   min_conf: check-layout-hash: dpd_min_conf DEF hash f35af65fd4f09751, equal to release 1.1's
+   min_conf: PASS  rebuilt      8 of 8 items passed, 2 s
+   min_conf: PASS  frozen       7 of 7 items passed, 161 s
+   min_conf: PASS  equiv        6 of 6 items passed, 238 s
+   min_conf: PASS  drc          3 of 3 items passed, 1637 s
+   min_conf: PASS  goals        7 of 7 items passed, 0 s
+   min_conf: PASS  faults       3 of 3 items passed, 206 s
+   min_conf: PASS  record       18 of 18 items passed, 0 s
+   min_conf: SIGNOFF PASS dpd_min_conf: 32 passed; not applicable: antenna, levels
+   min_conf: check-handoff-sdc: passed
+
+The own checks passed on each layout: scan shift through all 8 chains, the four-state reset run, clock insertion and skew, ``scan_en`` to every load, the SLVT share, the floorplan (placed for 1.0, routed for 1.1), the spare cells' reach and its failing copy, the abstract against 1.0's and its failing copy, the equivalence of 1.1's routed netlist with its RTL, the models against extraction, two abutted copies, the drop at SS and FF, and the hand-off SDCs against the sign-off run. Each configuration's ``faults`` check planted its three faults, and those of ``dpd_min_conf`` reached the patched copy through ``make eco-source``. Its ``goals`` check held the frozen figures to the bounds of ``doc/plan.rst`` (1,150 cells added against 1,187, 2,057 nets rerouted against 2,198, none moved or resized). ``split1``, the same ``make signoff`` on the working tree before the commit, also gave SIGNOFF PASS for both configurations, in 57 minutes.
+
+The base design against release 1.0 (``git diff --stat 7197447 e0556cd`` over ``rtl``, ``constraints``, ``design.json``, ``tb``, ``model``, ``tests``, ``flow`` and ``signoff/dpd.toml``):
+
+=================================== =============== ==================================================================================
+Path                                Lines           Reason
+=================================== =============== ==================================================================================
+``rtl/``, ``constraints/``,         equal           the base design is release 1.0
+``design.json``, ``tb/``,
+``model/``, ``tests/cases``,
+``tests/unit``, ``tests/formal``,
+``flow/config.mk``
+``flow/finish.tcl``                 +5 -3           the stage it starts from and whether it fills are settings, ``route_detail`` and 1 for 1.0
+``flow/eco_*``, ``flow/spares.tcl`` 1,513 added     the ECO steps, new files that 1.0's flow does not run
+``signoff/dpd.toml``                +7 -7           each release keeps its own views (``views/dpd``), and the fault commands name the release (``ECO=``)
+``tests/scan/``                     +13 -7          the scan run leaves spare flip-flops off the chains and writes into the release's build folder
+=================================== =============== ==================================================================================
+
+The Makefile gained the choice of release and its targets, and ``scripts/`` the spare-cell checks that only an ECO's layout needs. Both leave release 1.0's stages and settings as they were, which the DEF hash shows.
+
 Release 1.1
 -----------
 
