@@ -110,6 +110,11 @@ Findings
      - medium
      - ``MIN_CONF`` (``CONF[15:12]``, reset 0): a cell enters the sums only at a confidence of at least 16 x ``MIN_CONF``. It takes effect through ``COMMIT``, and a frame keeps the value that was active at its first finished cell
      - ``config`` (ten ``MIN_CONF`` frames), ``ring``, ``tests/unit/merge_tb.sv``
+   * - 20
+     - Every release answers every address alike, so a driver cannot learn whether a copy takes ``MIN_CONF`` (release 1.2)
+     - low
+     - ``REVISION`` (0x07, read-only, 0x12 in release 1.2), made in the metal layers of 1.1 alone. Releases 1.0 and 1.1 answer a read of 0x07 with error 1, and ``doc/integration.rst`` tells the driver how to use this
+     - ``ring`` (reads after the ring reset, in mid-traffic, beside 0x06 and 0x08, writes), ``reset``, ``tests/unit/ring_tb.sv``
 
 Rechecked figures
 -----------------

@@ -32,6 +32,23 @@ Port                     Connection
 
 The ring master addresses a copy by its position: hop 0 is the first copy east of the master. It must time out a packet that does not return, because a copy in ``ring_rst_n`` drops packets. Software commits the two copies of one camera by a broadcast ``COMMIT`` with that camera's group, after it has written ``GROUP`` in each copy once after every ring reset.
 
+Finding the release
+-------------------
+
+Your driver can ask each copy for its release by reading ``REVISION`` (0x07) at the copy's hop, with served and error 0 in the packet. Judge the reply as below.
+
+========================= ======================================================================================
+Reply                     Meaning
+========================= ======================================================================================
+served 1, error 0         a release with ``REVISION``. The data holds the major number in bits 7:4 and the minor
+                          number in bits 3:0, so release 1.2 reads 0x12
+served 1, error 1         release 1.0 or 1.1. Neither has a register at 0x07
+served 0                  no copy at that hop
+no reply                  a copy on the way was in ``ring_rst_n``. Read again after the time-out
+========================= ======================================================================================
+
+``REVISION`` never changes and reads the same before and after either reset, so one read per copy is enough. It cannot tell release 1.0 from 1.1, because both answer with error 1. If your driver needs that distinction, write ``CONF`` with ``MIN_CONF`` (bits 15:12) not 0 and read it back: release 1.1 returns the bits, and release 1.0 reads them as 0. Write the old ``CONF`` back afterwards, because a later commit would take the test value.
+
 Clocks and resets
 -----------------
 
@@ -106,6 +123,6 @@ FF     66.0 mW    32.9 mW          1.07 mW               0.85%
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set of the latest release into ``build/dpd_min_conf/views`` from its routed layout (``make views ECO=`` writes release 1.0's into ``build/dpd/views``): GDS, the netlist, the SPEF (extracted as sign-off extracts it), the hand-off SDC of each mode and corner, the LEF abstract, the functional and shift Liberty models at SS, TT and FF, and the pin order (``dpd.pins``: edge, layer, position and direction of every pin, in order along each edge, then the supply straps). ``make check-views`` holds the LEF to the port list and the reserved tracks and the models to the extracted block. The LEF, the models and the pin order are also kept in ``views/dpd_min_conf`` (``views/dpd`` for 1.0), and sign-off holds those copies equal to a fresh build. ``scan_en`` has arcs in the shift models only, because the functional constraints hold it at 0.
+``make views`` writes the hand-off set of the latest release into ``build/dpd_revision/views`` from its routed layout (``make views ECO=min_conf`` writes release 1.1's into ``build/dpd_min_conf/views``, and ``ECO=`` release 1.0's into ``build/dpd/views``): GDS, the netlist, the SPEF (extracted as sign-off extracts it), the hand-off SDC of each mode and corner, the LEF abstract, the functional and shift Liberty models at SS, TT and FF, and the pin order (``dpd.pins``: edge, layer, position and direction of every pin, in order along each edge, then the supply straps). ``make check-views`` holds the LEF to the port list and the reserved tracks and the models to the extracted block. The LEF, the models and the pin order are also kept in ``views/dpd_revision`` (``views/dpd_min_conf`` for 1.1 and ``views/dpd`` for 1.0), and sign-off holds those copies equal to a fresh build. ``scan_en`` has arcs in the shift models only, because the functional constraints hold it at 0.
 
 The hand-off SDCs (``dpd_func_SS.sdc``, ``_TT``, ``_FF`` and the same three for ``shift``) are each mode's constraints with every value written out, so you need nothing but the netlist, the SPEF and the kit's Liberty files of that corner, with ``fakeram7_256x256.lib``. Times are in ps and loads in fF. The port delays count from the clock arrival at one register clock pin, given by ``-reference_pin``. That pin is the register nearest the mean clock arrival at the corner, so it differs between corners, and you must read each corner's file with that corner's Liberty. A comment above the port delays gives the mean arrival of each clock. The files set propagated clocks and on-chip variation. Turn on recovery, removal and clock-gating checks in your timer. Fill, decap and tap cells have no timing view, and the timer's black-box warnings for them can be ignored. ``make check-handoff-sdc`` times these files in a session of their own and holds the worst setup and hold at SS and FF to sign-off's within 1 ps. ``provenance.txt`` beside the kept views names the commit and layout that they come from.

@@ -175,7 +175,7 @@ A copy's address is therefore its position east of the master's entry point. A p
 Register map
 ~~~~~~~~~~~~
 
-Unlisted bits read as 0 and are ignored on write. Every reset value is 0.
+Unlisted bits read as 0 and are ignored on write. Every register but ``REVISION`` resets to 0. ``REVISION`` is a constant, which no reset changes.
 
 ============= ========= ====== ================================================================================
 Address       Name      Access Fields
@@ -187,6 +187,7 @@ Address       Name      Access Fields
 0x04          STATUS    RO     [15:0] frame count, [23:16] loaded tag, [24] loaded, [25] overflow
 0x05          ERRORS    RO     [7:0] error flags seen since the core reset, [31:16] frames ended with an error
 0x06          OVERFLOW  RO     [15:0] local flits dropped
+0x07          REVISION  RO     [7:4] major release number, [3:0] minor release number (0x12 in release 1.2)
 0x10 + 2k     RECTk_COL RW     [7:0] COL0, [15:8] COL1, [31] window enable (k = 0 to 7)
 0x11 + 2k     RECTk_ROW RW     [8:0] ROW0, [24:16] ROW1 (k = 0 to 7)
 ============= ========= ====== ================================================================================
@@ -219,6 +220,11 @@ Status
 
 ``STATUS``, ``ERRORS`` and ``OVERFLOW`` are a mirror in the ring domain of counters in the engine. The engine sends a new copy after every change. A read shows a value that was true in the engine a few ``ring_clk`` cycles earlier. After ``ring_rst_n`` the mirror reads 0 until the engine sends a change. After ``core_rst_n`` the counters restart from 0.
 
+Revision
+~~~~~~~~
+
+``REVISION`` gives the release of the design, and reads 0x12 in release 1.2. A read of it is served with error 0 from the first packet that the node takes after ``ring_rst_n``, and neither ``core_rst_n`` nor ``ring_rst_n`` changes it. A write to it, addressed or broadcast, sets error and changes nothing, as for every read-only register. Releases 1.0 and 1.1 have no register at 0x07, so there a read of it returns error 1. ``doc/integration.rst`` says how a driver uses this.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -230,6 +236,9 @@ load
 Commit while the engine reads the transfer bank  The copy waits until the read is over (``pending`` stays 1), then the next request
                                                  loads it
 Two commits before a copy                        One copy is made, with the second tag and all writes up to it
+Working bank write in the ``ring_clk`` edge      The write joins the copy. So does a write in the ring cycle right after a ``COMMIT``
+that makes the copy                              write while the engine is not reading the transfer bank, because the copy is made in
+                                                 the edge that takes it. A write in a later edge stays out of the copy
 Commit while the engine is in reset              The copy is made at once, and the engine loads it at its first request after reset
 Broadcast commit reaching copies at different    Each copy takes it on its own ring cycle. Copies can take it at different frame ends
 times                                            if a frame end falls between, so commit at least 8 ring cycles times the number of
