@@ -20,8 +20,8 @@ export NETLIST  = $(CURDIR)/$(SYNTH_NETLIST)
 export SDC_FILE = $(CURDIR)/constraints/func.sdc
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
-        cts route_global route_detail route eco_patch eco_place eco_route eco_repair \
-        finish final frozen-except picture check-floorplan \
+        cts route_global route_detail route eco_patch eco_edit eco_place eco_route eco_repair \
+        finish final frozen-except check-edit-fail picture check-floorplan \
         check-floorplan-fail early pnr-script
 
 # Synthesis
@@ -44,14 +44,15 @@ cts_VARS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE S
 route_global_VARS  = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 route_detail_VARS  = SIGNAL_LAYERS
 eco_place_VARS     = ECO_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAINS TIE_LO_CELL
-eco_route_VARS     = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
-eco_repair_VARS    = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
+eco_edit_VARS      = ECO_EDIT_SCRIPT
+eco_route_VARS     = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT ECO_ROUTE_FROM
+eco_repair_VARS    = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT ECO_METAL_ONLY
 finish_VARS        = FINISH_FROM FINISH_FILL FILL_CELLS SC_GDS KLAYOUT_TECH SRAM_MASTER SIGNAL_LAYERS
 
 # A stage's key hashes its script, the shared procedures, its input database
 # and its settings; the stages that time hash the constraints too
 timed_stages = place_global scan_stitch place_detail cts route_global route_detail \
-               eco_place eco_route eco_repair finish
+               eco_edit eco_place eco_route eco_repair finish
 stage_files  = flow/common.tcl flow/$(1).tcl $(2) $(if $(filter $(1),$(timed_stages)),$(SDC_FILE))
 stage_key    = { sha256sum $(call stage_files,$(1),$(2)) | cut -d' ' -f1; \
                  printf '%s\n' $(foreach v,$(COMMON_VARS) $($(1)_VARS),'$(v)=$($(v))'); } \
@@ -125,11 +126,40 @@ eco_patch: synth eco-base
 eco_place: eco_patch
 	$(call run_stage,eco_place,$(call stage_db,eco_patch) $(addprefix $(DPD_BUILD)/eco_patch/,new_cells.txt touched_nets.txt) flow/spares.tcl)
 
-eco_route: eco_place
-	$(call run_stage,eco_route,$(call stage_db,eco_place) $(DPD_BUILD)/eco_place/touched_nets.txt)
+# Metal-only ECO on the final database of the release before: spares taken and
+# pins rewired by the ECO's edit script, proved against the netlist of the patched copy
+eco_edit: synth eco-base
+	$(call run_stage,eco_edit,$(ECO_START_DB) $(ECO_OLD_NETLIST) $(NETLIST) $(ECO_EDIT_SCRIPT) \
+	    flow/eco_edit.py flow/eco_patch.py)
+
+eco_route: $(ECO_ROUTE_FROM)
+	$(call run_stage,eco_route,$(call stage_db,$(ECO_ROUTE_FROM)) $(DPD_BUILD)/$(ECO_ROUTE_FROM)/touched_nets.txt)
 
 eco_repair: eco_route
 	$(call run_stage,eco_repair,$(call stage_db,eco_route) $(DPD_BUILD)/eco_route/$(DESIGN_NAME).spef)
+
+# The edit check on two bad inputs, each of which must fail: the edit with the
+# 0x07 decode taken from the 0x05 term, and the edit applied a second time
+EDIT_DIR      = $(DPD_BUILD)/eco_edit
+EDIT_BAD      = $(DPD_BUILD)/check/edit
+EDIT_CHECK    = $(PYTHON) flow/eco_edit.py --old $(ECO_OLD_NETLIST) --new $(NETLIST) \
+                --locations $(EDIT_DIR)/locations.txt --lef $(SC_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIBS) $(MACRO_LIBS)
+
+check-edit-fail: eco_edit
+	mkdir -p $(EDIT_BAD)
+	sed -e '/^use_spare spare_nand2_21 /s/B _14158_/B _14155_/' $(ECO_EDIT_SCRIPT) > $(EDIT_BAD)/decode.tcl
+	sed -e '/ spare_nand2_21 (/,/;/s/\.B(_14158_)/.B(_14155_)/' $(EDIT_DIR)/edited.v > $(EDIT_BAD)/decode.v
+	@if cmp -s $(ECO_EDIT_SCRIPT) $(EDIT_BAD)/decode.tcl || cmp -s $(EDIT_DIR)/edited.v $(EDIT_BAD)/decode.v; then \
+	    echo "check-edit-fail: the decode copy is unchanged"; exit 1; fi
+	if $(EDIT_CHECK) --script $(EDIT_BAD)/decode.tcl --start $(EDIT_DIR)/start.v --edited $(EDIT_BAD)/decode.v \
+	        --report $(EDIT_BAD)/decode.rpt > $(EDIT_BAD)/decode.log 2>&1; then \
+	    cat $(EDIT_BAD)/decode.log; echo "check-edit-fail: the wrong decode passed"; exit 1; fi
+	grep 'eco-edit: FAILED' $(EDIT_BAD)/decode.log
+	if $(EDIT_CHECK) --script $(ECO_EDIT_SCRIPT) --start $(EDIT_DIR)/edited.v --edited $(EDIT_DIR)/edited.v \
+	        --report $(EDIT_BAD)/twice.rpt > $(EDIT_BAD)/twice.log 2>&1; then \
+	    cat $(EDIT_BAD)/twice.log; echo "check-edit-fail: the edit applied twice passed"; exit 1; fi
+	grep 'eco-edit: FAILED.*so the spare is in use' $(EDIT_BAD)/twice.log
+	@echo "check-edit-fail: both bad inputs failed"
 
 # Print the [frozen] except list of the ECO's configuration from the patch report:
 # the new registers, the spares and the removed gates
@@ -268,8 +298,8 @@ bench: $(if $(ECO),eco-source)
 xreset: $(if $(ECO),eco-source)
 	$(XRESET_RECIPE)
 
-# Scan chains as the base flow stitched them, or as the ECO's placement joined its flops
-SCAN_CHAIN_FILE = $(DPD_BUILD)/$(if $(ECO),eco_place,scan_stitch)/chains.txt
+# Scan chains as the base flow stitched them, or as an ECO's placement joined its flops
+SCAN_CHAIN_FILE = $(if $(ECO),$(ECO_CHAIN_FILE),$(DPD_BUILD)/scan_stitch/chains.txt)
 
 scan: final
 	SCAN_BUILD=build/$(CONFIG)/scan bash tests/scan/run_scan.sh $(DPD_BUILD)/final/$(DESIGN_NAME).def $(SCAN_CHAIN_FILE)
@@ -290,6 +320,17 @@ check-spares-fail:
 	        > $(DPD_BUILD)/check/spares_moved.log 2>&1; then \
 	    cat $(DPD_BUILD)/check/spares_moved.log; echo "check-spares-fail: the moved spares were not found"; exit 1; fi
 	grep 'check-spares: FAILED xor2' $(DPD_BUILD)/check/spares_moved.log
+
+# The same check on a copy of the layout in which the spares of clusters 10 and up
+# are in use, their tie nets renamed; it must fail, since only unused spares count
+check-spares-used-fail:
+	mkdir -p $(DPD_BUILD)/check
+	awk '$$1 == "-" && $$2 ~ /^spare_tie_net_[0-9]+$$/ && substr($$2, 15) + 0 >= 10 { sub(/spare_tie_net_/, "spare_used_net_") } \
+	     { print }' $(SPARES_DEF) > $(DPD_BUILD)/check/spares_used.def
+	if $(MAKE) --no-print-directory check-spares SPARES_DEF=$(DPD_BUILD)/check/spares_used.def \
+	        > $(DPD_BUILD)/check/spares_used.log 2>&1; then \
+	    cat $(DPD_BUILD)/check/spares_used.log; echo "check-spares-used-fail: the spares in use were counted"; exit 1; fi
+	grep 'spares in use, not counted\|check-spares: FAILED' $(DPD_BUILD)/check/spares_used.log
 
 # Equivalence of the routed netlist with the RTL
 EQUIV_ARGS = SYNTH_DIR=build/$(CONFIG)/synth RTL_FILES="$(RTL_FILES)"
@@ -331,7 +372,8 @@ signoff-ir: final
 
 # Own checks of what the command does not measure, on the layout of one release
 BASE_CHECKS    = check-floorplan
-ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-abstract check-abstract-fail equiv-final
+ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final \
+                 $(if $(filter 1,$(ECO_METAL_ONLY)),check-edit-fail)
 RELEASE_CHECKS = final check-layout-hash views xreset scan clock-report scan-enable-report check-vt \
                  $(if $(ECO),$(ECO_CHECKS),$(BASE_CHECKS)) check-views two-copies signoff-ir
 
@@ -356,8 +398,9 @@ layout-%:
 # Every release signed off: the layouts one after another, then the releases
 # side by side, each on cores of its own and with its log in build/signoff
 RELEASE_NAMES = base $(ECOS)
-CPUS_base     = 0-6
-CPUS_min_conf = 7-13
+CPUS_base     = 0-4
+CPUS_min_conf = 5-9
+CPUS_revision = 10-14
 release_eco   = $(filter-out base,$(1))
 
 signoff: layouts
@@ -367,7 +410,7 @@ signoff: layouts
 signoff-of-%:
 	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: release $* on cores $$cpus, log in $$log"; \
 	if ! $(MAKE) --no-print-directory signoff-release ECO=$(call release_eco,$*) SIGNOFF_CPUS=$$cpus \
-	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus SIGNOFF_JOBS=7 > $$log 2>&1; then \
+	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus SIGNOFF_JOBS=5 > $$log 2>&1; then \
 	    tail -40 $$log; echo "signoff: release $* FAILED"; exit 1; fi; \
 	{ grep -E 'check-layout-hash:' $$log; grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(if $(call release_eco,$*),dpd_$*,dpd).verdict.log; \
 	  grep -E '^check-handoff-sdc: passed' $$log; } | sed "s/^/$*: /"
@@ -476,7 +519,7 @@ export VIEW_LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
 export VIEW_SDC_func  = $(SDC_FILE)
 export VIEW_SDC_shift = $(CURDIR)/constraints/shift.sdc
 
-.PHONY: check-spares check-spares-fail check-abstract check-abstract-fail equiv-final extract keep-views views check-views check-views-lef check-views-fail two-copies two-copies-fail
+.PHONY: check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final extract keep-views views check-views check-views-lef check-views-fail two-copies two-copies-fail
 
 views: PNR_CPUS = $(VIEWS_CPUS)
 views: export NUM_CORES = $(VIEWS_THREADS)

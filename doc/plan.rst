@@ -196,9 +196,10 @@ Release ECO          Build folder             Configuration                   St
 ======= ============ ======================== =============================== ========================
 1.0     none         ``build/dpd``            ``signoff/dpd.toml``            the RTL
 1.1     ``min_conf`` ``build/dpd_min_conf``   ``signoff/dpd_min_conf.toml``   1.0's routed database
+1.2     ``revision`` ``build/dpd_revision``   ``signoff/dpd_revision.toml``   1.1's final database
 ======= ============ ======================== =============================== ========================
 
-An ECO folder holds the RTL change and the test change as patches (``rtl.patch``, ``tests.patch``), the settings of that ECO alone (``eco.mk``), and the design description that points the sign-off at the patched copy (``design.json``). ``make eco-source ECO=min_conf`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json`` of the release before into ``build/dpd_min_conf/src`` and applies the patches there. The model, the benches and synthesis of that release read the copy. The ECO's steps are the scripts of ``flow/`` below, given the ECO's start database and build folder by make, so that a later ECO on this one uses them as they are.
+An ECO folder holds the RTL change and the test change as patches (``rtl.patch``, ``tests.patch``), the settings of that ECO alone (``eco.mk``), and the design description that points the sign-off at the patched copy (``design.json``). ``make eco-source ECO=min_conf`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/``, ``design.json`` and ``doc/interface.rst`` of the release before into ``build/dpd_min_conf/src`` and applies the patches there. The model, the benches and synthesis of that release read the copy. The ECO's steps are the scripts of ``flow/`` below, given the ECO's start database and build folder by make, so that a later ECO on this one uses them as they are.
 
 =============== ======================= ===============================================================================
 Step            Script                  Work
@@ -209,7 +210,7 @@ Step            Script                  Work
 ``eco_repair``  ``flow/eco_repair.tcl`` Repairs setup or hold on the paths that miss on the extracted routes, if any, and routes their nets again. Otherwise it only passes the database on
 =============== ======================= ===============================================================================
 
-The finish stage then fills the rows (``FINISH_FROM`` and ``FINISH_FILL`` in ``eco.mk``), and the extraction, views and checks run as for release 1.0. ``make final`` builds the latest release, with every release before it. ``make layout-1.0`` and ``make layout-1.1`` build one release, and ``ECO=`` (empty) or ``ECO=min_conf`` chooses the release for any other target. ``make check-layout-hash`` compares the routed DEF with the released one: ``4d4982c2a11f90ed`` for 1.0 and ``f35af65fd4f09751`` for 1.1.
+The finish stage then fills the rows (``FINISH_FROM`` and ``FINISH_FILL`` in ``eco.mk``), and the extraction, views and checks run as for release 1.0. ``make final`` builds the latest release, with every release before it. ``make layout-1.0``, ``layout-1.1`` and ``layout-1.2`` build one release, and ``ECO=`` (empty), ``ECO=min_conf`` or ``ECO=revision`` chooses the release for any other target. ``make check-layout-hash`` compares the routed DEF with the release's: ``4d4982c2a11f90ed`` for 1.0, ``f35af65fd4f09751`` for 1.1 and ``e247ad3fa30c0c98`` for 1.2.
 
 The patch
 ~~~~~~~~~
@@ -279,7 +280,40 @@ QN        the SI pin of the flip-flop after it on the chain, and the new registe
 
 The scan flip-flop has no reset pin, and the block's resets are synchronous. For a reset to 0, gate D with the synchronized reset of its domain (``u_core_reset``, ``u_chain_reset`` or ``u_ring_reset``) through a spare NAND2 and inverter. For a reset to 1, a NAND2 of the inverted data and the reset serves. To put the flip-flop on a chain, break the link between two neighbouring flip-flops of a chain of the same clock near it, on one of the shorter ``core_clk`` chains so that chains 0 to 6 stay balanced. The chain inverts at every flip-flop, because the scan flip-flop has only QN, so the scan patterns must be made again from the changed netlist. Then rerun the clock report, the scan-enable report and the scan run on the changed layout.
 
+Metal-only ECO
+--------------
+
+Release 1.2 adds the read-only ``REVISION`` register (0x07) in the metal layers of release 1.1 alone, so that every base layer of 1.1 is reused. The ECO ``eco/revision`` starts from 1.1's final database with its fill (``build/dpd_min_conf/final``, DEF hash ``f35af65fd4f09751``). Its RTL and test changes are patches on 1.1's copy of the sources, and the layout change is an edit script that takes unused spare gates and rewires pins.
+
+=============== ======================= ===============================================================================
+Step            Script                  Work
+=============== ======================= ===============================================================================
+``eco_edit``    ``flow/eco_edit.tcl``   Applies ``eco/revision/edit.tcl`` to the start database and runs ``flow/eco_edit.py``, which checks that every spare used was unused and proves the edited netlist against the resynthesized 1.2 netlist. The checkpoint is written only after the proof
+``eco_route``   ``flow/eco_route.tcl``  Routes the nets that the edit touched, as for 1.1 (``ECO_ROUTE_FROM``)
+``eco_repair``  ``flow/eco_repair.tcl`` Passes the database on if the extracted routes meet timing. A miss stops the stage (``ECO_METAL_ONLY``), since only spare buffers and inverters may repair it, through the edit script
+=============== ======================= ===============================================================================
+
+The finish stage then writes the GDS without placing fill again (``FINISH_FILL`` 0), because the start is filled and the ``base_layers`` check compares fill cells too.
+
+A read of 0x07 changes all 32 data bits and the error bit of the ring's read data. Copying each changed endpoint's cone, as 1.1's patch did, would take over 32 gates, more AO22 spares than the ring's clusters hold. The edit changes the shared terms instead. In the 1.1 netlist, in functional mode, the address decode already has a term for bits 7:4 at 0 and one for bits 3:1 at 011, and the in-map term reaches the read strobe, the error term and 1.1's ``MIN_CONF`` read strobe as one inverted net. Read-data bits 4 and 1 each end in an inverter of an AND term.
+
+============================= ================= ========================================================
+Spare                         Cluster           Function
+============================= ================= ========================================================
+``spare_nand2_21``            20                0x06 or 0x07 decoded, inverted (bits 7:1)
+``spare_oai21_23``            22                in-map term of 1.2: 1.1's in-map term or 0x07
+``spare_inv_25``              22                that term inverted, to the three loads of 1.1's
+``spare_oai21_21``            20                read-data bit 4 with 0x07 added
+``spare_oai21_29``            27                read-data bit 1 with 0x07 added
+============================= ================= ========================================================
+
+Clusters 20, 22 and 27 lie over the ring node, and the farthest pin of a spare is 21.1 um from the net that it joins. The two inverters that drove bits 4 and 1 in 1.1 (``_54351_`` and ``_54312_``) now drive nothing. They stay where they are with their inputs on their nets: no cell may be removed, and moving their inputs to a tie net would add pins and routes to the edit while their function is already cut off. ``edit.rpt`` lists each spare used with its cluster and the distance to each net that it joins, each pin cut from a tie net and each rewired pin.
+
+The proof does not trust names. ``flow/eco_edit.py`` reads 1.1's routed netlist and the edited one in functional mode (``scan_en`` at 0, scan pins and spare inputs set aside), finds every endpoint whose next state differs between the 1.1 and 1.2 synthesized netlists (33: read data and error of the ring output), and proves each endpoint of the edited netlist equal to 1.2's by random patterns and a SAT solver, structure matches included. For each net that the script names it also reports the 1.2 net of equal value, where one exists. Sign-off's ``equiv`` then proves the whole routed netlist against the resynthesized 1.2 RTL. ``make check-edit-fail`` runs the check on an edit with the wrong decode and on the edit applied twice, and both must fail.
+
+``signoff/dpd_revision.toml`` keeps base layers, placement, pins, pin order, outline, ports and the clock tree against 1.1's final DEF, with nothing excepted, and bounds the frozen figures: no cell added, removed, moved or resized, and at most 24 nets rerouted. The edit touches 16 nets (the 5 new nets, 8 nets of 1.1 that gain or lose a pin and the 3 tie nets of the clusters used), and the bound allows the detailed router to rewire neighbours as for 1.1, at 1.5 times the touched nets. ``make check-spares`` counts unused spares alone, so that it holds the spares left for the next fix to the 70 um bound, and ``make check-spares-used-fail`` shows that it leaves out spares taken from their tie nets.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes have been made since. Commit ``c2cf482`` passes the cost array's frame tokens through a delay line, because the ``close_aborts`` bench run found that two aborts less than 20 cycles apart gave one frame-end flit. Commit ``8c6ff63`` adds ``MIN_CONF`` for release 1.1, a change of the specification (review finding 19), and is built as the functional ECO above.
+The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes have been made since. Commit ``c2cf482`` passes the cost array's frame tokens through a delay line, because the ``close_aborts`` bench run found that two aborts less than 20 cycles apart gave one frame-end flit. Commit ``8c6ff63`` adds ``MIN_CONF`` for release 1.1, a change of the specification (review finding 19), and is built as the functional ECO above. Release 1.2 adds ``REVISION`` (review finding 20) as a patch in ``eco/revision`` on the RTL of 1.1, built as the metal-only ECO above.

@@ -7,6 +7,8 @@ Each release after 1.0 is an ECO on the routed database of the release before it
 Folder       Release  Change                                             Configuration
 ============ ======== ================================================== ================================
 ``min_conf`` 1.1      ``MIN_CONF`` in ``CONF[15:12]``, a functional ECO  ``signoff/dpd_min_conf.toml``
+``revision`` 1.2      ``REVISION`` at ring address 0x07, a metal-only    ``signoff/dpd_revision.toml``
+                      ECO
 ============ ======== ================================================== ================================
 
 A folder holds:
@@ -19,8 +21,16 @@ File            Content
 ``rtl.patch``   the RTL change, for ``patch -p1`` on the sources of the release before
 ``tests.patch`` the change of the bench, cases, unit benches, miters and reference model
 ``design.json`` the design description of the release, pointing at the patched copy
+``edit.tcl``    for a metal-only ECO, the spares it takes and the pins it rewires
 =============== =====================================================================================
 
-``make eco-source ECO=NAME`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json`` of the release before into ``build/dpd_NAME/src`` and applies the patches there, again only when the content of its inputs changes. A fault that the sign-off plants in ``rtl/`` reaches the copy the same way, since the configuration's ``[[fault]]`` entries run ``make eco-source`` as their build step. The top-level bench of the copy takes its case folder from the ``CASE_ROOT`` define, which ``design.json`` sets, because the sign-off runs every bench from the repository's root.
+``make eco-source ECO=NAME`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/``, ``design.json`` and ``doc/interface.rst`` of the release before into ``build/dpd_NAME/src`` and applies the patches there, again only when the content of its inputs changes. A fault that the sign-off plants in ``rtl/`` reaches the copy the same way, since the configuration's ``[[fault]]`` entries run ``make eco-source`` as their build step. The top-level bench of the copy takes its case folder from the ``CASE_ROOT`` define, which ``design.json`` sets, because the sign-off runs every bench from the repository's root.
 
 To change an ECO's RTL or tests, edit the copy, then write the patch again as the difference between the sources of the release before and the copy.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO starts from the final database of the release before, fill included, and changes connections alone. Its ``edit.tcl`` is a list of two commands. ``use_spare NAME {PIN NET ...} {PIN NET}`` takes an unused spare, moves each named input from its cluster's tie net to a net of the layout and gives each named output a new net. ``rewire INSTANCE/PIN NET`` moves one input pin to another net.
+
+``doc/plan.rst`` (Metal-only ECO) describes the stages that apply and prove the script, and the edit of release 1.2.

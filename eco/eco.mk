@@ -2,14 +2,15 @@
 
 # ECO folders in the order of the releases; each starts from the one before it,
 # and the first from the base design
-ECOS       = min_conf
+ECOS       = min_conf revision
 LATEST_ECO = $(lastword $(ECOS))
 ECO       ?= $(LATEST_ECO)
 
 # Release numbers and the ECO that makes each
-RELEASES       = 1.0 1.1
+RELEASES       = 1.0 1.1 1.2
 ECO_OF_1.0     =
 ECO_OF_1.1     = min_conf
+ECO_OF_1.2     = revision
 
 ifeq ($(ECO),)
 
@@ -27,6 +28,14 @@ else
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO=$(ECO) names no folder of ECOS: $(ECOS))
 endif
+
+# Functional ECO unless the folder says otherwise: routing takes the placed
+# patch, and repair may add buffers. Set here, not inherited, since make
+# passes a sub-make the settings of the ECO that called it.
+export ECO_ROUTE_FROM  = eco_place
+export ECO_METAL_ONLY  = 0
+export ECO_EDIT_SCRIPT =
+ECO_CHAIN_FILE         = $(DPD_BUILD)/eco_place/chains.txt
 include eco/$(ECO)/eco.mk
 CONFIG      = dpd_$(ECO)
 SOURCE_DIR  = build/$(CONFIG)/src
@@ -42,7 +51,7 @@ export ECO_OLD_NETLIST = $(BASE_BUILD)/synth/$(DESIGN_NAME).v
 endif
 
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
-SOURCE_FILES   = rtl tb tests model design.json
+SOURCE_FILES   = rtl tb tests model design.json doc/interface.rst
 
 .PHONY: eco-source eco-base check-layout-hash
 

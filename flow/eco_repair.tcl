@@ -1,4 +1,4 @@
-# Functional ECO: timing repair on the routed layout
+# ECO: timing repair on the routed layout
 
 source [file dirname [info script]]/common.tcl
 
@@ -17,6 +17,12 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 if {$setup >= 0 && $hold >= 0} {
     log_step [format "no miss on the extracted routes (setup %.1f ps, hold %.1f ps): nothing to repair" $setup $hold]
+} elseif {$::env(ECO_METAL_ONLY)} {
+    # A metal-only ECO adds no cell, so its repair is spare buffers and inverters
+    # taken in its edit script, not the repair command's new buffers
+    report_worst_paths $dir/paths.rpt
+    error [format "extracted routes miss (setup %.1f ps, hold %.1f ps); see %s and take spare buffers or inverters in the edit script" \
+        $setup $hold $dir/paths.rpt]
 } else {
     log_step [format "extracted routes miss (setup %.1f ps, hold %.1f ps): repairing the missing paths" $setup $hold]
     set masters [dict create]

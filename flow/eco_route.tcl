@@ -1,9 +1,10 @@
-# Functional ECO: routing
+# ECO: routing
 
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage eco_place
+set from $::env(ECO_ROUTE_FROM)
+load_stage $from
 set block [ord::get_db_block]
 set dir [stage_dir eco_route]
 file mkdir $dir
@@ -18,7 +19,7 @@ global_route -start_incremental
 # pins, so that the session sees the net as edited. The edits of the earlier ECO steps
 # ran in sessions of their own.
 set nets {}
-foreach name [split [string trim [read [open [stage_dir eco_place]/touched_nets.txt]]] \n] {
+foreach name [split [string trim [read [open [stage_dir $from]/touched_nets.txt]]] \n] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         continue

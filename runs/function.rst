@@ -126,4 +126,13 @@ The whole sign-off of ``eco1`` (``eco.rst``) and both sign-off runs of the relea
    mutants all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
    mutants control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-The uncovered branches are those of release 1.0 and the capture arm of ``transfer_min_conf`` (``dpd_ring.v`` line 237), the case of the tenth planted fault above. The five survivors are those of release 1.0, none in the new logic. ``make mutant-proofs`` on the 1.1 RTL, with ``MIN_CONF`` as a free input of the cell path miter, gave every outcome on record in 793 s (``tools/logs/mutant-proofs.txt``): four survivors equivalent, ``col_first`` undecided, and both controls not equivalent.
+The uncovered branches are those of release 1.0 and the capture arm of ``transfer_min_conf`` (``dpd_ring.v`` line 237), the case of the tenth planted fault above. The five survivors are those of release 1.0, none in the new logic. ``make mutant-proofs`` on the 1.1 RTL, with ``MIN_CONF`` as a free input of the cell path miter, gave every outcome on record in 793 s (``tools/logs/mutant-proofs-min_conf.txt``): four survivors equivalent, ``col_first`` undecided, and both controls not equivalent.
+
+Release 1.2
+-----------
+
+The ``REVISION`` cases (``tests/cases/README.rst``) were written from the specification and the model. The ``ring`` run reads ``REVISION`` in mid-traffic beside 0x06 and 0x08 and after an addressed and a broadcast write to it, and the ``reset`` run reads it in the first ring cycle after a ring reset and after a core reset alone. On release 1.1's RTL, which has no register at 0x07, both runs and the ring unit bench failed on every ``REVISION`` read (``register 07 reads 00000000, the model gives 00000012``, served with error 1), and the other ten runs passed.
+
+The ``ring`` run also writes ``CONF`` in the ring edge that copies the working bank into the transfer bank, the case that release 1.1's top-level bench missed. The frame after next is checked against the model, and the generator asserts that each ``CONF`` field changes that frame's flits if the copy missed the write. A copy of the RTL whose transfer bank ignores a ``CONF`` write in that edge fails the run (window 0 flit with weight 922 where 698 is expected). The capture arms of ``GAIN``, ``SHIFT``, ``MIN_CONF`` and ``TEXTURE_FLOOR`` are now covered, and those of ``CTRL`` (``dpd_ring.v`` lines 237 and 238) remain uncovered, as in releases 1.0 and 1.1.
+
+``make signoff-function ECO=revision`` and the whole sign-off of ``rev1`` (``eco-revision.rst``) gave 99.452% of lines and 98.775% of branches, and 28 of 30 mutants (all) and 17 of 20 (control), with the same five survivors as before. The draw put no mutant in the new logic. ``make mutant-proofs`` was not run on the 1.2 RTL, since no survivor changed.

@@ -31,3 +31,19 @@ dpd_min_conf,setup_slack_ns,0.133642
 dpd_min_conf,synth_cells,32232
 dpd_min_conf,timed_endpoints,60332
 dpd_min_conf,wire_length_um,300449
+dpd_revision,bench_chain_latency_cycles,2
+dpd_revision,bench_line_period_cycles,3910
+dpd_revision,cell_area_um2,7161.96
+dpd_revision,core_area_um2,53472
+dpd_revision,die_area_um2,54537.1
+dpd_revision,excepted_endpoints,4656
+dpd_revision,exceptions,23
+dpd_revision,hold_slack_ns,0.009618
+dpd_revision,max_delays_ns,0.909
+dpd_revision,multicycles,1
+dpd_revision,period_ns,0.909
+dpd_revision,power_mw,58.1855
+dpd_revision,setup_slack_ns,0.133642
+dpd_revision,synth_cells,32127
+dpd_revision,timed_endpoints,60332
+dpd_revision,wire_length_um,300634

@@ -24,6 +24,8 @@ KINDS = {
 }
 TIE_CLASSES = ("CORE TIELOW", "CORE TIEHIGH")
 SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_tie_net_\d+$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"^(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)$")
 OTHER_OPTIONS = ("SOURCE", "WEIGHT", "REGION", "HALO", "ROUTEHALO", "PROPERTY", "EEQMASTER", "GENERATE",
                  "MASKSHIFT")
@@ -98,7 +100,26 @@ def read_def(path):
         components.append((words[1], words[2]) + place)
     if len(components) != int(match.group(1)):
         raise InputError(f"COMPONENTS gives {match.group(1)} but {len(components)} were read")
-    return int(units.group(1)), components
+
+    # Note the nets on the pins of every spare
+    match = re.search(r"^NETS (\d+) ;(.*?)^END NETS\b", text, re.M | re.S)
+    if match is None:
+        raise InputError("no NETS section")
+    spare_nets = {}
+    count = 0
+    for statement in match.group(2).split(";"):
+        if not statement.strip():
+            continue
+        head = statement.split("+", 1)[0].split(None, 2)
+        if len(head) < 2 or head[0] != "-":
+            raise InputError(f"unparsed net: {statement.strip()[:80]}")
+        count += 1
+        for instance, pin in CONNECTION.findall(head[2] if len(head) > 2 else ""):
+            if instance.startswith("spare_"):
+                spare_nets.setdefault(instance, []).append(head[1])
+    if count != int(match.group(1)):
+        raise InputError(f"NETS gives {match.group(1)} but {count} were read")
+    return int(units.group(1)), components, spare_nets
 
 
 def centre(component, masters, units):
@@ -135,7 +156,7 @@ def main():
     print(f"reading {len(lefs)} LEF files", flush=True)
     masters = read_lef(lefs)
     print(f"reading {args.def_file}", flush=True)
-    units, components = read_def(args.def_file)
+    units, components, spare_nets = read_def(args.def_file)
     print(f"{len(components)} components", flush=True)
 
     # Sort the spares by kind and pick out the logic cells
@@ -145,6 +166,7 @@ def main():
     spares = {kind: [] for kind in KINDS}
     ties = 0
     logic = []
+    used = []
     for component in components:
         name, master = component[:2]
         kind = masters[master]["class"]
@@ -156,16 +178,23 @@ def main():
                 raise InputError(f"spare name {name} gives no kind")
             if found.group(1) == "tie" and kind in TIE_CLASSES:
                 ties += 1
-            elif found.group(1) in KINDS and re.match(KINDS[found.group(1)][0], master):
+            elif not (found.group(1) in KINDS and re.match(KINDS[found.group(1)][0], master)):
+                raise InputError(f"spare {name} is a {master}")
+            elif spare_nets.get(name) and all(TIE_NET.match(net) for net in spare_nets[name]):
                 spares[found.group(1)].append(centre(component, masters, units))
             else:
-                raise InputError(f"spare {name} is a {master}")
+                # A spare with a pin off its tie net is logic now
+                used.append((name, sorted(set(spare_nets.get(name, [])))))
+                logic.append((name, centre(component, masters, units)))
         elif kind == "CORE":
             logic.append((name, centre(component, masters, units)))
     if not logic:
         raise InputError("no logic cell")
     total = sum(len(group) for group in spares.values())
-    print(f"{len(logic)} logic cells, {total} spares ({100.0 * total / len(logic):.2f}%), {ties} spare ties")
+    print(f"{len(logic)} logic cells, {total} unused spares ({100.0 * total / len(logic):.2f}%), {ties} spare ties")
+    print(f"{len(used)} spares in use, not counted")
+    for name, nets in used:
+        print(f"  {name} on {' '.join(nets) if nets else 'no net'}")
 
     # Measure each kind's reach
     points = numpy.array([point for name, point in logic])
