@@ -33,6 +33,7 @@ split1 1.1     (6)      whole sign-off   +134      0       +9.6      0          
 export1 1.0    e0556cd  exported tree    +134      0       +9.6      0          0     7,098          ``release.rst``
 export1 1.1    e0556cd  exported tree    +134      0       +9.6      0          0     7,162          ``release.rst``
 rev1 1.2       (7)      whole sign-off   +134      0       +9.6      0          0     7,162          ``eco-revision.rst``
+rel3           efebd17  release          +134      0       +9.6      0          0     7,162          ``release.rst``
 ============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
 
 (1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement. The "1 track" of global-route overflow in runs 1 to 6 was an old congestion marker of the trial route after detailed placement, which the global routing stage's report repeated. On run6's layout that stage's own routes have no overflow (``overflow.rst``). (3) Stopped while the whole sign-off ran; no verdict. (4) Timing from the flow's own extraction; the trials ran in the working tree before commit ``47bea7a``. ``eco1`` ran every check of the whole sign-off but ``rebuilt`` and ``record`` on the development build, before the views were kept. ``eco2`` rebuilt the ECO layout in an empty development build and ran the clock report, the spare, floorplan and abstract checks, the ``frozen`` check alone and the power and drop checks at each corner; its layout is that of ``eco1`` and ``run9`` byte for byte. (5) Every own check passed, and the whole sign-off wrote the record (``signoff.csv``) with the figures shown, equal to ``eco1``'s. The machine was replaced before its verdict lines were copied, so no verdict is on record; the release run ``rel2`` compares its figures with that record. (6) ``make signoff`` of both releases on the working tree of commit ``e0556cd`` before it was made. (7) The metal-only ECO of release 1.2 and its whole sign-off with ``--record``, on a working tree of commit ``cec7d9e``; it wrote the record of ``dpd_revision``.

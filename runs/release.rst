@@ -6,9 +6,69 @@ Release Commit      Layout (DEF hash)    Run          Change
 ======= =========== ==================== ============ =============================================
 1.0     ``7197447`` ``4d4982c2a11f90ed`` ``rel1``     first release
 1.1     ``0156bb2`` ``f35af65fd4f09751`` ``rel2``     ``MIN_CONF``, a functional ECO on 1.0's layout
+1.2     ``efebd17`` ``e247ad3fa30c0c98`` ``rel3``     ``REVISION``, a metal-only ECO on 1.1's layout
 ======= =========== ==================== ============ =============================================
 
-A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, and ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
+A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO), and ``make layout-1.2`` the ECO ``eco/revision`` on 1.1's (Metal-only ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
+
+Release 1.2
+-----------
+
+``rel3`` is the release run of commit ``efebd17``, exported with ``git archive`` into an empty folder with no ``.git``, with an empty build folder and an empty HOME: ``make signoff``, which built releases 1.0, 1.1 and 1.2 one on the other, wrote the views of each and ran every own check on each layout and the whole sign-off of each configuration, three side by side on five cores each (80 minutes), and then ``signoff run signoff/dpd_revision.toml --release`` on 14 threads, where nothing may be open (14 minutes). Every configuration and the release run ended in SIGNOFF PASS, and each layout came out with its release's DEF hash:
+
+.. code-block:: text
+
+   base: check-layout-hash: dpd DEF hash 4d4982c2a11f90ed, equal to release 1.0's
+   base: PASS  rebuilt      8 of 8 items passed, 2 s
+   base: PASS  equiv        6 of 6 items passed, 183 s
+   base: PASS  goals        3 of 3 items passed, 0 s
+   base: PASS  faults       3 of 3 items passed, 191 s
+   base: PASS  record       18 of 18 items passed, 0 s
+   base: SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+   base: check-handoff-sdc: passed
+   min_conf: check-layout-hash: dpd_min_conf DEF hash f35af65fd4f09751, equal to release 1.1's
+   min_conf: PASS  rebuilt      8 of 8 items passed, 1 s
+   min_conf: PASS  frozen       7 of 7 items passed, 174 s
+   min_conf: PASS  equiv        6 of 6 items passed, 232 s
+   min_conf: PASS  goals        7 of 7 items passed, 0 s
+   min_conf: PASS  faults       3 of 3 items passed, 178 s
+   min_conf: PASS  record       18 of 18 items passed, 0 s
+   min_conf: SIGNOFF PASS dpd_min_conf: 32 passed; not applicable: antenna, levels
+   min_conf: check-handoff-sdc: passed
+   revision: check-layout-hash: dpd_revision DEF hash e247ad3fa30c0c98, equal to release 1.2's
+   revision: PASS  rebuilt      8 of 8 items passed, 2 s
+   revision: PASS  frozen       7 of 7 items passed, 178 s
+   revision: PASS  equiv        6 of 6 items passed, 260 s
+   revision: PASS  goals        8 of 8 items passed, 0 s
+   revision: PASS  faults       3 of 3 items passed, 193 s
+   revision: PASS  record       18 of 18 items passed, 0 s
+   revision: SIGNOFF PASS dpd_revision: 32 passed; not applicable: antenna, levels
+   revision: check-handoff-sdc: passed
+
+The release run's verdict lines:
+
+.. code-block:: text
+
+   signoff 1.6d: dpd_revision (block, asap7); logs in build/signoff/dpd_revision
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  frozen       7 of 7 items passed, 146 s
+   PASS  drc          3 of 3 items passed, 638 s
+           note: 84971 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 166 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpd_revision: 32 passed; not applicable: antenna, levels
+   figures: ... setup_slack_ns=0.13364 hold_slack_ns=0.009618 timed_endpoints=60332 exceptions=23 ...
+   (report.json) cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=16
+
+The own checks passed on each layout as in ``export1``, and on release 1.2's also ``check-edit-fail``, which saw the edit check fail on a wrong decode and on the edit applied twice, and ``check-spares-used-fail``. The views of 1.2 were written from its layout and equal the kept ones (``rebuilt``), and ``check-views`` (5.59 ps at most), ``two-copies`` and ``check-handoff-sdc`` passed on them. The frozen figures, the spares used and the margins against ``rel2`` are those of ``rev1`` (``eco-revision.rst``): no cell added, removed, moved or resized, 16 nets rerouted, setup and hold as in 1.1, and the ``ring_clk`` insertion delay 0.1 ps later at SS. The ECO's own steps took 34 s for the edit with its proofs, 7 s for routing, 2 s for the timing check and 20 s for the finish, 63 s in all, on 8 threads.
+
+The design rule deck left 84,971 markers in 12 rules that stock blocks also break, which it does not judge, 15 more than release 1.1's 84,956; where they lie was not traced. Continuous integration (``make ci``, now the function checks of all three releases) passed on commit ``efebd17`` in a fresh clone with an empty HOME in 1,144 s, while ``rel3`` ran on the same machine.
+
+What was not run for the release: ``make mutant-proofs`` on the 1.2 RTL, since its survivors are those of 1.1, and the design rule deck on windows other than the 116 that sign-off draws.
 
 Both releases from an exported tree
 -----------------------------------
