@@ -56,7 +56,7 @@ Finish                  +117.8       +5.5         fill and GDS
 Release 1.0, finish     +117.9       +5.5         ``rel1``
 ======================= ============ ============ =========================================
 
-The flow's timer reads laypnr's extraction. The repair step of ``eco_repair`` found no miss and passed the database on. Its repair branch was run once on a development database with the hold uncertainty raised to 30 ps, where it repaired 8,573 hold endpoints, legalized the new cells and routed 1,073 nets again without overflow or violations.
+The flow's timer reads the router's extraction. The repair step of ``eco_repair`` found no miss and passed the database on. Its repair branch was run once on a development database with the hold uncertainty raised to 30 ps, where it repaired 8,573 hold endpoints, legalized the new cells and routed 1,073 nets again without overflow or violations.
 
 Run time
 --------
