@@ -25,20 +25,21 @@ export SDC_FILE = $(CURDIR)/constraints/func.sdc
         check-floorplan-fail early pnr-script
 
 # Synthesis
-synth: $(if $(ECO),eco-source)
+synth: $(if $(PATCHED),eco-source)
 	@$(MAKE) --no-print-directory -f tools/tools.mk synth SYNTH_DIR=build/$(CONFIG)/synth RTL_FILES="$(RTL_FILES)"
 
 # Layout stages, each rerun only when the content of its inputs changes
-COMMON_VARS        = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS NUM_CORES
+COMMON_VARS        = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS NUM_CORES DPD_CORE_PERIOD
 floorplan_VARS     = NETLIST DIE_WIDTH DIE_HEIGHT CORE_MARGIN DIE_WIDTH_STEP SITE_NAME \
                      SRAM_MASTER SRAM_PAIRS LINE_CHANNEL CELL_CHANNEL CHANNEL_SHRINK PAIR_GAP \
                      MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE TAP_CELL \
-                     RESERVED_M7_OFFSET RESERVED_M7_PITCH PIXEL_PIN_SPAN EDGE_PIN_PITCH SCAN_CHAINS
+                     RESERVED_M7_OFFSET RESERVED_M7_PITCH PIXEL_PIN_SPAN EDGE_PIN_PITCH SCAN_CHAINS \
+                     PIN_POSITIONS_LEF
 scan_swap_VARS     = TIE_LO_CELL
 pdn_VARS           = RESERVED_M7_OFFSET RESERVED_M7_PITCH
 place_global_VARS  = PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
 scan_stitch_VARS   = SCAN_CHAINS SCAN_ENABLE_FANOUT BUFFER_CELL STRONG_BUFFER_CELL
-place_detail_VARS  = SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
+place_detail_VARS  = SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SPARE_CELLS TIE_LO_CELL
 cts_VARS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD \
                      SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PNR_CTS_OPTIONS
 route_global_VARS  = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
@@ -86,7 +87,7 @@ stage_db = $(DPD_BUILD)/$(1)/$(DESIGN_NAME).odb
 ifeq ($(ECO),)
 
 floorplan: synth
-	$(call run_stage,floorplan,$(NETLIST))
+	$(call run_stage,floorplan,$(NETLIST) $(PIN_POSITIONS_LEF))
 
 scan_swap: floorplan
 	$(call run_stage,scan_swap,$(call stage_db,floorplan))
@@ -101,7 +102,7 @@ scan_stitch: place_global
 	$(call run_stage,scan_stitch,$(call stage_db,place_global))
 
 place_detail: scan_stitch
-	$(call run_stage,place_detail,$(call stage_db,scan_stitch))
+	$(call run_stage,place_detail,$(call stage_db,scan_stitch) $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl))
 
 place: place_detail
 
@@ -276,26 +277,26 @@ include tools/sim.mk
 include tools/mutants.mk
 MUTANT_ROOT := $(SOURCE_DIR)
 MUTANT_DIR  := $(DPD_BUILD)/mutant-proofs
-mutant-proofs: $(if $(ECO),eco-source)
+mutant-proofs: $(if $(PATCHED),eco-source)
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 XRESET_DIR := $(DPD_BUILD)/xreset
 
 .PHONY: model units bench xreset scan cases
 
 # The model, cases and benches of a later release run in its patched copy
-model: $(if $(ECO),eco-source)
+model: $(if $(PATCHED),eco-source)
 	cd $(SOURCE_DIR) && $(PYTHON) model/test_model.py
 
-cases: $(if $(ECO),eco-source)
+cases: $(if $(PATCHED),eco-source)
 	cd $(SOURCE_DIR) && $(PYTHON) tests/cases/gen_cases.py
 
-units: $(if $(ECO),eco-source)
+units: $(if $(PATCHED),eco-source)
 	@for test in $(SOURCE_DIR)/tests/unit/run_*.sh; do echo "== $$test"; bash $$test || exit 1; done
 
-bench: $(if $(ECO),eco-source)
+bench: $(if $(PATCHED),eco-source)
 	bash $(SOURCE_DIR)/tests/run_bench.sh
 
-xreset: $(if $(ECO),eco-source)
+xreset: $(if $(PATCHED),eco-source)
 	$(XRESET_RECIPE)
 
 # Scan chains as the base flow stitched them, or as an ECO's placement joined its flops
@@ -359,8 +360,10 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_CPUS ?= 0-14
 SIGNOFF_OUT   = build/signoff/$(CONFIG)
 
-signoff-function: $(if $(ECO),eco-source)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+signoff-function: $(if $(PATCHED),eco-source)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$(CONFIG).function
 
 # The drop limit holds at SS and FF as well as at the typical corner of the whole run
@@ -374,8 +377,10 @@ signoff-ir: final
 BASE_CHECKS    = check-floorplan
 ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final \
                  $(if $(filter 1,$(ECO_METAL_ONLY)),check-edit-fail)
+GRADE_CHECKS   = check-grade-source check-grade-source-fail check-floorplan check-abstract-floorplan check-spares check-spares-fail \
+                 check-spares-used-fail check-abstract check-abstract-fail equiv-final
 RELEASE_CHECKS = final check-layout-hash views xreset scan clock-report scan-enable-report check-vt \
-                 $(if $(ECO),$(ECO_CHECKS),$(BASE_CHECKS)) check-views two-copies signoff-ir
+                 $(if $(ECO),$(ECO_CHECKS),$(if $(GRADE),$(GRADE_CHECKS),$(BASE_CHECKS))) check-views two-copies signoff-ir
 
 # The whole sign-off of one release, after its own checks. SIGNOFF_ARGS passes
 # --record or --release.
@@ -386,56 +391,99 @@ signoff-release: $(RELEASE_CHECKS)
 	    $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).verdict.log
 	$(MAKE) --no-print-directory check-handoff-sdc
 
-# Every release's layout, each ECO on the one before
+# Every release's layout, each ECO on the one before, then each grade's
 layouts:
-	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory final ECO=$$eco || exit 1; done
+	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory final ECO=$$eco GRADE= || exit 1; done
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory final GRADE=$$grade || exit 1; done
 
 # One release's layout by its number, e.g. make layout-1.0
 layout-%:
 	@$(if $(filter $*,$(RELEASES)),,echo "layout-$*: no release $* of $(RELEASES)"; exit 1;) \
-	$(MAKE) --no-print-directory final ECO=$(ECO_OF_$*)
+	$(MAKE) --no-print-directory final ECO=$(ECO_OF_$*) GRADE=
 
-# Every release signed off: the layouts one after another, then the releases
-# side by side, each on cores of its own and with its log in build/signoff
-RELEASE_NAMES = base $(ECOS)
-CPUS_base     = 0-4
-CPUS_min_conf = 5-9
-CPUS_revision = 10-14
-release_eco   = $(filter-out base,$(1))
+# Every release and grade signed off: the layouts one after another, then the
+# sign-offs side by side, each on cores of its own and with its log in build/signoff.
+# Release 1.2 and the grade share core 11.
+RELEASE_NAMES   = base $(ECOS) $(GRADES)
+CPUS_base       = 0-3
+CPUS_min_conf   = 4-7
+CPUS_revision   = 8-11
+CPUS_1400       = 11-14
+release_args    = $(if $(filter base,$(1)),ECO= GRADE=,$(if $(filter $(1),$(GRADES)),GRADE=$(1),ECO=$(1) GRADE=))
+release_config  = $(if $(filter base,$(1)),dpd,dpd_$(1))
 
 signoff: layouts
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -j $(words $(RELEASE_NAMES)) $(addprefix signoff-of-,$(RELEASE_NAMES))
 
 signoff-of-%:
-	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: release $* on cores $$cpus, log in $$log"; \
-	if ! $(MAKE) --no-print-directory signoff-release ECO=$(call release_eco,$*) SIGNOFF_CPUS=$$cpus \
-	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus SIGNOFF_JOBS=5 > $$log 2>&1; then \
-	    tail -40 $$log; echo "signoff: release $* FAILED"; exit 1; fi; \
-	{ grep -E 'check-layout-hash:' $$log; grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(if $(call release_eco,$*),dpd_$*,dpd).verdict.log; \
+	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: $* on cores $$cpus, log in $$log"; \
+	if ! $(MAKE) --no-print-directory signoff-release $(call release_args,$*) SIGNOFF_CPUS=$$cpus \
+	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus SIGNOFF_JOBS=4 > $$log 2>&1; then \
+	    tail -40 $$log; echo "signoff: $* FAILED"; exit 1; fi; \
+	{ grep -E 'check-layout-hash:|check-abstract:' $$log; \
+	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(call release_config,$*).verdict.log; \
 	  grep -E '^check-handoff-sdc: passed' $$log; } | sed "s/^/$*: /"
 
 # What continuous integration runs: the function of every release, then the
-# base design's flow through global placement with its early checks
-CI_FUNCTION = model units signoff-function xreset
-CI_FLOW     = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
+# base design's flow through global placement with its early checks, then the
+# grade's synthesis and placement with its abstract and early checks. The grade's
+# sources are release 1.2's, file for file (check-grade-source), so 1.2's model,
+# unit benches, coverage, mutants and reset run cover the grade too; its own
+# function run takes the lock, design and bench checks, whose bench runs at the
+# grade's period.
+CI_FUNCTION       = model units signoff-function xreset
+CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
+CI_GRADE          = check-grade-source check-grade-source-fail signoff-function scan_stitch check-abstract-floorplan early-stitched
+CI_GRADE_FUNCTION = lock,design,bench
 
 ci:
-	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco || exit 1; done
-	@$(MAKE) --no-print-directory $(CI_FLOW) ECO=
-	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASE_NAMES)) releases and $(words $(CI_FLOW)) flow steps passed"
+	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco GRADE= || exit 1; done
+	@$(MAKE) --no-print-directory $(CI_FLOW) ECO= GRADE=
+	@for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory $(CI_GRADE) GRADE=$$grade FUNCTION_CHECKS=$(CI_GRADE_FUNCTION) || exit 1; done
+	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASES)) releases, $(words $(CI_FLOW)) flow steps" \
+	    "and $(words $(CI_GRADE)) steps for each of $(words $(GRADES)) grades passed"
 
 # Design rule markers of each release's sign-off run against release 1.0's, traced to the ECO's area
 drc-compare:
 	$(PYTHON) scripts/drc_compare.py
 
-# Worst setup path into each unit of the routed layout at SS
-stage-paths: final
-	mkdir -p $(DPD_BUILD)/report
-	STAGE_DEF=$(DPD_BUILD)/final/$(DESIGN_NAME).def STAGE_SPEF=$(DPD_BUILD)/final/$(DESIGN_NAME).spef \
-	    taskset -c $(PNR_CPUS) $(OPENROAD) -no_init -threads 2 -exit scripts/stage_paths.tcl \
-	    > $(DPD_BUILD)/report/stage_paths.log 2>&1 || { tail -20 $(DPD_BUILD)/report/stage_paths.log; exit 1; }
-	grep -A20 '^unit ' $(DPD_BUILD)/report/stage_paths.log
+# Timing of one stage's layout at SS (STAGE, the routed layout by default):
+# setup WNS and TNS, hold, cells, SLVT share and the worst setup path into
+# each unit. The routed layouts are timed on their extraction, the others on
+# the placement estimate.
+STAGE       ?= final
+TABLE_STAGES = place_global place_detail cts route_global route_detail final
+STAGE_SPEF  ?= $(if $(filter final,$(STAGE)),$(DPD_BUILD)/final/$(DESIGN_NAME).spef,$(if $(filter route_detail,$(STAGE)),$(DPD_BUILD)/route_detail/$(DESIGN_NAME).spef))
+STAGE_LOG   ?= $(DPD_BUILD)/report/stage_paths_$(STAGE).log
+
+STAGE_DB    ?= $(DPD_BUILD)/$(STAGE)/$(DESIGN_NAME).odb
+
+stage-paths: $(if $(filter final,$(STAGE)),$(if $(filter $(DPD_BUILD)/%,$(STAGE_DB)),final))
+	@mkdir -p $(DPD_BUILD)/report
+	@[ -s $(STAGE_DB) ] || { echo "stage-paths: no database $(STAGE_DB)"; exit 1; }
+	@STAGE=$(STAGE) STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) \
+	    $(PNR_RUN) scripts/stage_paths.tcl > $(STAGE_LOG) 2>&1 || { tail -20 $(STAGE_LOG); exit 1; }
+	@grep -q '^figures ' $(STAGE_LOG) && grep -q '^u_cdc ' $(STAGE_LOG) \
+	    || { tail -20 $(STAGE_LOG); echo "stage-paths: $(STAGE) gave no figures"; exit 1; }
+	@grep -E '^(stage|figures) ' $(STAGE_LOG); sed -n '/^unit /,/^u_cdc /p' $(STAGE_LOG)
+
+# The bar of a grade: the routed layout of the release whose function it takes,
+# as that release built it, timed once with the grade's constraints
+ifneq ($(GRADE),)
+grade-bar:
+	@[ -s build/dpd_$(GRADE_BASE)/final/$(DESIGN_NAME).spef ] \
+	    || { echo "grade-bar: build release $(GRADE_BASE)'s layout first (make final ECO=$(GRADE_BASE))"; exit 1; }
+	@$(MAKE) --no-print-directory stage-paths STAGE=final STAGE_LOG=$(DPD_BUILD)/report/grade_bar.log \
+	    STAGE_DB=build/dpd_$(GRADE_BASE)/final/$(DESIGN_NAME).odb STAGE_SPEF=build/dpd_$(GRADE_BASE)/final/$(DESIGN_NAME).spef
+endif
+
+# The same for every stage from global placement to the routed layout
+stage-table: final
+	@for stage in $(TABLE_STAGES); do $(MAKE) --no-print-directory stage-paths STAGE=$$stage || exit 1; done \
+	    > $(DPD_BUILD)/report/stage_table.log
+	@grep -E '^(stage|figures) ' $(DPD_BUILD)/report/stage_table.log
 
 ifeq ($(ECO),)
 
@@ -519,6 +567,7 @@ export VIEW_LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
 export VIEW_SDC_func  = $(SDC_FILE)
 export VIEW_SDC_shift = $(CURDIR)/constraints/shift.sdc
 
+.PHONY: check-abstract-floorplan check-grade-source check-grade-source-fail grade-bar stage-paths stage-table
 .PHONY: check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final extract keep-views views check-views check-views-lef check-views-fail two-copies two-copies-fail
 
 views: PNR_CPUS = $(VIEWS_CPUS)
@@ -573,6 +622,20 @@ check-abstract:
 	    fi; \
 	done
 
+# The abstract and pin order of a grade's power grid, before any cell is
+# placed, against release 1.0's
+FLOORPLAN_ABSTRACT = $(DPD_BUILD)/pdn/abstract
+
+check-abstract-floorplan: pdn
+	@mkdir -p $(FLOORPLAN_ABSTRACT)/layout
+	@cp $(call stage_db,pdn) $(FLOORPLAN_ABSTRACT)/layout/$(DESIGN_NAME).odb
+	@log=$(FLOORPLAN_ABSTRACT)/abstract.log; echo "check-abstract-floorplan: abstract of the pdn stage, log in $$log"; \
+	if ! VIEW=abstract VIEWS_DIR=$(FLOORPLAN_ABSTRACT) VIEWS_WORK=$(FLOORPLAN_ABSTRACT)/work \
+	        VIEWS_LAYOUT=$(FLOORPLAN_ABSTRACT)/layout $(PNR_RUN) flow/views.tcl > $$log 2>&1; then \
+	    tail -20 $$log; echo "check-abstract-floorplan: the abstract was not written"; exit 1; fi
+	@sed -i -e '1{/^# generated-by: /d}' $(FLOORPLAN_ABSTRACT)/$(DESIGN_NAME).lef
+	@$(MAKE) --no-print-directory check-abstract ABSTRACT_VIEWS=$(FLOORPLAN_ABSTRACT)
+
 # The same check on a copy of the abstract with one pin moved by one M4 track; it must fail
 check-abstract-fail:
 	mkdir -p $(DPD_BUILD)/check/abstract
@@ -583,6 +646,36 @@ check-abstract-fail:
 	        > $(DPD_BUILD)/check/abstract.log 2>&1; then \
 	    cat $(DPD_BUILD)/check/abstract.log; echo "check-abstract-fail: the moved pin was not found"; exit 1; fi
 	grep 'check-abstract: FAILED, $(DESIGN_NAME).lef differs' $(DPD_BUILD)/check/abstract.log
+
+# A grade without patches of its own has the sources of its release, file for file
+GRADE_SOURCE_FILES = rtl tb tests model doc/interface.rst
+GRADE_SOURCE_COPY ?= $(SOURCE_DIR)
+
+check-grade-source: eco-source
+	@[ -n "$(GRADE)" ] || { echo "check-grade-source: no GRADE given"; exit 1; }
+	@$(if $(GRADE_PATCHES),echo "check-grade-source: the grade has patches ($(GRADE_PATCHES)); the sequential equivalence run stands for this check"; exit 1;)
+	@count=0; for path in $(GRADE_SOURCE_FILES); do \
+	    [ -e build/dpd_$(GRADE_BASE)/src/$$path ] && [ -e $(GRADE_SOURCE_COPY)/$$path ] \
+	        || { echo "check-grade-source: FAILED, no $$path to compare"; exit 1; }; \
+	    if ! diff -r -q build/dpd_$(GRADE_BASE)/src/$$path $(GRADE_SOURCE_COPY)/$$path; then \
+	        echo "check-grade-source: FAILED, $$path differs from build/dpd_$(GRADE_BASE)/src"; exit 1; fi; \
+	    count=$$(( count + $$(find $(GRADE_SOURCE_COPY)/$$path -type f | wc -l) )); \
+	done; \
+	echo "check-grade-source: $$count files of $(GRADE_SOURCE_FILES) equal to build/dpd_$(GRADE_BASE)/src"
+
+# The same check on a copy of the sources with one reset value changed; it must fail
+GRADE_SOURCE_BAD = $(DPD_BUILD)/check/grade-source
+
+check-grade-source-fail: eco-source
+	@rm -rf $(GRADE_SOURCE_BAD); mkdir -p $(GRADE_SOURCE_BAD)
+	@cd $(SOURCE_DIR) && tar -c $(GRADE_SOURCE_FILES) | tar -x -C $(GRADE_SOURCE_BAD)
+	@sed -i -e '0,/<= 1.b0;/s//<= 1'"'"'b1;/' $(GRADE_SOURCE_BAD)/rtl/dpd_chain.v
+	@if cmp -s $(SOURCE_DIR)/rtl/dpd_chain.v $(GRADE_SOURCE_BAD)/rtl/dpd_chain.v; then \
+	    echo "check-grade-source-fail: the bad copy is unchanged"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-grade-source GRADE_SOURCE_COPY=$(GRADE_SOURCE_BAD) \
+	        > $(GRADE_SOURCE_BAD).log 2>&1; then \
+	    cat $(GRADE_SOURCE_BAD).log; echo "check-grade-source-fail: the changed copy passed"; exit 1; fi
+	@grep 'check-grade-source: FAILED, rtl differs' $(GRADE_SOURCE_BAD).log
 
 # Copy the views that the repository keeps, with their provenance, into the
 # release's folder in views/

@@ -1,8 +1,17 @@
 # Innisfail-DPD functional mode
 
-set core_period 909
+# The core clock's period in ps is a setting: 909 ps (1.1 GHz, releases 1.0 to 1.2)
+# unless DPD_CORE_PERIOD names another, as the 1.4 GHz grade does with 714 ps.
+# Crossings and asynchronous inputs are bound to one functional core period in
+# both modes, so the bound follows the same setting.
+if {[info exists ::env(DPD_CORE_PERIOD)] && $::env(DPD_CORE_PERIOD) ne ""} {
+    set functional_period $::env(DPD_CORE_PERIOD)
+} else {
+    set functional_period 909
+}
+set core_period $functional_period
 set ring_period 10000
-set crossing_bound 909
+set crossing_bound $functional_period
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -12,7 +12,39 @@ ECO_OF_1.0     =
 ECO_OF_1.1     = min_conf
 ECO_OF_1.2     = revision
 
+# Speed grades: a release's function laid out anew at another core clock, from
+# synthesis on, in build/dpd_<grade>. GRADE names the folder in grade/; a grade
+# is no ECO, so it sets ECO empty and takes the base design's stages.
+GRADES = 1400
+GRADE ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) names no folder of GRADES: $(GRADES))
+endif
+override ECO :=
+endif
+
+# Patched sources: an ECO's, or a grade's copy of its release's
+PATCHED    = $(ECO)$(GRADE)
+PATCH_DIR  = $(if $(GRADE),grade/$(GRADE),eco/$(ECO))
+
 ifeq ($(ECO),)
+ifneq ($(GRADE),)
+
+# Speed grade: the sources of release GRADE_BASE with the grade's patches, the
+# base design's stages with the grade's settings
+include grade/$(GRADE)/grade.mk
+CONFIG      = dpd_$(GRADE)
+SOURCE_DIR  = build/$(CONFIG)/src
+DESIGN_JSON = grade/$(GRADE)/design.json
+export DPD_BUILD := $(CURDIR)/build/$(CONFIG)
+ECO_BASE    = $(GRADE_BASE)
+BASE_SOURCE = build/dpd_$(GRADE_BASE)/src
+ECO_PATCHES = $(GRADE_PATCHES)
+export FINISH_FROM = route_detail
+export FINISH_FILL = 1
+
+else
 
 # Base design, release 1.0
 CONFIG      = dpd
@@ -23,6 +55,7 @@ RELEASE_DEF_HASH = 4d4982c2a11f90ed
 export FINISH_FROM = route_detail
 export FINISH_FILL = 1
 
+endif
 else
 
 ifeq ($(filter $(ECO),$(ECOS)),)
@@ -52,44 +85,48 @@ endif
 
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 SOURCE_FILES   = rtl tb tests model design.json doc/interface.rst
+RELEASE_LABEL ?= release $(RELEASE)
 
 .PHONY: eco-source eco-base check-layout-hash
 
-ifneq ($(ECO),)
+ifneq ($(PATCHED),)
 
-# Copy the sources of the release before, and apply this ECO's patches. The copy is
-# made again only when the content of its inputs changes.
+# Copy the sources of the release before, and apply this ECO's or grade's patches.
+# The copy is made again only when the content of its inputs changes.
 ECO_SOURCE_KEY = { cd $(BASE_SOURCE) && find $(SOURCE_FILES) -type f -not -path '*/build/*' | LC_ALL=C sort \
-                       | xargs sha256sum; cd $(CURDIR) && sha256sum $(addprefix eco/$(ECO)/,$(ECO_PATCHES)); } \
+                       | xargs sha256sum; cd $(CURDIR) && sha256sum /dev/null $(addprefix $(PATCH_DIR)/,$(ECO_PATCHES)); } \
                  | sha256sum | cut -d' ' -f1
 
 eco-source:
-	@$(if $(ECO_BASE),$(MAKE) --no-print-directory eco-source ECO=$(ECO_BASE) || exit 1;) \
+	@$(if $(ECO_BASE),$(MAKE) --no-print-directory eco-source ECO=$(ECO_BASE) GRADE= || exit 1;) \
 	key=$$($(ECO_SOURCE_KEY)); \
 	if [ -f $(SOURCE_DIR)/design.json ] && [ "$$(cat $(DPD_BUILD)/source.sha256 2>/dev/null)" = "$$key" ]; then \
-	    echo "eco-source: $(ECO) inputs unchanged"; \
+	    echo "eco-source: $(CONFIG) inputs unchanged"; \
 	else \
 	    rm -rf $(SOURCE_DIR) $(DPD_BUILD)/source.sha256; mkdir -p $(SOURCE_DIR); \
 	    (cd $(BASE_SOURCE) && tar -c --exclude=build $(SOURCE_FILES)) | tar -x -C $(SOURCE_DIR); \
 	    for patch in $(ECO_PATCHES); do \
-	        if ! patch -d $(SOURCE_DIR) -p1 -s -f --no-backup-if-mismatch < eco/$(ECO)/$$patch; then \
-	            echo "eco-source: eco/$(ECO)/$$patch does not apply to $(BASE_SOURCE)"; exit 1; fi; \
-	        echo "eco-source: applied eco/$(ECO)/$$patch"; \
+	        if ! patch -d $(SOURCE_DIR) -p1 -s -f --no-backup-if-mismatch < $(PATCH_DIR)/$$patch; then \
+	            echo "eco-source: $(PATCH_DIR)/$$patch does not apply to $(BASE_SOURCE)"; exit 1; fi; \
+	        echo "eco-source: applied $(PATCH_DIR)/$$patch"; \
 	    done; \
 	    echo $$key > $(DPD_BUILD)/source.sha256; echo "eco-source: wrote $(SOURCE_DIR)"; \
 	fi
+
+ifneq ($(ECO),)
 
 # Build the layout that the ECO starts from, with the flow of its own release
 eco-base:
 	@$(MAKE) --no-print-directory $(ECO_START_TARGET) ECO=$(ECO_BASE)
 
 endif
+endif
 
 # DEF hash of the routed layout against the release's
 check-layout-hash: final
 	@hash=$$(sha256sum < $(DPD_BUILD)/final/$(DESIGN_NAME).def | cut -c1-16); \
 	if [ "$$hash" = "$(RELEASE_DEF_HASH)" ]; then \
-	    echo "check-layout-hash: $(CONFIG) DEF hash $$hash, equal to release $(RELEASE)'s"; \
+	    echo "check-layout-hash: $(CONFIG) DEF hash $$hash, equal to $(RELEASE_LABEL)'s"; \
 	else \
-	    echo "check-layout-hash: FAILED, $(CONFIG) DEF hash $$hash, release $(RELEASE)'s is $(RELEASE_DEF_HASH)"; exit 1; \
+	    echo "check-layout-hash: FAILED, $(CONFIG) DEF hash $$hash, $(RELEASE_LABEL)'s is $(RELEASE_DEF_HASH)"; exit 1; \
 	fi

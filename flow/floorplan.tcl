@@ -232,12 +232,59 @@ set x [expr {$die_width - $margin - 12.0}]
 south_pin "scan_in\[[expr {$chains - 1}]\]" [expr {$x - 1.2}]
 south_pin "scan_out\[[expr {$chains - 1}]\]" [expr {$x + 1.2}]
 
-# Let the pixel pins find their order under the line buffer
-lassign $::env(PIXEL_PIN_SPAN) first last
-set pixel_pins [get_ports pix_*]
-set_io_pin_constraint -pin_names $pixel_pins \
-    -region bottom:[expr {$first * $die_width}]-[expr {$last * $die_width}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Let the pixel pins find their order under the line buffer, or, where
+# PIN_POSITIONS_LEF names an abstract, place every signal pin at its recorded
+# position in that abstract, so that a new netlist keeps another layout's pins
+if {[info exists ::env(PIN_POSITIONS_LEF)] && $::env(PIN_POSITIONS_LEF) ne ""} {
+    set file [open $::env(PIN_POSITIONS_LEF)]
+    set recorded [dict create]
+    set pin ""
+    set layer ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin $name
+            set layer ""
+        } elseif {[regexp {^  END (\S+)$} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;$} $line -> name]} {
+            set layer $name
+        } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> x0 y0 x1 y1]} {
+            if {$layer in {M8 M9}} {
+                continue
+            }
+            if {[dict exists $recorded $pin]} {
+                error "$::env(PIN_POSITIONS_LEF): pin $pin has more than one shape"
+            }
+            dict set recorded $pin [list $layer $x0 $y0 $x1 $y1]
+        }
+    }
+    close $file
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $recorded $name]} {
+            error "$::env(PIN_POSITIONS_LEF) records no position for pin $name"
+        }
+        lassign [dict get $recorded $name] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        dict unset recorded $name
+        incr placed
+    }
+    if {[dict size $recorded]} {
+        error "$::env(PIN_POSITIONS_LEF) records pins that the netlist lacks: [dict keys $recorded]"
+    }
+    log_step "$placed signal pins placed at their positions in $::env(PIN_POSITIONS_LEF)"
+} else {
+    lassign $::env(PIXEL_PIN_SPAN) first last
+    set pixel_pins [get_ports pix_*]
+    set_io_pin_constraint -pin_names $pixel_pins \
+        -region bottom:[expr {$first * $die_width}]-[expr {$last * $die_width}]
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 # Report the starting utilization of the fixed core
 report_utilization "floorplan, starting"

@@ -15,6 +15,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Legalize and clean up
 detailed_placement
 improve_placement
+
+# Spare cells for later metal-only fixes, where the layout asks for them (the
+# 1.4 GHz grade; release 1.0 has none, and 1.1 placed its own in its ECO)
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+    source [file dirname [info script]]/spares.tcl
+    set clusters [place_spare_cells]
+    log_step "$clusters spare clusters placed"
+}
 check_placement
 connect_supplies
 

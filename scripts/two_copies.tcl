@@ -105,9 +105,19 @@ link_design ${name}_pair
 # taken as ideal and balanced: every copy's clock pin sees the edge at once.
 # The derates must be set at the top: the models hold their delay arcs
 # without them and their setup and hold arcs with them.
+# The functional period is a setting of the constraints: their block that
+# chooses it is run as it stands.
 set file [open $::env(SDC_FILE)]
+set setting ""
 foreach line [split [read $file] "\n"] {
-    if {[regexp {^set (core|ring)_period } $line]} {
+    if {$setting ne "" || [regexp {^if \{\[info exists ::env\(DPD_CORE_PERIOD\)\]} $line]} {
+        append setting $line "\n"
+        if {$line eq "\}"} {
+            eval $setting
+            puts "two-copies: functional period $functional_period ps"
+            set setting ""
+        }
+    } elseif {[regexp {^set (core|ring)_period } $line]} {
         eval $line
         if {[info exists ::env(PAIR_CORE_PERIOD)] && [string match "set core_period *" $line]} {
             set core_period $::env(PAIR_CORE_PERIOD)
