@@ -374,7 +374,7 @@ signoff-ir: final
 	done
 
 # Own checks of what the command does not measure, on the layout of one release
-BASE_CHECKS    = check-floorplan
+BASE_CHECKS    = check-floorplan check-abstract
 ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final \
                  $(if $(filter 1,$(ECO_METAL_ONLY)),check-edit-fail)
 GRADE_CHECKS   = check-grade-source check-grade-source-fail check-floorplan check-abstract-floorplan check-spares check-spares-fail \
@@ -445,9 +445,16 @@ ci:
 	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASES)) releases, $(words $(CI_FLOW)) flow steps" \
 	    "and $(words $(CI_GRADE)) steps for each of $(words $(GRADES)) grades passed"
 
-# Design rule markers of each release's sign-off run against release 1.0's, traced to the ECO's area
+# Design rule markers of release 1.1's sign-off run against release 1.0's, and of
+# 1.2's against 1.1's, each traced to the area that its ECO changed
 drc-compare:
 	$(PYTHON) scripts/drc_compare.py
+	$(PYTHON) scripts/drc_compare.py --old-name 1.1 --new-name 1.2 \
+	    --old-drc build/signoff/dpd_min_conf/drc --old-report build/signoff/dpd_min_conf/report.json \
+	    --new-drc build/signoff/dpd_revision/drc --new-report build/signoff/dpd_revision/report.json \
+	    --old-def build/dpd_min_conf/final/dpd.def --new-def build/dpd_revision/final/dpd.def \
+	    --touched-nets build/dpd_revision/eco_edit/touched_nets.txt \
+	    --changed-cells $$(sed -n 's/^use_spare \([^ ]*\) .*/\1/p' eco/revision/edit.tcl)
 
 # Timing of one stage's layout at SS (STAGE, the routed layout by default):
 # setup WNS and TNS, hold, cells, SLVT share and the worst setup path into

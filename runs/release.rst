@@ -11,6 +11,19 @@ Release Commit      Layout (DEF hash)    Run          Change
 
 A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO), and ``make layout-1.2`` the ECO ``eco/revision`` on 1.1's (Metal-only ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
 
+Release history
+---------------
+
+Release 1.2 (commit ``efebd17``, DEF hash ``e247ad3fa30c0c98``, ``rel3``) adds the read-only ``REVISION`` register at ring address 0x07. It reads 0x12, so that a driver can tell a part that takes ``MIN_CONF``, and in releases 1.0 and 1.1 a read of 0x07 is answered with error 1 (``doc/interface.rst``, Register map, and ``doc/integration.rst``, Finding the release). The layout is a metal-only ECO on the final layout of release 1.1. Five unused spare gates over the ring node were wired in and five pins rewired, 16 nets were rerouted, and no cell was added, removed, moved or resized (``doc/plan.rst``, Metal-only ECO, and ``eco-revision.rst``). Every base layer of 1.1 with its fill was kept, and so were the outline, the pins, the pin order and the LEF abstract, which is still that of 1.0. Setup, hold, the ``core_clk`` insertion delay and skew and the drop are those of 1.1. The ``ring_clk`` insertion delay is 0.1 ps later at SS, at the register where it was latest in 1.1. The models and hand-off SDCs were written again from the new layout, and 413 spare cells remain.
+
+Release 1.1 (commit ``0156bb2``, DEF hash ``f35af65fd4f09751``, ``rel2``) turns ``CONF[15:12]``, unused in release 1.0 (commit ``7197447``, DEF hash ``4d4982c2a11f90ed``, ``rel1``), into ``MIN_CONF``. A finished cell enters the window sums only if its confidence is at least 16 x ``MIN_CONF``, and the reset value 0 keeps the function of 1.0 (``doc/interface.rst``, Windows). The layout is a functional ECO on the routed database of release 1.0. 592 gates and 12 registers were added and 705 gates removed, no cell of 1.0 was moved or resized, and 418 spare cells in 44 clusters were left for metal-only fixes (``doc/plan.rst``, Functional ECO, and ``eco.rst``). The outline, the pins, the pin order and the LEF abstract are byte for byte those of 1.0 (``make check-abstract``). The Liberty models and hand-off SDCs were written again from the new layout. The scan chains grew, as four ``core_clk`` flip-flops went to chains 3 to 6 and eight ``ring_clk`` flip-flops to chain 7 (``doc/integration.rst``). Setup lost 0.04 ps against ``run8`` of release 1.0, on a path that the ECO did not touch. Hold and the ``core_clk`` insertion delay and skew did not change, and the ``ring_clk`` insertion delay and skew grew by 2.8 ps at a new register, to 183.1 ps and 16.4 ps at SS (``eco.rst``, Margins against release 1.0).
+
+Release 1.2 closed every target in Targets and results of the README and SIGNOFF PASS of each configuration and of the release run. This includes the ``frozen`` check of 1.2 against the base layers of 1.1 and of 1.1 against the layout of 1.0, and the proof of the edit and of the routed netlist against the resynthesized 1.2 netlist. Release 1.1 closed every target and SIGNOFF PASS of the whole sign-off, with the ``frozen`` check of the ECO against the layout of release 1.0. It also closed the equivalence of the routed netlist with the resynthesized 1.1 netlist and with the RTL, the outline, pins and abstract of 1.0, the reach of the spare cells (36.2 um at most against 70 um), zero overflow in every global route of the ECO, and the hand-off views for both modes with stand-alone SDCs.
+
+``SHIFTS`` is 32, the largest value that the search range allows. Synthesis of the 1.1 RTL gives 32,232 cells. The 1.2 RTL gives 32,127, which serve only the proofs, since 1.2 keeps the cells of 1.1. Taps, the clock trees and repair bring the layout to 42,371 cells besides taps and fill (release 1.0 had 41,926). 462 of them are the spare cells of the ECO and their ties, of which 457 stay unused in release 1.2. This is short of the planned 50,000, as the size is set by the function, and ``synthesis.rst`` gives the count for each value of ``SHIFTS``. The RTL was frozen at commit ``d964d4b`` and changed twice since, at ``c2cf482`` for a failing bench run and at ``8c6ff63`` for ``MIN_CONF``. ``REVISION`` is a patch on that RTL in ``eco/revision`` (``doc/plan.rst``).
+
+The base design in ``rtl/``, ``constraints/`` and ``flow/`` is release 1.0, signed off by ``signoff/dpd.toml``. Release 1.1 is the ECO in ``eco/min_conf``. Its RTL and test changes are patches that make applies to a copy of the sources in ``build/dpd_min_conf/src``, and ``signoff/dpd_min_conf.toml``, with the same locked limits, signs it off with a ``[frozen]`` table against the routed database of 1.0 and bounds on the size of the ECO (``doc/plan.rst``, Functional ECO). Release 1.2 is the metal-only ECO in ``eco/revision`` on the final database of 1.1, signed off by ``signoff/dpd_revision.toml``. These layouts do not change, so releases 1.0 and 1.1 stay named by their release commits. The checkout builds without its git history. In ``export1``, ``make signoff`` from a ``git archive`` of commit ``e0556cd`` with an empty build folder and an empty HOME rebuilt releases 1.0 and 1.1 with their released DEF hashes and gave SIGNOFF PASS for both configurations (Both releases from an exported tree, below).
+
 Release 1.2
 -----------
 
@@ -66,9 +79,36 @@ The release run's verdict lines:
 
 The own checks passed on each layout as in ``export1``, and on release 1.2's also ``check-edit-fail``, which saw the edit check fail on a wrong decode and on the edit applied twice, and ``check-spares-used-fail``. The views of 1.2 were written from its layout and equal the kept ones (``rebuilt``), and ``check-views`` (5.59 ps at most), ``two-copies`` and ``check-handoff-sdc`` passed on them. The frozen figures, the spares used and the margins against ``rel2`` are those of ``rev1`` (``eco-revision.rst``): no cell added, removed, moved or resized, 16 nets rerouted, setup and hold as in 1.1, and the ``ring_clk`` insertion delay 0.1 ps later at SS. The ECO's own steps took 34 s for the edit with its proofs, 7 s for routing, 2 s for the timing check and 20 s for the finish, 63 s in all, on 8 threads.
 
-The design rule deck left 84,971 markers in 12 rules that stock blocks also break, which it does not judge, 15 more than release 1.1's 84,956; where they lie was not traced. Continuous integration (``make ci``, now the function checks of all three releases) passed on commit ``efebd17`` in a fresh clone with an empty HOME in 1,144 s, while ``rel3`` ran on the same machine.
+The design rule deck left 84,971 markers in 12 rules that stock blocks also break, which it does not judge, 15 more than the 84,956 of release 1.1. Where they lie is traced in Design rule markers against release 1.1, below. Continuous integration (``make ci``, now the function checks of all three releases) passed on commit ``efebd17`` in a fresh clone with an empty HOME in 1,144 s, while ``rel3`` ran on the same machine.
 
 What was not run for the release: ``make mutant-proofs`` on the 1.2 RTL, since its survivors are those of 1.1, and the design rule deck on windows other than the 116 that sign-off draws.
+
+Design rule markers against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 15 extra markers were traced with ``scripts/drc_compare.py`` on the deck's reports and the final layouts of 1.1 and 1.2 from the build folder of ``rel3``. The edit adds no cell, so the script was given the 16 touched nets of the edit and its five spare cells in place of a patch report. It held each count to its run's report and matched the markers of the two runs by rule and place, as in the trace of 1.1 against 1.0 (Release 1.1):
+
+.. code-block:: sh
+
+   python3 scripts/drc_compare.py --old-name 1.1 --new-name 1.2 \
+       --old-drc build/signoff/dpd_min_conf/drc --old-report build/signoff/dpd_min_conf/report.json \
+       --new-drc build/signoff/dpd_revision/drc --new-report build/signoff/dpd_revision/report.json \
+       --old-def build/dpd_min_conf/final/dpd.def --new-def build/dpd_revision/final/dpd.def \
+       --touched-nets build/dpd_revision/eco_edit/touched_nets.txt \
+       --changed-cells spare_nand2_21 spare_oai21_23 spare_inv_25 spare_oai21_21 spare_oai21_29
+
+84,956 markers match exactly, and no marker of 1.1 is gone. The 15 that match nothing are all new in 1.2 and lie in two wire rules:
+
+================ ======== ======== ======== ===== ================
+Rule             1.1      1.2      Exact    New   Within 1 um
+================ ======== ======== ======== ===== ================
+``M4.S.5``       1,178    1,180    1,178    2     2
+``V5.M6.AUX.2``  7,442    7,455    7,442    13    13
+other 10 rules   76,336   76,336   76,336   0     0
+Total            84,956   84,971   84,956   15    15
+================ ======== ======== ======== ===== ================
+
+Every new marker lies within 1 um of a wire of a touched net on the rule's own layers, and none lies outside that area. The 13 ``V5.M6.AUX.2`` markers touch a wire of a touched net. The same command with ``--margin 0.25`` left no marker outside, and with ``--margin 0`` it left out only the two ``M4.S.5`` markers, at (239.442, 52.056) and (239.442, 52.080) um, which lie within 0.25 um of a touched net's M4 wire without touching it. The area of the edit holds 2.7% of the markers of 1.1 (2,310 of 84,956) and covers 2.2% of the area of the checked windows. The supply wiring is identical in both layouts, and the 11 nets of both layouts whose routing changed are all touched nets, the other five being new in 1.2. The markers stay in the layout, since the deck does not judge these rules.
 
 Both releases from an exported tree
 -----------------------------------

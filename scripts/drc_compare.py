@@ -373,6 +373,23 @@ def read_patch(folder):
     return new, removed, nets
 
 
+def read_edit(touched, cells):
+    if not touched.is_file():
+        raise Failure(f"{touched} is missing")
+    nets = set()
+    for at, line in enumerate(touched.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) > 1:
+            raise Failure(f"{touched}:{at}: expected one net name, got '{line}'")
+        nets.update(plain(word) for word in words)
+    if not nets:
+        raise Failure(f"{touched} names no net")
+    if not cells:
+        raise Failure("a metal-only edit needs the cells it changed (--changed-cells)")
+    say(f"[eco] {len(cells)} changed cells named; {len(nets)} touched nets in {touched.name}")
+    return {plain(name) for name in cells}, nets
+
+
 def is_fill(master):
     return master.startswith(FILL_PREFIXES)
 
@@ -485,24 +502,35 @@ def describe(box, layout, other, touched, near):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the DRC markers of release 1.0 and 1.1 and place the difference.")
+    parser = argparse.ArgumentParser(description="Compare the DRC markers of two releases and place the difference.")
+    parser.add_argument("--old-name", default="1.0")
+    parser.add_argument("--new-name", default="1.1")
     parser.add_argument("--old-drc", type=Path, default=Path("build/signoff/dpd/drc"))
     parser.add_argument("--old-report", type=Path, default=Path("build/signoff/dpd/report.json"))
     parser.add_argument("--new-drc", type=Path, default=Path("build/signoff/dpd_min_conf/drc"))
     parser.add_argument("--new-report", type=Path, default=Path("build/signoff/dpd_min_conf/report.json"))
     parser.add_argument("--old-def", type=Path, default=Path("build/dpd/final/dpd.def"))
     parser.add_argument("--new-def", type=Path, default=Path("build/dpd_min_conf/final/dpd.def"))
-    parser.add_argument("--patch", type=Path, default=Path("build/dpd_min_conf/eco_patch"))
+    parser.add_argument("--patch", type=Path, help="a functional ECO's patch folder (build/dpd_min_conf/eco_patch)")
+    parser.add_argument("--touched-nets", type=Path, help="a metal-only edit's list of touched nets, in place of --patch")
+    parser.add_argument("--changed-cells", nargs="+", default=[], help="the cells that a metal-only edit rewired")
     parser.add_argument("--margin", type=float, default=1.0, help="growth of the ECO boxes, um")
     parser.add_argument("--near", type=float, default=0.1, help="largest centre distance of a near match, um")
     parser.add_argument("--reach", type=float, default=0.1, help="distance at which a cell or wire counts as at a marker, um")
     parser.add_argument("--list", type=int, default=400, help="most markers listed one by one")
     options = parser.parse_args()
+    old_name, new_name = options.old_name, options.new_name
+    if options.touched_nets and options.patch:
+        parser.error("give either --patch or --touched-nets")
+    if options.changed_cells and not options.touched_nets:
+        parser.error("--changed-cells goes with --touched-nets")
+    if not options.touched_nets and not options.patch:
+        options.patch = Path("build/dpd_min_conf/eco_patch")
 
     # layouts
     sizes = read_sizes()
-    old_layout = read_def(options.old_def, sizes, "1.0")
-    new_layout = read_def(options.new_def, sizes, "1.1")
+    old_layout = read_def(options.old_def, sizes, old_name)
+    new_layout = read_def(options.new_def, sizes, new_name)
     if old_layout["die"] != new_layout["die"]:
         raise Failure(f"the die differs: {old_layout['die']} and {new_layout['die']}")
     die = new_layout["die"]
@@ -524,30 +552,43 @@ def main():
     say(f"[layout] {len(pin_boxes)} macro pin boxes")
 
     # DRC results
-    old_markers, old_windows = read_release("1.0", options.old_drc, options.old_report, die, pin_boxes)
-    new_markers, new_windows = read_release("1.1", options.new_drc, options.new_report, die, pin_boxes)
+    old_markers, old_windows = read_release(old_name, options.old_drc, options.old_report, die, pin_boxes)
+    new_markers, new_windows = read_release(new_name, options.new_drc, options.new_report, die, pin_boxes)
     if set(old_windows) != set(new_windows):
         raise Failure(f"the releases were checked on different windows: {len(set(old_windows) ^ set(new_windows))} differ")
     say(f"[drc] both releases checked on the same {len(new_windows)} windows of {WINDOW_UM} um")
 
     # ECO area
-    new_names, removed_names, touched = read_patch(options.patch)
     added = {name for name in new_layout["cells"].keys() - old_layout["cells"].keys() if not is_fill(new_layout["cells"][name][0])}
     gone_cells = {name for name in old_layout["cells"].keys() - new_layout["cells"].keys() if not is_fill(old_layout["cells"][name][0])}
-    spares = {name for name in added if name.startswith("spare_")}
-    if not new_names <= added:
-        raise Failure(f"{len(new_names - added)} new cells of the patch are not new in the 1.1 DEF")
-    if removed_names != gone_cells:
-        raise Failure(f"removed cells: {len(removed_names)} in the patch report, {len(gone_cells)} gone from the DEF")
     moved = [name for name in old_layout["cells"].keys() & new_layout["cells"].keys()
              if not is_fill(old_layout["cells"][name][0]) and old_layout["cells"][name] != new_layout["cells"][name]]
-    others = collections.Counter(re.sub(r"[\d_]+$", "", name) for name in added - new_names - spares)
-    say(f"[eco] new cells in the DEF: {len(new_names)} of the patch, {len(spares)} spares, "
-        f"{sum(others.values())} more ({', '.join(f'{k} {v}' for k, v in others.most_common())}); "
-        f"{len(gone_cells)} removed; {len(moved)} kept cells moved or resized")
     eco = Grid()
+    if options.touched_nets:
+        changed, touched = read_edit(options.touched_nets, options.changed_cells)
+        absent = sorted(changed - (new_layout["cells"].keys() & old_layout["cells"].keys()))
+        if absent:
+            raise Failure(f"changed cells not placed in both DEFs: {', '.join(absent)}")
+        say(f"[eco] {len(changed)} changed cells ({', '.join(sorted({new_layout['cells'][n][0] for n in changed}))}); "
+            f"{len(added)} cells added and {len(gone_cells)} removed in the {new_name} DEF; "
+            f"{len(moved)} kept cells moved or resized")
+        for name in changed:
+            eco.add(new_layout["cells"][name][1], ("changed cell", "", new_layout["cells"][name][0]))
+        area = f"changed, new and removed cells and touched signal nets' {new_name} routing"
+    else:
+        new_names, removed_names, touched = read_patch(options.patch)
+        spares = {name for name in added if name.startswith("spare_")}
+        if not new_names <= added:
+            raise Failure(f"{len(new_names - added)} new cells of the patch are not new in the {new_name} DEF")
+        if removed_names != gone_cells:
+            raise Failure(f"removed cells: {len(removed_names)} in the patch report, {len(gone_cells)} gone from the DEF")
+        others = collections.Counter(re.sub(r"[\d_]+$", "", name) for name in added - new_names - spares)
+        say(f"[eco] new cells in the DEF: {len(new_names)} of the patch, {len(spares)} spares, "
+            f"{sum(others.values())} more ({', '.join(f'{k} {v}' for k, v in others.most_common())}); "
+            f"{len(gone_cells)} removed; {len(moved)} kept cells moved or resized")
+        area = f"new and removed cells and touched signal nets' {new_name} routing"
     for name in added:
-        group = "spare" if name in spares else "patch" if name in new_names else "repair"
+        group = "" if options.touched_nets else "spare" if name in spares else "patch" if name in new_names else "repair"
         eco.add(new_layout["cells"][name][1], ("new cell", group, new_layout["cells"][name][0]))
     for name in gone_cells:
         eco.add(old_layout["cells"][name][1], ("removed cell", "", old_layout["cells"][name][0]))
@@ -561,7 +602,7 @@ def main():
     rerouted = [net for net in new_layout["routes"].keys() & old_layout["routes"].keys()
                 if new_layout["routes"][net] != old_layout["routes"][net]]
     say(f"[eco] {routed} routing shapes of {len(touched - SUPPLIES)} touched signal nets "
-        f"({len(missing)} absent from the 1.1 DEF); {len(rerouted)} nets in both DEFs have changed routing, "
+        f"({len(missing)} absent from the {new_name} DEF); {len(rerouted)} nets in both DEFs have changed routing, "
         f"{len([n for n in rerouted if n not in touched])} of them not touched; margin {options.margin} um")
 
     # baseline of the ECO area
@@ -570,7 +611,7 @@ def main():
     for column, line in sorted(new_windows):
         window_boxes.append((x_edges[column], y_edges[line], x_edges[column + 1], y_edges[line + 1]))
     share = coverage(eco, window_boxes, options.margin)
-    for name, markers in (("1.0", old_markers), ("1.1", new_markers)):
+    for name, markers in ((old_name, old_markers), (new_name, new_markers)):
         within = sum(1 for _, box in markers if closest(eco, box, options.margin))
         say(f"[eco] {name}: {within} of {len(markers)} markers ({100 * within / len(markers):.1f}%) lie in the ECO area")
     say(f"[eco] the ECO area covers {100 * share:.1f}% of the checked windows' area (lattice of 0.25 um)")
@@ -609,9 +650,9 @@ def main():
 
     # report
     say("")
-    say(f"Per rule (ECO area: new and removed cells and touched signal nets' 1.1 routing, grown by {options.margin} um;"
+    say(f"Per rule (ECO area: {area}, grown by {options.margin} um;"
         f" near match: same rule, centres within {options.near} um)")
-    header = f"{'rule':14} {'1.0':>7} {'1.1':>7} {'net':>6} {'exact':>7} {'near':>5} {'new in':>7} {'new out':>8} {'gone in':>8} {'gone out':>9}"
+    header = f"{'rule':14} {old_name:>7} {new_name:>7} {'net':>6} {'exact':>7} {'near':>5} {'new in':>7} {'new out':>8} {'gone in':>8} {'gone out':>9}"
     say(header)
     say("-" * len(header))
     sums = [0] * 9
@@ -634,7 +675,7 @@ def main():
     for (rule, status, reason), count in sorted(reasons.items()):
         say(f"  {rule:14} {status:4} {count:5}  {reason}")
     say("")
-    say(f"All unmatched markers, by what changed within {options.reach} um (new: 1.1 layout against 1.0; gone: 1.0 against 1.1)")
+    say(f"All unmatched markers, by what changed within {options.reach} um (new: {new_name} layout against {old_name}; gone: {old_name} against {new_name})")
     say(f"  {'rule':14} {'':4} {'inside':>6} {'outside':>7}  what changed there")
     for rule, status, kind in sorted({key[:3] for key in kinds}):
         say(f"  {rule:14} {status:4} {kinds[rule, status, kind, 'inside']:6} {kinds[rule, status, kind, 'outside']:7}  {kind}")
