@@ -115,6 +115,31 @@ Findings
      - low
      - ``REVISION`` (0x07, read-only, 0x12 in release 1.2), made in the metal layers of 1.1 alone. Releases 1.0 and 1.1 answer a read of 0x07 with error 1, and ``doc/integration.rst`` tells the driver how to use this
      - ``ring`` (reads after the ring reset, in mid-traffic, beside 0x06 and 0x08, writes), ``reset``, ``tests/unit/ring_tb.sv``
+   * - 21
+     - A new synthesis for the 1.4 GHz grade lets the pin placer put the 21 pixel pins where the new netlist pulls them (one RTL fix of the cost array moved the 16 pixel data pins by about 80 um), so the grade's abstract and pin order would differ from release 1.0's
+     - high
+     - The floorplan places every pin of the grade at its position in release 1.0's abstract (``PIN_POSITIONS_LEF``), a setting that 1.0's floorplan never sets
+     - ``make check-abstract-floorplan GRADE=1400`` (CI) and ``make check-abstract GRADE=1400`` after routing, ``make check-layout-hash`` of releases 1.0 to 1.2 in the same run
+   * - 22
+     - The shift constraints bound the crossings at 909 ps in five ``set_max_delay`` commands, so a grade that changed only the functional file would fail the bound in shift, and editing the base files in place could move release 1.0's DEF hash
+     - medium
+     - Both mode files take the period from one setting (``DPD_CORE_PERIOD``, default 909 ps) and bound the crossings at that period. The grade sets 714 ps
+     - Timing sign-off of the grade, ``sdc`` items in both modes, and the DEF hashes of the three releases
+   * - 23
+     - The grade cannot keep release 1.1's spare cells, because the spare script centres its clusters on the placement that it finds and 1.2's edit names nets and pins of 1.1's netlist
+     - medium
+     - The grade places its own spares with the same script, kinds, density and reach bound, and a later fix of the grade is an ECO on its own layout
+     - ``make check-spares GRADE=1400``
+   * - 24
+     - With the bench locked, an RTL change for timing would be shown equal to 1.2 only by a bench that reaches 98.8% of branches, and a new surviving mutant could not get a better test
+     - medium
+     - An RTL change of the grade is a patch on 1.2's patched sources, proved sequentially equal to 1.2's RTL at the ports from reset with free inputs before layout. None was needed: the grade's sources equal 1.2's file for file
+     - ``make check-grade-source GRADE=1400`` and the grade's function sign-off
+   * - 25
+     - The plan had the sign of the starting slack wrong: release 1.2 uses 775.4 ps of 909, so a 1.25 GHz grade would already close
+     - low
+     - The grade runs at 1.4 GHz (714 ps), with a per-stage budget of about 445 ps
+     - ``make grade-bar GRADE=1400`` (1.2's layout at 714 ps, WNS -71.7 ps) and the grade's stage table by unit (``runs/grade-1400.rst``)
 
 Rechecked figures
 -----------------

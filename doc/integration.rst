@@ -126,3 +126,25 @@ Hand-off views
 ``make views`` writes the hand-off set of the latest release into ``build/dpd_revision/views`` from its routed layout (``make views ECO=min_conf`` writes release 1.1's into ``build/dpd_min_conf/views``, and ``ECO=`` release 1.0's into ``build/dpd/views``): GDS, the netlist, the SPEF (extracted as sign-off extracts it), the hand-off SDC of each mode and corner, the LEF abstract, the functional and shift Liberty models at SS, TT and FF, and the pin order (``dpd.pins``: edge, layer, position and direction of every pin, in order along each edge, then the supply straps). ``make check-views`` holds the LEF to the port list and the reserved tracks and the models to the extracted block. The LEF, the models and the pin order are also kept in ``views/dpd_revision`` (``views/dpd_min_conf`` for 1.1 and ``views/dpd`` for 1.0), and sign-off holds those copies equal to a fresh build. ``scan_en`` has arcs in the shift models only, because the functional constraints hold it at 0.
 
 The hand-off SDCs (``dpd_func_SS.sdc``, ``_TT``, ``_FF`` and the same three for ``shift``) are each mode's constraints with every value written out, so you need nothing but the netlist, the SPEF and the kit's Liberty files of that corner, with ``fakeram7_256x256.lib``. Times are in ps and loads in fF. The port delays count from the clock arrival at one register clock pin, given by ``-reference_pin``. That pin is the register nearest the mean clock arrival at the corner, so it differs between corners, and you must read each corner's file with that corner's Liberty. A comment above the port delays gives the mean arrival of each clock. The files set propagated clocks and on-chip variation. Turn on recovery, removal and clock-gating checks in your timer. Fill, decap and tap cells have no timing view, and the timer's black-box warnings for them can be ignored. ``make check-handoff-sdc`` times these files in a session of their own and holds the worst setup and hold at SS and FF to sign-off's within 1 ps. ``provenance.txt`` beside the kept views names the commit and layout that they come from.
+
+The 1.4 GHz grade
+-----------------
+
+The grade ``dpd_1400`` has release 1.2's function and register map, so ``REVISION`` reads 0x12, and it takes the same place in the row: its outline, pins, pin order and LEF abstract are release 1.0's, byte for byte. You can swap a grade copy for a release 1.2 copy without moving a wire. Only its timing and power differ.
+
+========================== ============================================ ==========================================
+Item                       1.4 GHz grade                                Release 1.2
+========================== ============================================ ==========================================
+``core_clk``               714 ps (1.4 GHz)                             909 ps (1.1 GHz)
+``ring_clk``, shift        10 ns, both modes at 10 ns in shift          the same
+``pix_*``                  450 ps for you, 264 ps inside the block      450 ps for you, 459 ps inside
+``chain_*`` port budget    250 ps inside, 214 ps for the stub           319 ps inside, 271 ps for the stub
+Reset and crossing bound   714 ps in both modes                         909 ps in both modes
+Power at TT, workload      72.4 mW (SS 67.0, FF 82.7), drop 1.18%       58.2 mW
+========================== ============================================ ==========================================
+
+Clock the grade's ``core_clk`` at 714 ps or slower. The bench and the line period are counted in cycles, so a line of 3,878 columns takes at most 4,070 cycles, or 2.91 us at 714 ps, and the chain passes a flit in 2 cycles as before.
+
+The grade's hand-off views are its own, in ``views/dpd_1400`` and ``build/dpd_1400/views`` (``make views GRADE=1400``). Its Liberty models carry its clock latency and agree with its extracted layout within 4.0 ps in both modes at SS, TT and FF (``make check-views GRADE=1400``). On those models alone two abutted grade copies close the chain with 324.7 ps of setup and 149.3 ps of hold slack at SS and 476.1 ps and 81.0 ps at FF, and the ring with 140.5 ps and 74.1 ps of hold at SS and FF (``make two-copies GRADE=1400``). The hand-off SDCs are written at 714 ps, so use the grade's files with the grade's models. Do not mix them with release 1.2's, whose crossing bound and port budgets are at 909 ps.
+
+The grade has spare cells of its own (45 clusters of the same kinds as release 1.1's), and a later fix of the grade is a metal-only ECO on its own layout.

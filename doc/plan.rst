@@ -313,6 +313,58 @@ The proof does not trust names. ``flow/eco_edit.py`` reads 1.1's routed netlist 
 
 ``signoff/dpd_revision.toml`` keeps base layers, placement, pins, pin order, outline, ports and the clock tree against 1.1's final DEF, with nothing excepted, and bounds the frozen figures: no cell added, removed, moved or resized, and at most 24 nets rerouted. The edit touches 16 nets (the 5 new nets, 8 nets of 1.1 that gain or lose a pin and the 3 tie nets of the clusters used), and the bound allows the detailed router to rewire neighbours as for 1.1, at 1.5 times the touched nets. ``make check-spares`` counts unused spares alone, so that it holds the spares left for the next fix to the 70 um bound, and ``make check-spares-used-fail`` shows that it leaves out spares taken from their tie nets.
 
+Speed grade at 1.4 GHz
+----------------------
+
+The grade ``dpd_1400`` is release 1.2's function laid out anew for processors that clock the engine faster. Its sources are release 1.2's patched copy, file for file, and the whole flow runs on them in ``build/dpd_1400``, from synthesis at the grade's clock to fill, extraction and views. Releases 1.0 to 1.2 and their layouts do not change. ``grade/1400/grade.mk`` holds every setting in which the grade differs from the base flow, and ``signoff/dpd_1400.toml`` signs it off against the grade's locked limits.
+
+=================================== ==========================================================================
+Figure                              1.4 GHz grade
+=================================== ==========================================================================
+Core period                         714 ps (``func``), 10 ns (``shift``)
+Uncertainty, derates                30 ps setup, 8 ps hold, 5% early and late, 10% on the SRAMs
+Crossing bound                      714 ps, one functional core period, in both modes
+Chain and ring port delays          35% of the period: 250 ps for the chain, 3.5 ns for the ring
+Pixel input delay                   450 ps, so 264 ps of the period remain inside the block
+Ring clock, shift mode, scan        10 ns, 8 chains, the same ports as release 1.0
+Insertion delay, skew               at most 350 ps and 80 ps, over every register and SRAM clock pin
+SLVT share                          at most 25% of the standard cells
+Static IR drop                      at most 2% per rail at SS, TT and FF, at the grade's workload power
+Layers                              M1 to M7 for signals, every third M7 track free, M8 and M9 for power
+Outline, pins, abstract             those of release 1.0, byte for byte
+Throughput, chain latency           a line of 3,878 columns in at most 4,070 cycles (2.91 us); 2 cycles
+Logic and wire per stage at SS      about 445 ps, 405 ps into a clock-gate enable
+=================================== ==========================================================================
+
+The per-stage figure is derived as for 909 ps: (714 - 30 - 90 - 10 - 80) / 1.05 = 480 ps, less about 35 ps for placement and repair.
+
+Both mode constraints read the core period from one setting, ``DPD_CORE_PERIOD`` in ps, whose default is 909, and set the crossing bound to that period. The grade's flow and its sign-off configuration set 714, so the two grades cannot differ in anything but the period and the bound, and the base layouts keep their DEF hashes.
+
+The floorplan is release 1.0's: the same macro placement, power grid and pin scripts. Where ``PIN_POSITIONS_LEF`` names an abstract, the floorplan places every signal pin, the pixel pins included, at its rectangle in that abstract and fails on a pin that the abstract or the netlist lacks. The grade names ``views/dpd/dpd.lef``, and release 1.0's floorplan never sets it. Otherwise the pin placer would put the pixel pins where the new netlist pulls them. ``make check-abstract-floorplan GRADE=1400`` writes the abstract of the power-grid stage and compares it and the pin order with release 1.0's, and ``make check-abstract GRADE=1400`` does the same on the routed views.
+
+Spare cells are the grade's own. With ``SPARE_CELLS = 1`` the detailed placement stage runs the spare-cell script of release 1.1 over the grade's placement, with the same kinds, density and 70 um reach bound. A later fix of the grade is an ECO on its own layout, since the edit of release 1.2 names spares, nets and pins of release 1.1's netlist.
+
+The bar
+~~~~~~~
+
+Release 1.2's routed layout, timed once with the grade's constraints on its own extraction (``make grade-bar GRADE=1400``), misses 714 ps by 71.7 ps, with a TNS of -8,396 ps. The worst setup path into each unit is the bar that the grade had to beat.
+
+================ ============ =========== ==================================================================
+Unit             1.2 at 714   Grade       What the grade does
+================ ============ =========== ==================================================================
+cell sums        -71.7 ps     +84.8 ps    Synthesis at 714 ps maps the sum adders for the shorter period
+window merger    -57.4 ps     +51.2 ps    The same, for the weight and disparity sums
+input            -36.2 ps     +62.4 ps    Placement and repair at the grade's clock
+cost array       -29.9 ps     +57.1 ps    The same, for the lane sums
+finalizer        -22.0 ps     +71.9 ps    The same
+line buffer      +117.5 ps    +161.3 ps   Nothing
+census           +105.2 ps    +97.2 ps    Nothing
+chain            +108.8 ps    +108.9 ps   Nothing
+ring, crossing   +545.8 ps    +545.1 ps   Nothing
+================ ============ =========== ==================================================================
+
+The grade's column is its routed layout on the flow's extraction (``make stage-paths GRADE=1400``). No RTL change was needed: synthesis at the grade's clock raised the SLVT share of the netlist from 0.8% to 2.3% and added 113 cells (32,248 against 32,135), and placement, sizing and repair at 714 ps closed every unit. The clock tree keeps release 1.0's settings. Had a stage needed an RTL change, it would be a patch in ``grade/1400`` on release 1.2's patched sources, proved sequentially equal to release 1.2's RTL at the ports before layout. ``make check-grade-source`` shows that the grade's sources equal release 1.2's.
+
 RTL freeze
 ----------
 
