@@ -7,9 +7,47 @@ Release Commit      Layout (DEF hash)    Run          Change
 1.0     ``7197447`` ``4d4982c2a11f90ed`` ``rel1``     first release
 1.1     ``0156bb2`` ``f35af65fd4f09751`` ``rel2``     ``MIN_CONF``, a functional ECO on 1.0's layout
 1.2     ``efebd17`` ``e247ad3fa30c0c98`` ``rel3``     ``REVISION``, a metal-only ECO on 1.1's layout
+1400    ``747084a`` ``01a7b0a422f4e22d`` ``rel4``     1.2's function laid out anew at 714 ps
 ======= =========== ==================== ============ =============================================
 
 A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO), and ``make layout-1.2`` the ECO ``eco/revision`` on 1.1's (Metal-only ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
+
+The 1.4 GHz grade
+-----------------
+
+``rel4`` is the release run of commit ``747084a``, exported with ``git archive`` into an empty folder with no ``.git``, with an empty build folder and an empty HOME. ``make signoff`` built the layouts of releases 1.0, 1.1 and 1.2 and of the grade one after another, then ran each one's own checks and whole sign-off side by side on four cores each, in 97 minutes::
+
+   base: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   base: check-layout-hash: dpd DEF hash 4d4982c2a11f90ed, equal to release 1.0's
+   base: SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+   min_conf: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   min_conf: check-layout-hash: dpd_min_conf DEF hash f35af65fd4f09751, equal to release 1.1's
+   min_conf: SIGNOFF PASS dpd_min_conf: 32 passed; not applicable: antenna, levels
+   revision: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   revision: check-layout-hash: dpd_revision DEF hash e247ad3fa30c0c98, equal to release 1.2's
+   revision: SIGNOFF PASS dpd_revision: 32 passed; not applicable: antenna, levels
+   1400: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   1400: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   1400: check-layout-hash: dpd_1400 DEF hash 01a7b0a422f4e22d, equal to the 1.4 GHz grade's
+   1400: SIGNOFF PASS dpd_1400: 31 passed; not applicable: frozen, antenna, levels
+
+The grade's abstract was checked twice, after the power grid and on the routed views, and ``check-handoff-sdc`` passed on all four. The grade's figures equal those of ``grade2``: setup +51.5 ps at SS, hold +4.5 ps at FF, 72.4 mW at TT, insertion delay 258.9 ps and skew 43.6 ps on ``core_clk`` at SS, SLVT 3.64%, drop 1.14% at SS and 1.18% at FF. Then ``signoff run signoff/dpd_1400.toml --release`` ran the release bars::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  slack        36 of 36 items passed, 155 s
+   PASS  lvs          7 of 7 items passed, 236 s
+   PASS  drc          3 of 3 items passed, 801 s
+   PASS  mutants      2 of 2 items passed, 814 s
+   PASS  faults       3 of 3 items passed, 201 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=72.429 period_ns=0.714 setup_slack_ns=0.051508 hold_slack_ns=0.004497 ...
+   SIGNOFF PASS dpd_1400: 31 passed; not applicable: frozen, antenna, levels
+
+It took 17 minutes. Nothing was open, and there is no ``signoff/pending``.
+
+Continuous integration (``.ci/run``, ``make ci``) passed on commit ``747084a`` in a fresh clone with an empty HOME in 1,387 s, beside ``rel4``. For the grade it ran ``check-grade-source`` and its failing copy, the grade's lock, design and bench checks at 714 ps, scan-stitched placement, ``check-abstract-floorplan`` and the early sign-off on the stitched layout.
 
 Release history
 ---------------
