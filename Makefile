@@ -29,7 +29,7 @@ synth: $(if $(PATCHED),eco-source)
 	@$(MAKE) --no-print-directory -f tools/tools.mk synth SYNTH_DIR=build/$(CONFIG)/synth RTL_FILES="$(RTL_FILES)"
 
 # Layout stages, each rerun only when the content of its inputs changes
-COMMON_VARS        = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS NUM_CORES DPD_CORE_PERIOD
+COMMON_VARS        = PLATFORM_DIR VT_FLAVOURS DONT_USE_CELLS NUM_CORES DPD_CORE_PERIOD DPD_CELL_WD_HOLD
 floorplan_VARS     = NETLIST DIE_WIDTH DIE_HEIGHT CORE_MARGIN DIE_WIDTH_STEP SITE_NAME \
                      SRAM_MASTER SRAM_PAIRS LINE_CHANNEL CELL_CHANNEL CHANNEL_SHRINK PAIR_GAP \
                      MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE TAP_CELL \
@@ -41,9 +41,11 @@ place_global_VARS  = PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS LAYER_A
 scan_stitch_VARS   = SCAN_CHAINS SCAN_ENABLE_FANOUT BUFFER_CELL STRONG_BUFFER_CELL
 place_detail_VARS  = SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SPARE_CELLS TIE_LO_CELL
 cts_VARS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD \
-                     SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PNR_CTS_OPTIONS
+                     SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PNR_CTS_OPTIONS SCAN_ORDER_BY_LEAF \
+                     SRAM_GATE_CELLS
 route_global_VARS  = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
-route_detail_VARS  = SIGNAL_LAYERS
+route_detail_VARS  = SIGNAL_LAYERS ROUTE_DETAIL_FROM
+power_size_VARS    = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT POWER_SETUP_FLOOR
 eco_place_VARS     = ECO_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAINS TIE_LO_CELL
 eco_edit_VARS      = ECO_EDIT_SCRIPT
 eco_route_VARS     = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT ECO_ROUTE_FROM
@@ -52,7 +54,7 @@ finish_VARS        = FINISH_FROM FINISH_FILL FILL_CELLS SC_GDS KLAYOUT_TECH SRAM
 
 # A stage's key hashes its script, the shared procedures, its input database
 # and its settings; the stages that time hash the constraints too
-timed_stages = place_global scan_stitch place_detail cts route_global route_detail \
+timed_stages = place_global scan_stitch place_detail cts route_global route_detail power_size \
                eco_edit eco_place eco_route eco_repair finish
 stage_files  = flow/common.tcl flow/$(1).tcl $(2) $(if $(filter $(1),$(timed_stages)),$(SDC_FILE))
 stage_key    = { sha256sum $(call stage_files,$(1),$(2)) | cut -d' ' -f1; \
@@ -107,15 +109,19 @@ place_detail: scan_stitch
 place: place_detail
 
 cts: place_detail
-	$(call run_stage,cts,$(call stage_db,place_detail))
+	$(call run_stage,cts,$(call stage_db,place_detail) $(if $(filter 1,$(SCAN_ORDER_BY_LEAF)),flow/scan_order.tcl $(DPD_BUILD)/scan_stitch/chains.txt))
 
 route_global: cts
 	$(call run_stage,route_global,$(call stage_db,cts))
 
-route_detail: route_global
-	$(call run_stage,route_detail,$(call stage_db,route_global))
+route_detail: $(ROUTE_DETAIL_FROM)
+	$(call run_stage,route_detail,$(call stage_db,$(ROUTE_DETAIL_FROM)))
 
 route: route_detail
+
+# Power recovery by sizing on the global routes, where a build asks for it
+power_size: route_global
+	$(call run_stage,power_size,$(call stage_db,route_global))
 
 else
 
@@ -175,7 +181,7 @@ frozen-except: eco_patch
 
 # The base design's own stages and checks, whichever release is chosen
 BASE_TARGETS = floorplan scan_swap pdn place_global scan_stitch place_detail place cts route_global \
-               route_detail route picture check-floorplan check-floorplan-fail early equiv-stitched \
+               route_detail route power_size picture check-floorplan check-floorplan-fail early equiv-stitched \
                early-stitched channel-report
 
 $(BASE_TARGETS):
@@ -299,8 +305,9 @@ bench: $(if $(PATCHED),eco-source)
 xreset: $(if $(PATCHED),eco-source)
 	$(XRESET_RECIPE)
 
-# Scan chains as the base flow stitched them, or as an ECO's placement joined its flops
-SCAN_CHAIN_FILE = $(if $(ECO),$(ECO_CHAIN_FILE),$(DPD_BUILD)/scan_stitch/chains.txt)
+# Scan chains as the base flow stitched them, as the clock-tree stage ordered
+# them by leaf, or as an ECO's placement joined its flops
+SCAN_CHAIN_FILE = $(if $(ECO),$(ECO_CHAIN_FILE),$(DPD_BUILD)/$(if $(filter 1,$(SCAN_ORDER_BY_LEAF)),cts,scan_stitch)/chains.txt)
 
 scan: final
 	SCAN_BUILD=build/$(CONFIG)/scan bash tests/scan/run_scan.sh $(DPD_BUILD)/final/$(DESIGN_NAME).def $(SCAN_CHAIN_FILE)
@@ -377,7 +384,8 @@ signoff-ir: final
 BASE_CHECKS    = check-floorplan check-abstract
 ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final \
                  $(if $(filter 1,$(ECO_METAL_ONLY)),check-edit-fail)
-GRADE_CHECKS   = check-grade-source check-grade-source-fail check-floorplan check-abstract-floorplan check-spares check-spares-fail \
+GRADE_SOURCE_CHECKS = $(if $(GRADE_PATCHES),seq-equiv seq-equiv-fail,check-grade-source check-grade-source-fail)
+GRADE_CHECKS   = $(GRADE_SOURCE_CHECKS) check-floorplan check-abstract-floorplan check-spares check-spares-fail \
                  check-spares-used-fail check-abstract check-abstract-fail equiv-final
 RELEASE_CHECKS = final check-layout-hash views xreset scan clock-report scan-enable-report check-vt \
                  $(if $(ECO),$(ECO_CHECKS),$(if $(GRADE),$(GRADE_CHECKS),$(BASE_CHECKS))) check-views two-copies signoff-ir
@@ -401,20 +409,23 @@ layout-%:
 	@$(if $(filter $*,$(RELEASES)),,echo "layout-$*: no release $* of $(RELEASES)"; exit 1;) \
 	$(MAKE) --no-print-directory final ECO=$(ECO_OF_$*) GRADE=
 
-# Every release and grade signed off: the layouts one after another, then the
-# sign-offs side by side, each on cores of its own and with its log in build/signoff.
-# Release 1.2 and the grade share core 11.
+# Every release and build signed off: the layouts one after another, then the
+# sign-offs four side by side, each on cores of its own and with its log in
+# build/signoff. Release 1.2 and the grade share core 11. Five whole runs at once
+# would risk the memory, so the low-power build waits for a slot, and takes
+# release 1.0's cores, whose run ends first.
 RELEASE_NAMES   = base $(ECOS) $(GRADES)
 CPUS_base       = 0-3
 CPUS_min_conf   = 4-7
 CPUS_revision   = 8-11
 CPUS_1400       = 11-14
+CPUS_lowpower   = 0-3
 release_args    = $(if $(filter base,$(1)),ECO= GRADE=,$(if $(filter $(1),$(GRADES)),GRADE=$(1),ECO=$(1) GRADE=))
 release_config  = $(if $(filter base,$(1)),dpd,dpd_$(1))
 
 signoff: layouts
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j $(words $(RELEASE_NAMES)) $(addprefix signoff-of-,$(RELEASE_NAMES))
+	@$(MAKE) --no-print-directory -j 4 $(addprefix signoff-of-,$(RELEASE_NAMES))
 
 signoff-of-%:
 	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: $* on cores $$cpus, log in $$log"; \
@@ -434,16 +445,19 @@ signoff-of-%:
 # grade's period.
 CI_FUNCTION       = model units signoff-function xreset
 CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
-CI_GRADE          = check-grade-source check-grade-source-fail signoff-function scan_stitch check-abstract-floorplan early-stitched
+CI_GRADE          = $(GRADE_SOURCE_CHECKS) signoff-function scan_stitch check-abstract-floorplan early-stitched
 CI_GRADE_FUNCTION = lock,design,bench
+
+ci-grade:
+	@$(MAKE) --no-print-directory $(CI_GRADE) FUNCTION_CHECKS=$(CI_GRADE_FUNCTION)
+	@echo "ci-grade: $(words $(CI_GRADE)) steps of $(CONFIG) passed"
 
 ci:
 	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco GRADE= || exit 1; done
 	@$(MAKE) --no-print-directory $(CI_FLOW) ECO= GRADE=
-	@for grade in $(GRADES); do \
-	    $(MAKE) --no-print-directory $(CI_GRADE) GRADE=$$grade FUNCTION_CHECKS=$(CI_GRADE_FUNCTION) || exit 1; done
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-grade GRADE=$$grade || exit 1; done
 	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASES)) releases, $(words $(CI_FLOW)) flow steps" \
-	    "and $(words $(CI_GRADE)) steps for each of $(words $(GRADES)) grades passed"
+	    "and the steps of the builds $(GRADES) passed"
 
 # Design rule markers of release 1.1's sign-off run against release 1.0's, and of
 # 1.2's against 1.1's, each traced to the area that its ECO changed
@@ -461,7 +475,7 @@ drc-compare:
 # each unit. The routed layouts are timed on their extraction, the others on
 # the placement estimate.
 STAGE       ?= final
-TABLE_STAGES = place_global place_detail cts route_global route_detail final
+TABLE_STAGES = place_global place_detail cts route_global $(filter power_size,$(ROUTE_DETAIL_FROM)) route_detail final
 STAGE_SPEF  ?= $(if $(filter final,$(STAGE)),$(DPD_BUILD)/final/$(DESIGN_NAME).spef,$(if $(filter route_detail,$(STAGE)),$(DPD_BUILD)/route_detail/$(DESIGN_NAME).spef))
 STAGE_LOG   ?= $(DPD_BUILD)/report/stage_paths_$(STAGE).log
 
@@ -475,6 +489,49 @@ stage-paths: $(if $(filter final,$(STAGE)),$(if $(filter $(DPD_BUILD)/%,$(STAGE_
 	@grep -q '^figures ' $(STAGE_LOG) && grep -q '^u_cdc ' $(STAGE_LOG) \
 	    || { tail -20 $(STAGE_LOG); echo "stage-paths: $(STAGE) gave no figures"; exit 1; }
 	@grep -E '^(stage|figures) ' $(STAGE_LOG); sed -n '/^unit /,/^u_cdc /p' $(STAGE_LOG)
+
+# Power at TT on the workload of the routed layout, by the sign-off command's
+# power check alone; its activity also feeds the stage estimates below
+signoff-power: final
+	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG).power
+
+# The power run taken apart by group, unit, cell kind and SRAM
+POWER_RUN ?= build/signoff/$(CONFIG).power
+
+power-breakdown:
+	@mkdir -p $(DPD_BUILD)/report
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(DPD_BUILD)/final/$(DESIGN_NAME).v \
+	    --label "$(RELEASE_LABEL)" --out $(DPD_BUILD)/report/power_breakdown.rst
+
+# The breakdown on a copy of the power run whose group lines are gone, which must fail
+POWER_RUN_BAD = $(DPD_BUILD)/check/power-run
+
+power-breakdown-fail:
+	@rm -rf $(POWER_RUN_BAD); mkdir -p $(POWER_RUN_BAD)/power
+	@for item in $(abspath $(POWER_RUN))/*; do [ "$$(basename $$item)" = power ] || ln -s $$item $(POWER_RUN_BAD)/; done
+	@for item in $(abspath $(POWER_RUN))/power/*; do ln -s $$item $(POWER_RUN_BAD)/power/; done
+	@rm $(POWER_RUN_BAD)/power/clocks.log; grep -v GROUP $(POWER_RUN)/power/clocks.log > $(POWER_RUN_BAD)/power/clocks.log
+	@if $(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN_BAD) --netlist $(DPD_BUILD)/final/$(DESIGN_NAME).v \
+	        --label bad --out $(POWER_RUN_BAD).rst > $(POWER_RUN_BAD).log 2>&1; then \
+	    echo "power-breakdown-fail: the run without groups passed"; exit 1; fi
+	@grep 'so the groups are unknown' $(POWER_RUN_BAD).log
+	@echo "power-breakdown-fail: the run without groups failed"
+
+# Power estimate of one stage at TT, with the workload's activity of a routed
+# netlist of the same synthesis (STAGE_ACTIVITY) and the stage's own parasitics
+STAGE_ACTIVITY   ?= build/signoff/$(CONFIG).power/activity/activity.tcl
+STAGE_POWER_LOG  ?= $(DPD_BUILD)/report/stage_power_$(STAGE).log
+SRAM_FIXED_MW     = $(shell sed -n 's/^macro_mw\.$(SRAM_MASTER) *= *//p' signoff/dpd.limits.toml)
+
+stage-power:
+	@mkdir -p $(DPD_BUILD)/report
+	@[ -s $(STAGE_DB) ] || { echo "stage-power: no database $(STAGE_DB)"; exit 1; }
+	@[ -s $(STAGE_ACTIVITY) ] || { echo "stage-power: no activity $(STAGE_ACTIVITY); run make signoff-power first"; exit 1; }
+	@[ -n "$(SRAM_FIXED_MW)" ] || { echo "stage-power: no SRAM power in signoff/dpd.limits.toml"; exit 1; }
+	@STAGE=$(STAGE) STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) STAGE_ACTIVITY=$(abspath $(STAGE_ACTIVITY)) \
+	    SRAM_FIXED_MW=$(SRAM_FIXED_MW) $(PNR_RUN) scripts/stage_power.tcl > $(STAGE_POWER_LOG) 2>&1 || { tail -20 $(STAGE_POWER_LOG); exit 1; }
+	@grep -q '^figures ' $(STAGE_POWER_LOG) || { tail -20 $(STAGE_POWER_LOG); echo "stage-power: $(STAGE) gave no figures"; exit 1; }
+	@grep -E '^(power|figures) ' $(STAGE_POWER_LOG)
 
 # The bar of a grade: the routed layout of the release whose function it takes,
 # as that release built it, timed once with the grade's constraints
@@ -491,6 +548,12 @@ stage-table: final
 	@for stage in $(TABLE_STAGES); do $(MAKE) --no-print-directory stage-paths STAGE=$$stage || exit 1; done \
 	    > $(DPD_BUILD)/report/stage_table.log
 	@grep -E '^(stage|figures) ' $(DPD_BUILD)/report/stage_table.log
+
+# The power estimate of each stage
+stage-power-table: final
+	@for stage in $(TABLE_STAGES); do $(MAKE) --no-print-directory stage-power STAGE=$$stage || exit 1; done \
+	    > $(DPD_BUILD)/report/stage_power_table.log
+	@grep -E '^(power|figures) ' $(DPD_BUILD)/report/stage_power_table.log
 
 ifeq ($(ECO),)
 
@@ -683,6 +746,27 @@ check-grade-source-fail: eco-source
 	        > $(GRADE_SOURCE_BAD).log 2>&1; then \
 	    cat $(GRADE_SOURCE_BAD).log; echo "check-grade-source-fail: the changed copy passed"; exit 1; fi
 	@grep 'check-grade-source: FAILED, rtl differs' $(GRADE_SOURCE_BAD).log
+
+# A build with patches of its own: its RTL proved equal to its release's, cycle
+# for cycle at the ports, with the SRAMs as black boxes
+SEQ_EQUIV_DIR = $(DPD_BUILD)/check/seq-equiv
+
+seq-equiv: eco-source
+	bash tests/formal/seq_equiv.sh build/dpd_$(GRADE_BASE)/src/rtl $(SOURCE_DIR)/rtl $(SEQ_EQUIV_DIR)
+
+# The same proof on a copy with the build's planted fault (SEQ_EQUIV_FAULT); it must fail
+seq-equiv-fail: eco-source
+	@[ -n "$(SEQ_EQUIV_FAULT)" ] || { echo "seq-equiv-fail: the build names no fault"; exit 1; }
+	@rm -rf $(SEQ_EQUIV_DIR)-fault; mkdir -p $(SEQ_EQUIV_DIR)-fault
+	@cp -r $(SOURCE_DIR)/rtl $(SEQ_EQUIV_DIR)-fault/
+	@patch -d $(SEQ_EQUIV_DIR)-fault -p1 -s -f --no-backup-if-mismatch < $(SEQ_EQUIV_FAULT) \
+	    || { echo "seq-equiv-fail: $(SEQ_EQUIV_FAULT) does not apply"; exit 1; }
+	@status=0; bash tests/formal/seq_equiv.sh build/dpd_$(GRADE_BASE)/src/rtl $(SEQ_EQUIV_DIR)-fault/rtl \
+	    $(SEQ_EQUIV_DIR)-fault/run > $(SEQ_EQUIV_DIR)-fault.log 2>&1 || status=$$?; \
+	grep '^seq-equiv: ' $(SEQ_EQUIV_DIR)-fault.log | tail -3; \
+	if [ $$status -ne 1 ] || ! grep -q '^seq-equiv: NOT EQUIVALENT' $(SEQ_EQUIV_DIR)-fault.log; then \
+	    echo "seq-equiv-fail: the faulty copy was not found unequal (exit $$status)"; exit 1; fi
+	@echo "seq-equiv-fail: the faulty copy failed the proof"
 
 # Copy the views that the repository keeps, with their provenance, into the
 # release's folder in views/

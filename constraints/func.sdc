@@ -102,3 +102,9 @@ set_false_path -hold -from [get_cells u_cdc.status_data*] -to $status_mirror
 # Line SRAM write data
 # The write-data register never loads at an edge where its SRAM writes, as an assertion in dpd_linebuf shows, so hold on wd_in is checked one cycle earlier.
 set_multicycle_path -hold 1 -to [get_pins u_linebuf.u_lb*.u_ram/wd_in*]
+
+# Cell SRAM write data, in the low-power build alone (DPD_CELL_WD_HOLD set to 1)
+# The registers that feed wd_in never load at an edge where their SRAM writes, as the assertions low_data_hold and high_data_hold in dpd_cell_accum show, so hold on wd_in is checked one cycle earlier.
+if {[info exists ::env(DPD_CELL_WD_HOLD)] && $::env(DPD_CELL_WD_HOLD) eq "1"} {
+    set_multicycle_path -hold 1 -to [get_pins u_cell_accum.u_cs*.u_ram/wd_in*]
+}

@@ -20,6 +20,7 @@ export MACRO_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export MACRO_LIBS    = $(LIB_DIR)/fakeram7_256x256.lib
 export SLOW_LIBS     = $(call corner_libs,SS)
 export FAST_LIBS     = $(call corner_libs,FF)
+export TYPICAL_LIBS  = $(call corner_libs,TT)
 export RC_SCRIPT     = $(PLATFORM_DIR)/setRC.tcl
 export SC_GDS        = $(foreach v,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 export KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -62,6 +63,9 @@ export PLACE_DENSITY    = 0.62
 export PLACE_SEED       = 1
 export SCAN_CHAINS      = 8
 export SCAN_ENABLE_FANOUT = 32
+# Stage that detailed routing starts from
+export ROUTE_DETAIL_FROM = route_global
+
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 15
 

@@ -9,13 +9,24 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # Take the SRAM clock pins off the clock before the tree is built. The builder
 # would give the SRAMs a macro tree of their own, clocked well ahead of the
 # registers; they join the register tree afterwards instead.
+# An SRAM behind a clock gate of its own is reached through the gate, so the
+# gate's clock input stands in for the SRAM's pin as the sink.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
         continue
     }
     set pin [$inst findITerm clk]
-    lappend sram_clocks [list $pin [$pin getNet]]
+    set gate {}
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate ne ""} {
+        set pin [$gate findITerm CLK]
+    }
+    lappend sram_clocks [list $pin [$pin getNet] $inst $gate]
     $pin disconnect
 }
 
@@ -118,12 +129,12 @@ proc new_clock_buffer {block master name x y input output} {
 # the end of the chain stand below the SRAM row, since a strong driver at the
 # top of a channel, where the straps end, made the deepest spot of supply drop.
 set ordered [lsort -real -index 2 [lmap item $sram_clocks {
-    lassign [[lindex $item 0] getAvgXY] found x y
-    list [lindex $item 0] $y $x
+    lassign [[[lindex $item 2] findITerm clk] getAvgXY] found x y
+    list [lindex $item 0] $y $x [lindex $item 3]
 }]]
 set half [expr {[llength $ordered] / 2}]
 set leaf_count 0
-set sram_box [[[lindex $sram_clocks 0 0] getInst] getBBox]
+set sram_box [[lindex $sram_clocks 0 2] getBBox]
 set below_row [expr {[$sram_box yMin] - [dbu 2.0]}]
 set branch_nets {}
 set branch_points {}
@@ -131,11 +142,17 @@ foreach side {west east} members [list [lrange $ordered 0 [expr {$half - 1}]] [l
     set net [new_clock_net $block clknet_sram_$side]
     set sum_x 0
     foreach member $members {
-        lassign $member pin y x
+        lassign $member pin y x gate
         set leaf [incr leaf_count]
         set leaf_net [new_clock_net $block clknet_sram_leaf_$leaf]
         $pin connect $leaf_net
         new_clock_buffer $block $leaf_master clkbuf_sram_leaf_$leaf $x $y $net $leaf_net
+
+        # Stand the gate beside its leaf buffer, so that the gated net stays short
+        if {$gate ne ""} {
+            $gate setLocation [expr {round($x) - [dbu 2.0]}] [expr {round($y)}]
+            $gate setPlacementStatus PLACED
+        }
         set sum_x [expr {$sum_x + $x}]
     }
     lappend branch_nets $net
@@ -171,36 +188,56 @@ proc remove_chain {made} {
         }
     }
 }
+
+# Size the SRAM gates with the chain, where the SRAMs have gates of their own
+set gates [lsearch -all -inline -not -exact [lmap item $sram_clocks {lindex $item 3}] {}]
+set gate_masters [expr {[llength $gates] ? $::env(SRAM_GATE_CELLS) : {{}}}]
 set best {}
-for {set stages 0} {$stages < 8} {incr stages} {
-    set made [build_chain $block $trunk_master $root $branch_nets $branch_points \
-        $start_x $start_y $split_x $split_y $stages]
-    estimate_parasitics -placement
-    set cost 0.0
-    set late_sum 0.0
-    set early_sum 0.0
-    foreach item $sram_clocks {
-        set clock [get_pins "[[[lindex $item 0] getInst] getName]/clk"]
-        set late [get_property $clock arrival_max_rise]
-        set early [get_property $clock arrival_min_rise]
-        set cost [expr {max($cost, abs($late - $late_target), abs($early - $early_target))}]
-        set late_sum [expr {$late_sum + $late}]
-        set early_sum [expr {$early_sum + $early}]
+foreach gate_master $gate_masters {
+    foreach gate $gates {
+        $gate swapMaster [$db findMaster $gate_master]
     }
-    set count [llength $sram_clocks]
-    log_step [format "SRAM clock chain of %d: %.1f ps at SS, %.1f ps at FF on average, %.1f ps off at worst" \
-        [expr {$stages + 1}] [expr {$late_sum / $count}] [expr {$early_sum / $count}] $cost]
-    remove_chain $made
-    if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $stages]
+    for {set stages 0} {$stages < 8} {incr stages} {
+        set made [build_chain $block $trunk_master $root $branch_nets $branch_points \
+            $start_x $start_y $split_x $split_y $stages]
+        estimate_parasitics -placement
+        set cost 0.0
+        set late_sum 0.0
+        set early_sum 0.0
+        foreach item $sram_clocks {
+            set clock [get_pins "[[lindex $item 2] getName]/clk"]
+            set late [get_property $clock arrival_max_rise]
+            set early [get_property $clock arrival_min_rise]
+            set cost [expr {max($cost, abs($late - $late_target), abs($early - $early_target))}]
+            set late_sum [expr {$late_sum + $late}]
+            set early_sum [expr {$early_sum + $early}]
+        }
+        set count [llength $sram_clocks]
+        log_step [format "SRAM clock chain of %d%s: %.1f ps at SS, %.1f ps at FF on average, %.1f ps off at worst" \
+            [expr {$stages + 1}] [expr {$gate_master eq "" ? "" : " through $gate_master"}] \
+            [expr {$late_sum / $count}] [expr {$early_sum / $count}] $cost]
+        remove_chain $made
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $stages $gate_master]
+        }
+        if {$late_sum / $count > $late_target} {
+            break
+        }
     }
-    if {$late_sum / $count > $late_target} {
-        break
-    }
+}
+foreach gate $gates {
+    $gate swapMaster [$db findMaster [lindex $best 2]]
 }
 build_chain $block $trunk_master $root $branch_nets $branch_points $start_x $start_y $split_x $split_y \
     [lindex $best 1]
-log_step "SRAM clock chain of [expr {[lindex $best 1] + 1}] buffers kept"
+log_step "SRAM clock chain of [expr {[lindex $best 1] + 1}] buffers kept[expr {[llength $gates] ? " with [lindex $best 2] gates" : ""}]"
+
+# Order the scan chains by leaf, where the build asks for it (the low-power build)
+if {[info exists ::env(SCAN_ORDER_BY_LEAF)] && $::env(SCAN_ORDER_BY_LEAF) eq "1"} {
+    source [file dirname [info script]]/scan_order.tcl
+    file mkdir [stage_dir cts]
+    order_chains_by_leaf $block [stage_dir scan_stitch]/chains.txt [stage_dir cts]/chains.txt
+}
 detailed_placement
 estimate_parasitics -placement
 report_timing_summary "clock trees"

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage route_global
+load_stage $::env(ROUTE_DETAIL_FROM)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Route on the guides of the global route

@@ -1,0 +1,37 @@
+# The low-power build, dpd_lowpower: release 1.2's function laid out anew at
+# 1.1 GHz with its power levers. Every setting of flow/config.mk holds unless it
+# is set here.
+
+# Sources: release 1.2's patched copy with the build's own patches
+GRADE_BASE    = revision
+GRADE_PATCHES = sram_gate.patch register_gates.patch
+RELEASE_LABEL = the low-power build
+RELEASE_DEF_HASH = b6128799b78d2e3e
+
+# Every pin at release 1.0's recorded position, pixel pins included
+export PIN_POSITIONS_LEF = $(CURDIR)/views/dpd/dpd.lef
+
+# The build's own spare cells, placed by the spare-cell script over its placement
+export SPARE_CELLS = 1
+
+# Scan chains ordered by clock-tree leaf after the clock trees
+export SCAN_ORDER_BY_LEAF = 1
+
+# Hold on the cell SRAMs' write data checked one cycle early, in both modes
+export DPD_CELL_WD_HOLD = 1
+
+# Clock gates of the SRAMs, sized with the SRAM clock chain on the arrival at
+# the macro pins
+export SRAM_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+
+# A little more room in global placement. At 0.62 a dense cluster of small
+# inverters near (279, 122) um left one M3 edge a track over in global routing.
+export PLACE_DENSITY = 0.60
+
+# Sizing for power on the global routes, down to a setup floor in ps at SS
+export ROUTE_DETAIL_FROM = power_size
+export POWER_SETUP_FLOOR = 25
+
+# Planted fault of the sequential equivalence run: the line-SRAM gates enabled by
+# the read term alone
+SEQ_EQUIV_FAULT = tests/faults/lowpower_gate_read_only.patch
