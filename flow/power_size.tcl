@@ -18,11 +18,12 @@ foreach inst [$block getInsts] {
 }
 
 # Give the slack above the floor to power. The floor stands in for the gap
-# between the router's timing and sign-off's, and for the reroute below.
-repair_timing -recover_power 100 -setup_margin $::env(POWER_SETUP_FLOOR) -skip_vt_swap
+# between the global-route estimate and the extracted routes. Buffers stay, since
+# taking out a port buffer leaves a port on logic.
+repair_timing -recover_power 100 -setup_margin $::env(POWER_SETUP_FLOOR) -skip_vt_swap -skip_buffer_removal
 
-# Mend hold where the smaller cells broke it. The routed layout met hold, and a
-# margin here would buy buffers for ends that meet it already.
+# Mend hold where the smaller cells broke it. Global routing repaired hold with
+# its margin, and a margin here would buy buffers for ends that meet it already.
 repair_timing -hold -hold_margin 0
 
 # Collect the resized and added cells and their nets

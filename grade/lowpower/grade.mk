@@ -6,7 +6,7 @@
 GRADE_BASE    = revision
 GRADE_PATCHES = sram_gate.patch register_gates.patch
 RELEASE_LABEL = the low-power build
-RELEASE_DEF_HASH = b6128799b78d2e3e
+RELEASE_DEF_HASH = 95b090d518b271ec
 
 # Every pin at release 1.0's recorded position, pixel pins included
 export PIN_POSITIONS_LEF = $(CURDIR)/views/dpd/dpd.lef
