@@ -63,8 +63,10 @@ export PLACE_DENSITY    = 0.62
 export PLACE_SEED       = 1
 export SCAN_CHAINS      = 8
 export SCAN_ENABLE_FANOUT = 32
-# Stage that detailed routing starts from
+# Stage that detailed routing starts from, and the setup floor in ps at SS
+# down to which the sizing stage gives slack to power
 export ROUTE_DETAIL_FROM = route_global
+export POWER_SETUP_FLOOR = 25
 
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 15

@@ -6,7 +6,7 @@
 GRADE_BASE    = revision
 GRADE_PATCHES = sram_gate.patch register_gates.patch
 RELEASE_LABEL = the low-power build
-RELEASE_DEF_HASH = 95b090d518b271ec
+RELEASE_DEF_HASH = 2f92399f869be5a1
 
 # Every pin at release 1.0's recorded position, pixel pins included
 export PIN_POSITIONS_LEF = $(CURDIR)/views/dpd/dpd.lef
@@ -28,9 +28,9 @@ export SRAM_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L I
 # inverters near (279, 122) um left one M3 edge a track over in global routing.
 export PLACE_DENSITY = 0.60
 
-# Sizing for power on the global routes, down to a setup floor in ps at SS
-export ROUTE_DETAIL_FROM = power_size
-export POWER_SETUP_FLOOR = 25
+# Detailed routing starts from the global routes. The sizing stage (make
+# power_size ROUTE_DETAIL_FROM=power_size) saved 0.04 mW for 67 ps of setup
+# slack, so the build does not take it.
 
 # Planted fault of the sequential equivalence run: the line-SRAM gates enabled by
 # the read term alone
