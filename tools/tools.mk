@@ -32,7 +32,7 @@ EQUIV_PLACED_RECIPE = $(SYNTH_RUN) tools/equiv.sh scan $(SYNTH_DIR) $(PLACED_NET
 .PHONY: synth equiv-synth equiv-placed synth-sweep
 
 # Synthesize again only when the content of the RTL, constraints, script or SHIFTS changed
-SYNTH_KEY = { sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl | cut -d' ' -f1; echo SHIFTS=$(SHIFTS) DPD_CORE_PERIOD=$(DPD_CORE_PERIOD); } | sha256sum | cut -d' ' -f1
+SYNTH_KEY = { sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl | cut -d' ' -f1; echo SHIFTS=$(SHIFTS) DPD_CORE_PERIOD=$(DPD_CORE_PERIOD) DPD_CELL_WD_HOLD=$(DPD_CELL_WD_HOLD); } | sha256sum | cut -d' ' -f1
 
 synth:
 	@key=$$($(SYNTH_KEY)); \
