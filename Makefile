@@ -437,15 +437,17 @@ signoff-of-%:
 	  grep -E '^check-handoff-sdc: passed' $$log; } | sed "s/^/$*: /"
 
 # What continuous integration runs: the function of every release, then the
-# base design's flow through global placement with its early checks, then the
-# grade's synthesis and placement with its abstract and early checks. The grade's
-# sources are release 1.2's, file for file (check-grade-source), so 1.2's model,
-# unit benches, coverage, mutants and reset run cover the grade too; its own
-# function run takes the lock, design and bench checks, whose bench runs at the
-# grade's period.
+# base design's flow through global placement with its early checks, then each
+# build's synthesis and placement with its abstract and early checks. The
+# grade's sources are release 1.2's, file for file (check-grade-source), so
+# 1.2's model, unit benches, coverage, mutants and reset run cover the grade
+# too; its own function run takes the lock, design and bench checks, whose bench
+# runs at the grade's period. The low-power build's sources are patched, so its
+# bench runs on them here; its equivalence proof takes about seven minutes and
+# runs in make signoff, with its coverage, mutants, reset run and scan shift.
 CI_FUNCTION       = model units signoff-function xreset
 CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
-CI_GRADE          = $(GRADE_SOURCE_CHECKS) signoff-function scan_stitch check-abstract-floorplan early-stitched
+CI_GRADE          = $(if $(GRADE_PATCHES),,$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
 CI_GRADE_FUNCTION = lock,design,bench
 
 ci-grade:
