@@ -140,8 +140,30 @@ Findings
      - low
      - The grade runs at 1.4 GHz (714 ps), with a per-stage budget of about 445 ps
      - ``make grade-bar GRADE=1400`` (1.2's layout at 714 ps, WNS -71.7 ps) and the grade's stage table by unit (``runs/grade-1400.rst``)
+   * - 26
+     - With a gate in each SRAM wrapper, every macro clock pin sits on a gated net of its own. The clock-tree stage took each SRAM pin off its net, stopped with "the SRAMs are on more than one clock net", and found the start of its SRAM tree from the root net. Removing that stop would wire the macro pins to the SRAM tree around the gates, so that every edge would reach the macros again while the clock report still passed
+     - high
+     - The SRAM tree's sinks are the gates' clock inputs, found as the driver of each macro's clock pin. Each gate is placed beside its leaf buffer, and the gate size and chain length are chosen on the arrival at the macro pins through the gate, at SS and FF
+     - ``make clock-report GRADE=lowpower`` over every sink, the gated SRAM pins included, and the gated nets' toggle counts from the workload (``runs/lowpower.rst``)
+   * - 27
+     - A gate enabled by the read term alone drops every line-SRAM write edge, while ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` still come from the same registers in both designs. A miter that compares only those four pins passes, and the census then reads stale lines. It would also compare ``wd_in`` on reads, where the value is free
+     - high
+     - At every core edge the miter compares, for each macro, whether the edge reached it with ``ce_in`` high. On an access it compares ``addr_in`` and ``we_in``, and on a write ``wd_in``. Read data after an edge without an access is a free input of each copy
+     - ``make seq-equiv GRADE=lowpower``, and ``make seq-equiv-fail GRADE=lowpower`` on a copy whose line-SRAM gates take the read term alone
+   * - 28
+     - A proof "from reset with free inputs" leaves ``scan_en`` free. A gate on a window-merger or finalizer register then reloads that register in a mid-frame cycle with ``scan_en`` at 1 (the gate's test enable), where release 1.2's enable mux holds it, so a patch that is correct in function mode fails the proof
+     - medium
+     - The proof holds ``scan_en`` at 0, as sign-off's own equivalence does. Scan shift is covered by the scan shift simulation of the final netlist
+     - ``make seq-equiv GRADE=lowpower`` and ``make scan GRADE=lowpower``
+   * - 29
+     - The plan asked for the cell SRAMs' write data to be held around the write edge by RTL, to remove their hold buffers. It is already held (assertions ``low_data_hold`` and ``high_data_hold``), and the buffers came from the constraints, whose one-cycle-early hold on ``wd_in`` covered only the line SRAMs. An RTL write-data register would add about 500 flip-flops and change ``wd_in`` on the last line of a cell row, where the SRAM is read and not written
+     - medium
+     - Both mode constraints of the low-power build check hold on the cell SRAMs' ``wd_in`` one cycle early, by a setting that no release sets (``DPD_CELL_WD_HOLD``), with those assertions as the reason. The RTL does not change for it
+     - Hold buffers on the cell SRAMs' ``wd_in``, 2,118 before and none after (``runs/lowpower.rst``), hold at SS, TT and FF in the whole sign-off, and the assertions in the bench
 
 Rechecked figures
 -----------------
 
 The same reading recomputed these and found them sound: 3,878 columns in 243 SRAM words, the 8K line period, the 19-column halo against shifts of -16 to +15 and the census radius, two SRAM accesses in 16 cycles at most, the sum widths, the 10-bit cell disparity, the 16-entry FIFO in the four-copy case, the SRAM read path (about 300 of 909 ps), the area (51.6% at 340 x 170 um), pins per edge and the periods and port budgets of the limits.
+
+For the low-power build the reading recomputed these and found them sound: the SRAM clock-edge energy of 1.345 pJ on each edge, with no enable condition, about 23.7 mW for eight SRAMs at 1.1 GHz, the gate passing exactly the access edges because ``ce`` is registered a cycle ahead, read data used only in the cycle after a read, every ``ce`` cleared by a core reset, ``ce_in`` low in shift, and the drop falling with the power. Its estimate of 0.68 SRAM accesses per cycle measured 0.644 on the workload.

@@ -148,3 +148,23 @@ Clock the grade's ``core_clk`` at 714 ps or slower. The bench and the line perio
 The grade's hand-off views are its own, in ``views/dpd_1400`` and ``build/dpd_1400/views`` (``make views GRADE=1400``). Its Liberty models carry its clock latency and agree with its extracted layout within 4.0 ps in both modes at SS, TT and FF (``make check-views GRADE=1400``). On those models alone two abutted grade copies close the chain with 324.7 ps of setup and 149.3 ps of hold slack at SS and 476.1 ps and 81.0 ps at FF, and the ring with 140.5 ps and 74.1 ps of hold at SS and FF (``make two-copies GRADE=1400``). The hand-off SDCs are written at 714 ps, so use the grade's files with the grade's models. Do not mix them with release 1.2's, whose crossing bound and port budgets are at 909 ps.
 
 The grade has spare cells of its own (45 clusters of the same kinds as release 1.1's), and a later fix of the grade is a metal-only ECO on its own layout.
+
+The low-power build
+-------------------
+
+The build ``dpd_lowpower`` is a drop-in replacement for release 1.2 that draws less power at the same clock. It has release 1.2's function, ports, register map and timing budgets, so ``REVISION`` reads 0x12, and its outline, pins, pin order and LEF abstract are release 1.0's, byte for byte. You can swap it for a release 1.2 copy without moving a wire or changing the driver.
+
+========================== ============================================ ==========================================
+Item                       Low-power build                              Release 1.2
+========================== ============================================ ==========================================
+``core_clk``, ``ring_clk`` 909 ps, 10 ns                                the same
+Port budgets, crossings    release 1.2's                                the same
+Power at TT, workload      33.4 mW (SS 29.8, FF 40.3), drop 0.53%       58.2 mW, drop 0.85%
+Clock insertion at SS      263 ps                                       272 ps
+========================== ============================================ ==========================================
+
+Each SRAM is clocked only at the edges where it is enabled, and the chain FIFO, the window merger and the finalizer clock their registers only when they load. The power figure is sign-off's, from the SRAM model, which charges an idle edge as much as an access. A compiled SRAM spends less on an idle edge, so on silicon the build saves less against release 1.2 than the 24.8 mW shown.
+
+The build's hand-off views are its own, in ``views/dpd_lowpower`` and ``build/dpd_lowpower/views`` (``make views GRADE=lowpower``). Its Liberty models carry its clock latency and agree with its extracted layout within 7.1 ps in both modes at SS, TT and FF. On those models alone two abutted copies close the chain with 510.5 ps of setup and 173.8 ps of hold slack at SS and 678.7 ps and 89.4 ps at FF, and the ring with 161.0 ps and 76.8 ps of hold at SS and FF (``make two-copies GRADE=lowpower``). Its hand-off SDCs are release 1.2's, with one more line in each mode that checks hold on the cell SRAMs' write data a cycle early. That line acts inside the block only, so use the build's models and SDCs together.
+
+The build has spare cells of its own (45 clusters of the same kinds as release 1.1's), and a later fix of the build is a metal-only ECO on its own layout.

@@ -365,6 +365,66 @@ ring, crossing   +545.8 ps    +545.1 ps   Nothing
 
 The grade's column is its routed layout on the flow's extraction (``make stage-paths GRADE=1400``). No RTL change was needed: synthesis at the grade's clock raised the SLVT share of the netlist from 0.8% to 2.3% and added 113 cells (32,248 against 32,135), and placement, sizing and repair at 714 ps closed every unit. The clock tree keeps release 1.0's settings. Had a stage needed an RTL change, it would be a patch in ``grade/1400`` on release 1.2's patched sources, proved sequentially equal to release 1.2's RTL at the ports before layout. ``make check-grade-source`` shows that the grade's sources equal release 1.2's.
 
+Low-power build of release 1.2
+------------------------------
+
+The build ``dpd_lowpower`` is release 1.2's function at the same 1.1 GHz clock, drawing less power, as a drop-in replacement for release 1.2. Its sources are release 1.2's patched copy with two patches in ``grade/lowpower``, and the whole flow runs on them in ``build/dpd_lowpower``, from synthesis to fill, extraction and views, in release 1.0's outline, pins, pin order and abstract. ``REVISION`` still reads 0x12, since software sees no difference. Releases 1.0 to 1.2, the 1.4 GHz grade and their layouts do not change. ``grade/lowpower/grade.mk`` holds every setting in which the build differs from the base flow, and ``signoff/dpd_lowpower.toml`` signs it off against the build's locked limits, which are release 1.2's with a goal of at most 40.0 mW at TT.
+
+=================================== ==========================================================================
+Figure                              Low-power build
+=================================== ==========================================================================
+Clocks, modes, port delays          release 1.2's: 909 ps ``func``, 10 ns shift and ring, 909 ps crossing bound
+Added constraint                    hold on the cell SRAMs' ``wd_in`` checked one cycle early, in both modes
+Power at TT on the workload         at most 40.0 mW, against release 1.2's 58.2 mW
+Logic power (total less the SRAMs)  at most 90% of release 1.2's 25.3 mW, so at most 22.8 mW
+Setup, hold, insertion, skew        release 1.2's targets, over every sink, the gated SRAM clock pins included
+SLVT, drop, layers, scan            release 1.2's targets
+=================================== ==========================================================================
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 58.19 mW at TT on the bench's workload (sign-off's power run of its routed layout, taken apart by ``make power-breakdown``). The SRAMs take 32.88 mW: 23.71 mW of internal power, 1.03 mW of leakage, 0.14 mW of switching and the 1 mW per macro that the limits add. The SRAM model charges 1.345 pJ on every clock edge, rise and fall, whether the macro is enabled or not, and its clock pins see 2 edges a cycle, while the workload makes 0.644 accesses a cycle over all eight macros (0.106 for each cell SRAM, 0.072 for each line SRAM). The logic takes 25.31 mW.
+
+================================= ======= =========== ====================================================
+Kind                              Cells   Power (mW)  Notes
+================================= ======= =========== ====================================================
+SRAM macros                       8       32.88       23.71 of it on clock edges
+flip-flops                        11,149  14.22       nearly all internal power of the clock pins
+clock buffers                     614     5.29        3.38 of it switching the clock nets
+hold buffers                      7,397   1.04        4,520 on scan inputs, 2,039 on cell-SRAM ``wd_in``
+repair and port buffers           1,106   0.73
+clock gates                       77      0.30
+other logic                       20,981  3.72
+================================= ======= =========== ====================================================
+
+The plan's estimates were 32.9 mW for the SRAMs, 23.9 mW of it on clock edges, 25.3 mW of logic and about 0.68 accesses a cycle. The first three hold within 1%, and the workload makes 5% fewer accesses than estimated.
+
+Levers
+~~~~~~
+
+Each lever was judged on the power estimate of the stages (``make stage-power-table``, the workload's activity of a routed netlist of the same synthesis, with each stage's parasitics) and measured by sign-off's power run on a routed layout with and without it. The expected saving is derived from release 1.2's breakdown.
+
+1. SRAM clock gating. A clock gate in each SRAM wrapper takes the access that drives ``ce_in`` as its enable, so a macro sees exactly the edges at which it is enabled. The gated clock edges fall from 16 to 2 x 0.644 a cycle, so the SRAMs' edge power should fall from 23.71 mW to about 1.9 mW, a saving of about 21.8 mW. The clock-tree stage takes each gate's clock input as the sink of the SRAM tree, found as the driver of the macro's clock pin, places the gate beside the SRAM's leaf buffer, and picks the gate size (x2 to x5) and chain length on the arrival at the macro pins through the gate at SS and FF.
+2. Hold buffers that switch in function mode. Release 1.2 has 4,520 hold buffers on scan inputs, because the chains, stitched by location before the tree, hop between flops of different clock-tree leaves, and 2,039 on the cell SRAMs' ``wd_in``, which the constraints did not check one cycle early as they do for the line SRAMs. The clock-tree stage reorders each chain by leaf (hops between leaves 4,834 to 834 in this build), and ``DPD_CELL_WD_HOLD`` extends the one-cycle-early hold to the cell SRAMs in both modes, with the assertions ``low_data_hold`` and ``high_data_hold`` as its reason. About 0.85 mW of the 1.04 mW should go.
+3. Clock gates on registers that rarely load. The breakdown of the build after levers 1 and 2 shows flip-flops clocked on every edge whose outputs change in under 1% of cycles. The largest groups are the chain's 16-entry flit FIFO (640 flip-flops, 0.85 mW), the window merger's sums, held cell and divider (700 flip-flops, 0.95 mW) and the finalizer's search and fit (0.44 mW for 295 flip-flops). The configuration registers need nothing: 390 of the 404 in the crossing sit behind gates already and draw 0.02 mW, and the ring runs at 100 MHz. Gating about 1,300 flip-flops at about 1.3 uW each should save about 1.7 mW, plus their share of the clock nets.
+4. Sizing on paths with slack, in a stage on the global routes (``flow/power_size.tcl``), down to a setup floor of 25 ps at SS. The floor is the 10 ps setup margin that every repair of the flow keeps, and 15 ps for the change from the global-route estimate to extraction on the nets that detailed routing reroutes. The combinational logic and repair buffers that sizing can touch draw about 4.7 mW, and the flip-flops and clock buffers that make up most of the logic power are not sized. The stage runs on the global routes, because an incremental global route over a detailed-routed layout kept that layout's overflow and stopped at one edge. Trials of the clock tree's buffers at the tree stage (clusters of 32 and no BUFx12) saved 0.07 and 0.13 mW by the stage estimate, within the spread between layouts, so the tree keeps its settings.
+
+============================================ =========== ========== =============================================
+Step, each on the one above                  Power (mW)  Saving     Where
+============================================ =========== ========== =============================================
+release 1.2                                  58.19
+lever 1, SRAM clock gates                    36.17       22.01      SRAMs 32.88 to 11.01 mW
+lever 2, chains by leaf, cell ``wd_in`` hold 35.44       0.74       hold buffers 7,600 to 2,452, 1.04 to 0.27 mW
+lever 3, register clock gates                33.24       2.20       flip-flops 1.75 mW, clock nets 0.49 mW
+lever 4, sizing to a 25 ps floor             33.19       0.04       not kept
+the build (levers 1 to 3)                    33.40                  logic 22.38 mW, 88.4% of release 1.2's
+============================================ =========== ========== =============================================
+
+Lever 4 gave 0.04 mW for 67 ps of setup slack, less than the spread between two layouts of the same settings (the build itself reads 0.16 mW above the lever-3 layout, with the same function in mission mode and another placement), so the build routes from the global routes. Sign-off's SRAM figure is the model's, which charges an enabled edge the same as any other. A compiled SRAM spends less on an idle edge than on an access, so on silicon the saving of lever 1 is smaller than the 21.9 mW above.
+
+Every RTL change is a patch on release 1.2's patched sources, with ``rtl/`` and ``eco/`` untouched: ``sram_gate.patch`` (lever 1) and ``register_gates.patch`` (lever 3, with a ``scan_en`` port on the chain, merger and finalizer, the gates' test enable). Before layout, ``make seq-equiv GRADE=lowpower`` proves the patched RTL equal to release 1.2's, cycle for cycle at the ports, from reset with free inputs and ``scan_en`` at 0, with the SRAMs as black boxes (``runs/lowpower.rst`` gives the method and its result).
+
 RTL freeze
 ----------
 

@@ -31,6 +31,22 @@ dpd_1400,setup_slack_ns,0.051508
 dpd_1400,synth_cells,32240
 dpd_1400,timed_endpoints,60332
 dpd_1400,wire_length_um,304809
+dpd_lowpower,bench_chain_latency_cycles,2
+dpd_lowpower,bench_line_period_cycles,3910
+dpd_lowpower,cell_area_um2,6594.88
+dpd_lowpower,core_area_um2,53472
+dpd_lowpower,die_area_um2,54537.1
+dpd_lowpower,excepted_endpoints,5584
+dpd_lowpower,exceptions,25
+dpd_lowpower,hold_slack_ns,0.00546
+dpd_lowpower,max_delays_ns,0.909
+dpd_lowpower,multicycles,1
+dpd_lowpower,period_ns,0.909
+dpd_lowpower,power_mw,33.3947
+dpd_lowpower,setup_slack_ns,0.135457
+dpd_lowpower,synth_cells,30710
+dpd_lowpower,timed_endpoints,60443
+dpd_lowpower,wire_length_um,304433
 dpd_min_conf,bench_chain_latency_cycles,2
 dpd_min_conf,bench_line_period_cycles,3910
 dpd_min_conf,cell_area_um2,7161.96
