@@ -49,6 +49,52 @@ It took 17 minutes. Nothing was open, and there is no ``signoff/pending``.
 
 Continuous integration (``.ci/run``, ``make ci``) passed on commit ``747084a`` in a fresh clone with an empty HOME in 1,387 s, beside ``rel4``. For the grade it ran ``check-grade-source`` and its failing copy, the grade's lock, design and bench checks at 714 ps, scan-stitched placement, ``check-abstract-floorplan`` and the early sign-off on the stitched layout.
 
+The low-power build
+-------------------
+
+``rel5`` is the release run of commit ``36d9ab7``, exported with ``git archive`` into an empty folder with no ``.git``, with an empty build folder and an empty HOME. ``make signoff`` built the layouts of releases 1.0, 1.1 and 1.2, the grade and the low-power build one after another, then ran each one's own checks and whole sign-off four side by side on four cores each. The low-power build took release 1.0's cores when its run had ended. It took 169 minutes::
+
+   base: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   base: check-layout-hash: dpd DEF hash 4d4982c2a11f90ed, equal to release 1.0's
+   base: SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+   min_conf: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   min_conf: check-layout-hash: dpd_min_conf DEF hash f35af65fd4f09751, equal to release 1.1's
+   min_conf: SIGNOFF PASS dpd_min_conf: 32 passed; not applicable: antenna, levels
+   revision: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   revision: check-layout-hash: dpd_revision DEF hash e247ad3fa30c0c98, equal to release 1.2's
+   revision: SIGNOFF PASS dpd_revision: 32 passed; not applicable: antenna, levels
+   1400: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   1400: check-layout-hash: dpd_1400 DEF hash 01a7b0a422f4e22d, equal to the 1.4 GHz grade's
+   1400: SIGNOFF PASS dpd_1400: 31 passed; not applicable: frozen, antenna, levels
+   lowpower: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   lowpower: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   lowpower: check-layout-hash: dpd_lowpower DEF hash 2f92399f869be5a1, equal to the low-power build's
+   lowpower: PASS  record       18 of 18 items passed, 0 s
+   lowpower: SIGNOFF PASS dpd_lowpower: 31 passed; not applicable: frozen, antenna, levels
+
+The abstracts of the grade and of the low-power build were checked after the power grid and on the routed views, each time with the pin order, and ``check-handoff-sdc`` passed on all five. Each failing copy failed as it must, among them ``check-abstract-fail`` with ``check-abstract: FAILED, dpd.lef differs from release 1.0's``. The low-power build's own checks ran its equivalence proof on the exported sources (``seq-equiv: equivalent, proved in 398 s``) and its failing copy, whose line-SRAM gates take the read term alone. Its figures equal those of ``lp1``: setup +135.5 ps at SS, hold +5.5 ps at FF, 33.395 mW at TT, 22.38 mW of logic, 88.4% of release 1.2's.
+
+Then ``signoff run signoff/dpd_lowpower.toml --release`` on 14 threads ran the release bars in 19 minutes::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  slack        36 of 36 items passed, 152 s
+   PASS  bench        16 of 16 items passed, 152 s
+   PASS  lvs          7 of 7 items passed, 241 s
+   PASS  power        4 of 4 items passed, 682 s
+   PASS  drc          3 of 3 items passed, 850 s
+   PASS  mutants      2 of 2 items passed, 892 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 209 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=33.395 period_ns=0.909 setup_slack_ns=0.13546 hold_slack_ns=0.00546 ...
+   SIGNOFF PASS dpd_lowpower: 31 passed; not applicable: frozen, antenna, levels
+
+Nothing was open, and there is no ``signoff/pending``.
+
+Continuous integration (``.ci/run``, ``make ci``) passed on commit ``36d9ab7`` in a fresh clone with an empty HOME in 1,642 s, beside ``rel5``. For the low-power build it ran the lock, design and bench checks on the patched sources, scan-stitched placement, ``check-abstract-floorplan`` and the early sign-off on the stitched layout.
+
 Release history
 ---------------
 
