@@ -110,6 +110,8 @@ Sign-off
    figures: ... power_mw=33.395 period_ns=0.909 setup_slack_ns=0.13546 hold_slack_ns=0.00546 ...
    SIGNOFF PASS dpd_lowpower: 30 passed; not applicable: frozen, antenna, levels, record
 
+``record`` did not apply, because this run wrote the record. The release run ``rel5`` of commit ``36d9ab7`` compared its figures with that record (18 of 18) and passed 31 checks, ``SIGNOFF PASS dpd_lowpower: 31 passed; not applicable: frozen, antenna, levels`` (``release.rst``, The low-power build).
+
 Coverage on the patched sources is 99.45% of lines and 98.24% of branches, and the mutants 90% (27 of 30) and 85% (17 of 20). Every own check passed on ``lp1``: scan shift through all 8 chains, the four-state reset run, the clock report, the scan-enable report, SLVT, floorplan, abstract after the power grid and after routing (both equal to release 1.0's), spares and their failing copies, ``equiv-final``, ``check-views`` and ``two-copies``.
 
 ============================== ======================================================================

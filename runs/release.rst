@@ -1,14 +1,15 @@
 Releases
 ========
 
-======= =========== ==================== ============ =============================================
-Release Commit      Layout (DEF hash)    Run          Change
-======= =========== ==================== ============ =============================================
-1.0     ``7197447`` ``4d4982c2a11f90ed`` ``rel1``     first release
-1.1     ``0156bb2`` ``f35af65fd4f09751`` ``rel2``     ``MIN_CONF``, a functional ECO on 1.0's layout
-1.2     ``efebd17`` ``e247ad3fa30c0c98`` ``rel3``     ``REVISION``, a metal-only ECO on 1.1's layout
-1400    ``747084a`` ``01a7b0a422f4e22d`` ``rel4``     1.2's function laid out anew at 714 ps
-======= =========== ==================== ============ =============================================
+======== =========== ==================== ============ =================================================
+Release  Commit      Layout (DEF hash)    Run          Change
+======== =========== ==================== ============ =================================================
+1.0      ``7197447`` ``4d4982c2a11f90ed`` ``rel1``     first release
+1.1      ``0156bb2`` ``f35af65fd4f09751`` ``rel2``     ``MIN_CONF``, a functional ECO on 1.0's layout
+1.2      ``efebd17`` ``e247ad3fa30c0c98`` ``rel3``     ``REVISION``, a metal-only ECO on 1.1's layout
+1400     ``747084a`` ``01a7b0a422f4e22d`` ``rel4``     1.2's function laid out anew at 714 ps
+lowpower ``36d9ab7`` ``2f92399f869be5a1`` ``rel5``     1.2's function laid out anew with power levers
+======== =========== ==================== ============ =================================================
 
 A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO), and ``make layout-1.2`` the ECO ``eco/revision`` on 1.1's (Metal-only ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
 
