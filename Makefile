@@ -26,6 +26,9 @@ export SDC_FILE = $(CURDIR)/constraints/func.sdc
 
 # Synthesis
 synth: $(if $(PATCHED),eco-source)
+	@$(if $(GRADE_SOURCE_REF),$(MAKE) --no-print-directory synth GRADE=$(GRADE_SOURCE_REF) \
+	    && mkdir -p build/$(CONFIG)/synth && cp -pr build/dpd_$(GRADE_SOURCE_REF)/synth/. build/$(CONFIG)/synth/ \
+	    && echo "synth: $(CONFIG) takes the netlist of dpd_$(GRADE_SOURCE_REF) for the same sources and settings")
 	@$(MAKE) --no-print-directory -f tools/tools.mk synth SYNTH_DIR=build/$(CONFIG)/synth RTL_FILES="$(RTL_FILES)"
 
 # Layout stages, each rerun only when the content of its inputs changes
@@ -34,12 +37,12 @@ floorplan_VARS     = NETLIST DIE_WIDTH DIE_HEIGHT CORE_MARGIN DIE_WIDTH_STEP SIT
                      SRAM_MASTER SRAM_PAIRS LINE_CHANNEL CELL_CHANNEL CHANNEL_SHRINK PAIR_GAP \
                      MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE TAP_CELL \
                      RESERVED_M7_OFFSET RESERVED_M7_PITCH PIXEL_PIN_SPAN EDGE_PIN_PITCH SCAN_CHAINS \
-                     PIN_POSITIONS_LEF
+                     PIN_POSITIONS_LEF SOUTH_PIN_POSITIONS_LEF
 scan_swap_VARS     = TIE_LO_CELL
 pdn_VARS           = RESERVED_M7_OFFSET RESERVED_M7_PITCH
 place_global_VARS  = PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
 scan_stitch_VARS   = SCAN_CHAINS SCAN_ENABLE_FANOUT BUFFER_CELL STRONG_BUFFER_CELL
-place_detail_VARS  = SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SPARE_CELLS TIE_LO_CELL
+place_detail_VARS  = SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SPARE_CELLS SPARE_TILE_ROWS TIE_LO_CELL
 cts_VARS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD \
                      SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PNR_CTS_OPTIONS SCAN_ORDER_BY_LEAF \
                      SRAM_GATE_CELLS
@@ -89,7 +92,7 @@ stage_db = $(DPD_BUILD)/$(1)/$(DESIGN_NAME).odb
 ifeq ($(ECO),)
 
 floorplan: synth
-	$(call run_stage,floorplan,$(NETLIST) $(PIN_POSITIONS_LEF))
+	$(call run_stage,floorplan,$(NETLIST) $(PIN_POSITIONS_LEF) $(SOUTH_PIN_POSITIONS_LEF))
 
 scan_swap: floorplan
 	$(call run_stage,scan_swap,$(call stage_db,floorplan))
@@ -239,10 +242,18 @@ picture-routed:
 
 ifeq ($(ECO),)
 
+# Limits of the floorplan check that a build of another outline sets: the die
+# in um (FLOORPLAN_OUTLINE), and the bands of width over height (FLOORPLAN_ASPECT)
+# and of utilization at the floorplan as fractions (FLOORPLAN_UTILIZATION).
+# Release 1.0's, in the script, hold for each one that a build leaves unset.
+FLOORPLAN_LIMITS = $(strip $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) \
+                   $(if $(FLOORPLAN_ASPECT),--aspect $(FLOORPLAN_ASPECT)) \
+                   $(if $(FLOORPLAN_UTILIZATION),--utilization $(FLOORPLAN_UTILIZATION)))
+
 # Floorplan and scan targets held against the placed layout
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(DPD_BUILD)/floorplan/$(DESIGN_NAME).def \
-	    --placed $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	    --placed $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(FLOORPLAN_LIMITS)
 
 endif
 
@@ -261,11 +272,35 @@ check-floorplan-fail: place
 	awk '/^    - chain_out_flit\[5\] / { moved = 1 } \
 	     moved && /FIXED/ { $$5 = $$5 + 48; moved = 0 } { print }' $(PLACED_DEF) > $(MOVED_PIN_DEF)
 	if $(PYTHON) scripts/check_floorplan.py --floorplan $(DPD_BUILD)/floorplan/$(DESIGN_NAME).def \
-	    --placed $(MOVED_PIN_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) > $(DPD_BUILD)/check/moved_pin.log; then \
+	    --placed $(MOVED_PIN_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(FLOORPLAN_LIMITS) > $(DPD_BUILD)/check/moved_pin.log; then \
 	    cat $(DPD_BUILD)/check/moved_pin.log; echo "check-floorplan-fail: the moved pin was not found"; exit 1; \
 	fi
 	grep '^FAIL' $(DPD_BUILD)/check/moved_pin.log
 	grep -q '^FAIL east pins opposite west pins' $(DPD_BUILD)/check/moved_pin.log
+
+# The same check with the build's own limits on a placed layout of release
+# 1.0's outline, release 1.0's own by default; it must fail on the outline.
+# It builds nothing, so that layout must exist.
+OUTLINE_FAIL_BUILD ?= $(CURDIR)/build/dpd
+OUTLINE_FAIL_LOG    = $(DPD_BUILD)/check/release_outline.log
+
+.PHONY: check-floorplan-outline-fail
+
+check-floorplan-outline-fail:
+	@[ -n "$(FLOORPLAN_OUTLINE)" ] || { echo "check-floorplan-outline-fail: the build sets no FLOORPLAN_OUTLINE"; exit 1; }
+	@for stage in floorplan place_detail; do [ -s $(OUTLINE_FAIL_BUILD)/$$stage/$(DESIGN_NAME).def ] \
+	    || { echo "check-floorplan-outline-fail: no $(OUTLINE_FAIL_BUILD)/$$stage/$(DESIGN_NAME).def"; exit 1; }; done
+	@mkdir -p $(dir $(OUTLINE_FAIL_LOG))
+	if $(PYTHON) scripts/check_floorplan.py --floorplan $(OUTLINE_FAIL_BUILD)/floorplan/$(DESIGN_NAME).def \
+	    --placed $(OUTLINE_FAIL_BUILD)/place_detail/$(DESIGN_NAME).def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    $(FLOORPLAN_LIMITS) > $(OUTLINE_FAIL_LOG); then \
+	    cat $(OUTLINE_FAIL_LOG); echo "check-floorplan-outline-fail: release 1.0's outline passed"; exit 1; \
+	fi
+	grep -E '^(INFO limits|FAIL)' $(OUTLINE_FAIL_LOG)
+	@grep -q '^FAIL outline: ' $(OUTLINE_FAIL_LOG) && grep -q '^FAIL frozen outline at floorplan: ' $(OUTLINE_FAIL_LOG) \
+	    && grep -q '^FAIL frozen outline at placed: ' $(OUTLINE_FAIL_LOG) \
+	    || { echo "check-floorplan-outline-fail: the layout failed, but not on the outline"; exit 1; }
+	@echo "check-floorplan-outline-fail: release 1.0's outline failed $(CONFIG)'s limits"
 
 # Constraints and taps on the placed layout
 early: place
@@ -361,7 +396,7 @@ early-stitched: scan_stitch
 endif
 
 # Sign-off
-.PHONY: signoff signoff-release signoff-function signoff-ir ci layouts equiv-stitched early-stitched channel-report drc-compare
+.PHONY: signoff signoff-release signoff-function signoff-ir ci layouts equiv-stitched early-stitched channel-report congestion-map drc-compare
 
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_CPUS ?= 0-14
@@ -384,9 +419,9 @@ signoff-ir: final
 BASE_CHECKS    = check-floorplan check-abstract
 ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final \
                  $(if $(filter 1,$(ECO_METAL_ONLY)),check-edit-fail)
-GRADE_SOURCE_CHECKS = $(if $(GRADE_PATCHES),seq-equiv seq-equiv-fail,check-grade-source check-grade-source-fail)
+GRADE_SOURCE_CHECKS = $(if $(and $(GRADE_PATCHES),$(if $(GRADE_SOURCE_REF),,patched)),seq-equiv seq-equiv-fail,check-grade-source check-grade-source-fail)
 GRADE_CHECKS   = $(GRADE_SOURCE_CHECKS) check-floorplan check-abstract-floorplan check-spares check-spares-fail \
-                 check-spares-used-fail check-abstract check-abstract-fail equiv-final
+                 check-spares-used-fail check-abstract check-abstract-fail equiv-final $(GRADE_EXTRA_CHECKS)
 RELEASE_CHECKS = final check-layout-hash views xreset scan clock-report scan-enable-report check-vt \
                  $(if $(ECO),$(ECO_CHECKS),$(if $(GRADE),$(GRADE_CHECKS),$(BASE_CHECKS))) check-views two-copies signoff-ir
 
@@ -447,8 +482,8 @@ signoff-of-%:
 # runs in make signoff, with its coverage, mutants, reset run and scan shift.
 CI_FUNCTION       = model units signoff-function xreset
 CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
-CI_GRADE          = $(if $(GRADE_PATCHES),,$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
-CI_GRADE_FUNCTION = lock,design,bench
+CI_GRADE          ?= $(if $(GRADE_PATCHES),,$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
+CI_GRADE_FUNCTION ?= lock,design,bench
 
 ci-grade:
 	@$(MAKE) --no-print-directory $(CI_GRADE) FUNCTION_CHECKS=$(CI_GRADE_FUNCTION)
@@ -490,7 +525,7 @@ stage-paths: $(if $(filter final,$(STAGE)),$(if $(filter $(DPD_BUILD)/%,$(STAGE_
 	    $(PNR_RUN) scripts/stage_paths.tcl > $(STAGE_LOG) 2>&1 || { tail -20 $(STAGE_LOG); exit 1; }
 	@grep -q '^figures ' $(STAGE_LOG) && grep -q '^u_cdc ' $(STAGE_LOG) \
 	    || { tail -20 $(STAGE_LOG); echo "stage-paths: $(STAGE) gave no figures"; exit 1; }
-	@grep -E '^(stage|figures) ' $(STAGE_LOG); sed -n '/^unit /,/^u_cdc /p' $(STAGE_LOG)
+	@grep -E '^(stage|figures) ' $(STAGE_LOG); sed -n '/^unit /,/^to ring_out/p' $(STAGE_LOG)
 
 # Power at TT on the workload of the routed layout, by the sign-off command's
 # power check alone; its activity also feeds the stage estimates below
@@ -558,6 +593,25 @@ stage-power-table: final
 	@grep -E '^(power|figures) ' $(DPD_BUILD)/report/stage_power_table.log
 
 ifeq ($(ECO),)
+
+# Global-route usage of the logic strip by gcell, against the build named by
+# CONGESTION_AGAINST, with a picture of both (runs/compact-congestion.png)
+CONGESTION_DIR     = $(DPD_BUILD)/report/congestion
+CONGESTION_PICTURE ?= $(DPD_BUILD)/report/congestion.png
+
+congestion-map: route_global
+	@[ -n "$(CONGESTION_AGAINST)" ] || { echo "congestion-map: no CONGESTION_AGAINST build"; exit 1; }
+	@$(MAKE) --no-print-directory route_global GRADE=$(CONGESTION_AGAINST)
+	@mkdir -p $(CONGESTION_DIR)
+	@for grade in $(CONGESTION_AGAINST) $(GRADE); do \
+	    $(MAKE) --no-print-directory pnr-script SCRIPT=scripts/write_guides.tcl GRADE=$$grade \
+	        GUIDE_FILE=$(CONGESTION_DIR)/$$grade.guides > $(CONGESTION_DIR)/$$grade.log 2>&1 \
+	        || { tail -5 $(CONGESTION_DIR)/$$grade.log; echo "congestion-map: no guides of $$grade"; exit 1; }; \
+	done
+	$(PYTHON) scripts/congestion_map.py --adjustment $(LAYER_ADJUSTMENT) --sram $(SRAM_MASTER) --halo $(MACRO_HALO_Y) \
+	    --picture $(CONGESTION_PICTURE) \
+	    --build $(CONGESTION_AGAINST) $(CONGESTION_DIR)/$(CONGESTION_AGAINST).guides build/dpd_$(CONGESTION_AGAINST)/route_global/$(DESIGN_NAME).def \
+	    --build $(GRADE) $(CONGESTION_DIR)/$(GRADE).guides $(DPD_BUILD)/route_global/$(DESIGN_NAME).def
 
 # Cell density and global-route congestion in each SRAM channel
 channel-report: route_global
@@ -639,7 +693,7 @@ export VIEW_LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
 export VIEW_SDC_func  = $(SDC_FILE)
 export VIEW_SDC_shift = $(CURDIR)/constraints/shift.sdc
 
-.PHONY: check-abstract-floorplan check-grade-source check-grade-source-fail grade-bar stage-paths stage-table
+.PHONY: check-abstract-floorplan check-abstract-floorplan-fail check-grade-source check-grade-source-fail grade-bar stage-paths stage-table
 .PHONY: check-spares check-spares-fail check-spares-used-fail check-abstract check-abstract-fail equiv-final extract keep-views views check-views check-views-lef check-views-fail two-copies two-copies-fail
 
 views: PNR_CPUS = $(VIEWS_CPUS)
@@ -682,6 +736,8 @@ views: $(FINAL_FILES)
 ABSTRACT_VIEWS ?= $(VIEWS_DIR)
 ABSTRACT_START  = views/dpd
 
+ifneq ($(ABSTRACT_CHECK),rules)
+
 check-abstract:
 	@for view in $(DESIGN_NAME).lef $(DESIGN_NAME).pins; do \
 	    [ -s $(ABSTRACT_VIEWS)/$$view ] && [ -s $(ABSTRACT_START)/$$view ] \
@@ -693,6 +749,8 @@ check-abstract:
 	        echo "check-abstract: FAILED, $$view differs from release 1.0's"; exit 1; \
 	    fi; \
 	done
+
+endif
 
 # The abstract and pin order of a grade's power grid, before any cell is
 # placed, against release 1.0's
@@ -708,32 +766,102 @@ check-abstract-floorplan: pdn
 	@sed -i -e '1{/^# generated-by: /d}' $(FLOORPLAN_ABSTRACT)/$(DESIGN_NAME).lef
 	@$(MAKE) --no-print-directory check-abstract ABSTRACT_VIEWS=$(FLOORPLAN_ABSTRACT)
 
+# The failing copies on the abstract of the floorplan, before any routed views exist
+check-abstract-floorplan-fail: check-abstract-floorplan
+	@$(MAKE) --no-print-directory check-abstract-fail ABSTRACT_VIEWS=$(FLOORPLAN_ABSTRACT)
+
+ifneq ($(ABSTRACT_CHECK),rules)
+
 # The same check on a copy of the abstract with one pin moved by one M4 track; it must fail
 check-abstract-fail:
 	mkdir -p $(DPD_BUILD)/check/abstract
 	cp $(VIEWS_DIR)/$(DESIGN_NAME).pins $(DPD_BUILD)/check/abstract/
-	awk '/PIN chain_out_flit\[5\]/ { moved = 1 } moved && /RECT/ { $$3 = $$3 + 0.048; $$5 = $$5 + 0.048; moved = 0 } { print }' \
+	awk '/PIN chain_out_flit\[5\]/ { moved = 1 } moved && /^ *RECT / { $$3 = $$3 + 0.048; $$5 = $$5 + 0.048; moved = 0 } { print }' \
 	    $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(DPD_BUILD)/check/abstract/$(DESIGN_NAME).lef
 	if $(MAKE) --no-print-directory check-abstract ABSTRACT_VIEWS=$(DPD_BUILD)/check/abstract \
 	        > $(DPD_BUILD)/check/abstract.log 2>&1; then \
 	    cat $(DPD_BUILD)/check/abstract.log; echo "check-abstract-fail: the moved pin was not found"; exit 1; fi
 	grep 'check-abstract: FAILED, $(DESIGN_NAME).lef differs' $(DPD_BUILD)/check/abstract.log
 
-# A grade without patches of its own has the sources of its release, file for file
-GRADE_SOURCE_FILES = rtl tb tests model doc/interface.rst
-GRADE_SOURCE_COPY ?= $(SOURCE_DIR)
+else
+
+# A build of another outline (ABSTRACT_CHECK = rules) holds its abstract and pin
+# order to rules drawn from release 1.0's instead, with its own outline
+# (ABSTRACT_OUTLINE, width and height in um) and the bottom of its SRAM halo
+# (ABSTRACT_HALO_Y, in um), below which its west and east pins must lie
+ABSTRACT_RULES = $(PYTHON) scripts/check_abstract_rules.py --tech $(TECH_LEF) \
+                 --reference-lef $(ABSTRACT_START)/$(DESIGN_NAME).lef --reference-pins $(ABSTRACT_START)/$(DESIGN_NAME).pins \
+                 --outline $(ABSTRACT_OUTLINE) --halo-y $(ABSTRACT_HALO_Y) \
+                 --reserved-m7 $(RESERVED_M7_OFFSET) $(RESERVED_M7_PITCH)
+
+check-abstract:
+	@[ -n "$(ABSTRACT_OUTLINE)" ] && [ -n "$(ABSTRACT_HALO_Y)" ] \
+	    || { echo "check-abstract: FAILED, the build sets no ABSTRACT_OUTLINE or ABSTRACT_HALO_Y"; exit 1; }
+	@if $(ABSTRACT_RULES) --lef $(ABSTRACT_VIEWS)/$(DESIGN_NAME).lef --pins $(ABSTRACT_VIEWS)/$(DESIGN_NAME).pins; then \
+	    echo "check-abstract: $(DESIGN_NAME).lef and $(DESIGN_NAME).pins meet $(RELEASE_LABEL)'s abstract rules" \
+	        "(sha256 $$(sha256sum < $(ABSTRACT_VIEWS)/$(DESIGN_NAME).lef | cut -c1-16)" \
+	        "and $$(sha256sum < $(ABSTRACT_VIEWS)/$(DESIGN_NAME).pins | cut -c1-16))"; \
+	else \
+	    echo "check-abstract: FAILED, the abstract in $(ABSTRACT_VIEWS) breaks $(RELEASE_LABEL)'s abstract rules"; exit 1; \
+	fi
+
+# The same check on three copies of the abstract, each of which must fail:
+# chain_out_flit[5] one M4 track up, core_clk one M5 track east, and an M7
+# obstruction on the reserved track at 96.016 um. The pin order file of a copy
+# follows its moved pin, so that only the rule on trial sees the fault.
+ABSTRACT_BAD = $(DPD_BUILD)/check/abstract-rules
+
+check-abstract-fail:
+	@rm -rf $(ABSTRACT_BAD); mkdir -p $(ABSTRACT_BAD)/east $(ABSTRACT_BAD)/south $(ABSTRACT_BAD)/m7
+	@if ! $(MAKE) --no-print-directory check-abstract > $(ABSTRACT_BAD)/good.log 2>&1; then \
+	    cat $(ABSTRACT_BAD)/good.log; echo "check-abstract-fail: the abstract fails already, so the copies prove nothing"; exit 1; fi
+	@# Move a pin in the abstract and in the pin order file: copy, pin, awk action on its RECT line
+	@move() { \
+	    awk -v pin="$$2" 'index($$0, "  PIN " pin) == 1 && length($$0) == length(pin) + 6 { moved = 1 } \
+	        moved && /^ +LAYER / { layer = $$2 } moved && /^ +RECT / { '"$$3"'; moved = 0 } { print }' \
+	        $(ABSTRACT_VIEWS)/$(DESIGN_NAME).lef > $(ABSTRACT_BAD)/$$1/$(DESIGN_NAME).lef; \
+	    awk -v pin="$$2" '$$5 == pin { $$0 = sprintf("%-4s %-5s %10.3f  %-9s %s", $$1, $$2, $$3 + 0.048, $$4, $$5) } { print }' \
+	        $(ABSTRACT_VIEWS)/$(DESIGN_NAME).pins > $(ABSTRACT_BAD)/$$1/$(DESIGN_NAME).pins; \
+	}; \
+	move east 'chain_out_flit[5]' 'if (layer == "M4") { $$3 += 0.048; $$5 += 0.048 }'; \
+	move south core_clk 'if (layer == "M5") { $$2 += 0.048; $$4 += 0.048 }'
+	@cp $(ABSTRACT_VIEWS)/$(DESIGN_NAME).pins $(ABSTRACT_BAD)/m7/
+	@awk -v offset=$(RESERVED_M7_OFFSET) -v pitch=$(RESERVED_M7_PITCH) '{ print } /^    LAYER M7 / { \
+	    x = offset + 500 * pitch; printf "      RECT %.3f 20.000 %.3f 21.000 ;\n", x - 0.016, x + 0.016 }' \
+	    $(ABSTRACT_VIEWS)/$(DESIGN_NAME).lef > $(ABSTRACT_BAD)/m7/$(DESIGN_NAME).lef
+	@for bad in east south m7; do \
+	    if cmp -s $(ABSTRACT_VIEWS)/$(DESIGN_NAME).lef $(ABSTRACT_BAD)/$$bad/$(DESIGN_NAME).lef; then \
+	        echo "check-abstract-fail: the $$bad copy is unchanged"; exit 1; fi; \
+	    if $(MAKE) --no-print-directory check-abstract ABSTRACT_VIEWS=$(ABSTRACT_BAD)/$$bad > $(ABSTRACT_BAD)/$$bad.log 2>&1; then \
+	        cat $(ABSTRACT_BAD)/$$bad.log; echo "check-abstract-fail: the $$bad copy passed"; exit 1; fi; \
+	    grep '^FAIL' $(ABSTRACT_BAD)/$$bad.log | sed "s/^/$$bad copy: /"; \
+	done
+	@grep -q '^FAIL east pins opposite west pins: ' $(ABSTRACT_BAD)/east.log \
+	    && grep -q '^FAIL south pins at release 1.0.s shapes: ' $(ABSTRACT_BAD)/south.log \
+	    && grep -q '^FAIL reserved M7 tracks free: ' $(ABSTRACT_BAD)/m7.log \
+	    || { echo "check-abstract-fail: a copy failed for another reason"; exit 1; }
+	@echo "check-abstract-fail: the moved east pin, the moved south pin and the blocked reserved track each failed"
+
+endif
+
+# A grade without patches of its own has the sources of its release, file for
+# file, and a build that names GRADE_SOURCE_REF has that build's patched sources
+GRADE_SOURCE_FILES  = rtl tb tests model doc/interface.rst
+GRADE_SOURCE_COPY  ?= $(SOURCE_DIR)
+GRADE_SOURCE_ORIGIN = build/dpd_$(or $(GRADE_SOURCE_REF),$(GRADE_BASE))/src
 
 check-grade-source: eco-source
 	@[ -n "$(GRADE)" ] || { echo "check-grade-source: no GRADE given"; exit 1; }
-	@$(if $(GRADE_PATCHES),echo "check-grade-source: the grade has patches ($(GRADE_PATCHES)); the sequential equivalence run stands for this check"; exit 1;)
+	@$(if $(GRADE_PATCHES),$(if $(GRADE_SOURCE_REF),,echo "check-grade-source: the grade has patches ($(GRADE_PATCHES)); the sequential equivalence run stands for this check"; exit 1;))
+	@$(if $(GRADE_SOURCE_REF),$(MAKE) --no-print-directory eco-source GRADE=$(GRADE_SOURCE_REF))
 	@count=0; for path in $(GRADE_SOURCE_FILES); do \
-	    [ -e build/dpd_$(GRADE_BASE)/src/$$path ] && [ -e $(GRADE_SOURCE_COPY)/$$path ] \
+	    [ -e $(GRADE_SOURCE_ORIGIN)/$$path ] && [ -e $(GRADE_SOURCE_COPY)/$$path ] \
 	        || { echo "check-grade-source: FAILED, no $$path to compare"; exit 1; }; \
-	    if ! diff -r -q build/dpd_$(GRADE_BASE)/src/$$path $(GRADE_SOURCE_COPY)/$$path; then \
-	        echo "check-grade-source: FAILED, $$path differs from build/dpd_$(GRADE_BASE)/src"; exit 1; fi; \
+	    if ! diff -r -q $(GRADE_SOURCE_ORIGIN)/$$path $(GRADE_SOURCE_COPY)/$$path; then \
+	        echo "check-grade-source: FAILED, $$path differs from $(GRADE_SOURCE_ORIGIN)"; exit 1; fi; \
 	    count=$$(( count + $$(find $(GRADE_SOURCE_COPY)/$$path -type f | wc -l) )); \
 	done; \
-	echo "check-grade-source: $$count files of $(GRADE_SOURCE_FILES) equal to build/dpd_$(GRADE_BASE)/src"
+	echo "check-grade-source: $$count files of $(GRADE_SOURCE_FILES) equal to $(GRADE_SOURCE_ORIGIN)"
 
 # The same check on a copy of the sources with one reset value changed; it must fail
 GRADE_SOURCE_BAD = $(DPD_BUILD)/check/grade-source

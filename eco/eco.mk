@@ -15,7 +15,7 @@ ECO_OF_1.2     = revision
 # Speed grades: a release's function laid out anew at another core clock, from
 # synthesis on, in build/dpd_<grade>. GRADE names the folder in grade/; a grade
 # is no ECO, so it sets ECO empty and takes the base design's stages.
-GRADES = 1400 lowpower
+GRADES = 1400 lowpower compact
 GRADE ?=
 ifneq ($(GRADE),)
 ifeq ($(filter $(GRADE),$(GRADES)),)

@@ -234,7 +234,17 @@ south_pin "scan_out\[[expr {$chains - 1}]\]" [expr {$x + 1.2}]
 
 # Let the pixel pins find their order under the line buffer, or, where
 # PIN_POSITIONS_LEF names an abstract, place every signal pin at its recorded
-# position in that abstract, so that a new netlist keeps another layout's pins
+# position in that abstract, so that a new netlist keeps another layout's pins.
+# SOUTH_PIN_POSITIONS_LEF takes only the south-edge pins from the abstract and
+# keeps the west and east pins placed above, for an outline of another height.
+set south_only 0
+if {[info exists ::env(SOUTH_PIN_POSITIONS_LEF)] && $::env(SOUTH_PIN_POSITIONS_LEF) ne ""} {
+    if {[info exists ::env(PIN_POSITIONS_LEF)] && $::env(PIN_POSITIONS_LEF) ne ""} {
+        error "PIN_POSITIONS_LEF and SOUTH_PIN_POSITIONS_LEF are both set"
+    }
+    set ::env(PIN_POSITIONS_LEF) $::env(SOUTH_PIN_POSITIONS_LEF)
+    set south_only 1
+}
 if {[info exists ::env(PIN_POSITIONS_LEF)] && $::env(PIN_POSITIONS_LEF) ne ""} {
     set file [open $::env(PIN_POSITIONS_LEF)]
     set recorded [dict create]
@@ -260,6 +270,7 @@ if {[info exists ::env(PIN_POSITIONS_LEF)] && $::env(PIN_POSITIONS_LEF) ne ""} {
     }
     close $file
     set placed 0
+    set kept 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -269,6 +280,14 @@ if {[info exists ::env(PIN_POSITIONS_LEF)] && $::env(PIN_POSITIONS_LEF) ne ""} {
             error "$::env(PIN_POSITIONS_LEF) records no position for pin $name"
         }
         lassign [dict get $recorded $name] layer x0 y0 x1 y1
+        if {$south_only && $y0 != 0} {
+            if {$name ni $west_pins && $name ni $east_pins} {
+                error "$::env(PIN_POSITIONS_LEF) records $name off the south edge, and it is no west or east pin"
+            }
+            dict unset recorded $name
+            incr kept
+            continue
+        }
         place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
             -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
         dict unset recorded $name
@@ -278,6 +297,12 @@ if {[info exists ::env(PIN_POSITIONS_LEF)] && $::env(PIN_POSITIONS_LEF) ne ""} {
         error "$::env(PIN_POSITIONS_LEF) records pins that the netlist lacks: [dict keys $recorded]"
     }
     log_step "$placed signal pins placed at their positions in $::env(PIN_POSITIONS_LEF)"
+    if {$south_only} {
+        if {$kept != [llength $west_pins] + [llength $east_pins] - 2} {
+            error "$kept west and east pins kept, the edges have [expr {[llength $west_pins] + [llength $east_pins] - 2}]"
+        }
+        log_step "$kept west and east pins kept at [format %.3f $edge_pitch] um from y = [format %.3f $edge_bottom] um"
+    }
 } else {
     lassign $::env(PIXEL_PIN_SPAN) first last
     set pixel_pins [get_ports pix_*]

@@ -37,6 +37,11 @@ proc place_spare_cells {{share 0.01} {tile_size 40.0} {control_share 0.05}} {
     set row_height [$site getHeight]
     set columns [expr {max(1, round([$core dx] / double([dbu $tile_size])))}]
     set tile_rows [expr {max(1, round([$core dy] / double([dbu $tile_size])))}]
+
+    # Keep the tiles short enough for the reach bound in a low core
+    if {[info exists ::env(SPARE_TILE_ROWS)] && $::env(SPARE_TILE_ROWS) ne ""} {
+        set tile_rows $::env(SPARE_TILE_ROWS)
+    }
     set tile_width [expr {[$core dx] / $columns / $site_width * $site_width}]
     set tile_height [expr {[$core dy] / $tile_rows / $row_height * $row_height}]
 

@@ -367,18 +367,18 @@ def area_of(layout, skip=lambda component: False):
     return standard, macros
 
 
-def check_outline(floorplan, placed):
+def check_outline(floorplan, placed, outline, aspect, utilization_band):
     x0, y0, x1, y1 = (placed.um(value) for value in placed.die)
     width, height = x1 - x0, y1 - y0
-    report(ASPECT[0] <= width / height <= ASPECT[1] and width > height, "outline",
+    report(aspect[0] <= width / height <= aspect[1] and width > height, "outline",
            f"die {width:.3f} x {height:.3f} um, {width / height:.3f}:1, long side east-west")
     for label, layout in (("floorplan", floorplan), ("placed", placed)):
         die = [layout.um(value) for value in layout.die]
         core = [layout.um(value) for value in core_box(layout)]
         margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
-        report(all(abs(a - b) < 0.0005 for a, b in zip(die, (0, 0) + OUTLINE))
+        report(all(abs(a - b) < 0.0005 for a, b in zip(die, (0, 0) + outline))
                and all(abs(m - CORE_MARGIN) < 0.0005 for m in margins), f"frozen outline at {label}",
-               f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um against {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f}, "
+               f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um against {outline[0]:.3f} x {outline[1]:.3f}, "
                f"core margins {' '.join(f'{m:.3f}' for m in margins)} um against {CORE_MARGIN:.3f}")
     period = round(width / RESERVED_PITCH, 6)
     sites = round(width / SITE_WIDTH, 6)
@@ -390,7 +390,7 @@ def check_outline(floorplan, placed):
         standard, macros = area_of(layout)
         utilization = (standard + macros) / core_area
         if label == "floorplan":
-            report(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization at floorplan",
+            report(utilization_band[0] <= utilization <= utilization_band[1], "utilization at floorplan",
                    f"{100 * utilization:.1f}% ({standard:.0f} um2 of cells and taps, {macros:.0f} um2 of "
                    f"SRAM over {core_area:.0f} um2 of core)")
         else:
@@ -755,7 +755,20 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEFs")
+    parser.add_argument("--outline", nargs=2, type=float, default=OUTLINE, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um")
+    parser.add_argument("--aspect", nargs=2, type=float, default=ASPECT, metavar=("LOW", "HIGH"),
+                        help="band of width over height")
+    parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION, metavar=("LOW", "HIGH"),
+                        help="band of the core's share taken by cells, taps and SRAMs at the floorplan")
     args = parser.parse_args()
+    if not 0 < args.utilization[0] <= args.utilization[1] < 1 or not 0 < args.aspect[0] <= args.aspect[1]:
+        parser.error("a band needs 0 < LOW <= HIGH, and utilization is a fraction below 1")
+    limits = (tuple(args.outline), tuple(args.aspect), tuple(args.utilization))
+    if limits != (OUTLINE, ASPECT, UTILIZATION):
+        print(f"INFO limits: outline {limits[0][0]:.3f} x {limits[0][1]:.3f} um, aspect {limits[1][0]:.2f} "
+              f"to {limits[1][1]:.2f}, utilization {100 * limits[2][0]:.1f}% to {100 * limits[2][1]:.1f}% "
+              f"at the floorplan", flush=True)
 
     for path in args.lef:
         LEF.read(path)
@@ -764,7 +777,7 @@ def main():
     print(f"reading {args.placed}", flush=True)
     placed = Def(args.placed)
 
-    check_outline(floorplan, placed)
+    check_outline(floorplan, placed, *limits)
     span = check_srams(placed)
     if span:
         check_pins(placed, span)

@@ -66,3 +66,16 @@ foreach unit $units {
     puts [format "%-16s %9.1f  %-60s %s" $unit [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# Report the worst setup path through each group of ports
+puts [format "%-16s %9s %9s  %-60s %s" ports slack_ps arrival_ps startpoint endpoint]
+foreach {direction pattern} {from pix_* from chain_in_* from ring_in_* to chain_out_* to ring_out_*} {
+    set paths [find_timing_paths -$direction [get_ports $pattern] -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "no timed path $direction $pattern"
+    }
+    set path [lindex $paths 0]
+    puts [format "%-16s %9.1f %9.1f  %-60s %s" "$direction $pattern" [get_property $path slack] \
+        [get_property $path arrival] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
