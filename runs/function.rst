@@ -68,11 +68,12 @@ Mutant                              Scope of the proof             Kind         
 ``state == IDLE`` in ``col_first``  top                            after reset    undecided      110 s
 ``sum_valid & sum_last`` inverted   finalizer, with ``floor_held`` miter          proved (1)     1 s
 ``fit_final`` in ``cell_col``       finalizer, merger and chain    miter          proved         20 s
+``state[2]`` in ``DIVIDE`` (2)      merger of the low-power build  after reset    undecided      108 s
 ``side_plain`` stuck at 0           finalizer                      after reset    not equivalent 1 s
 ``cell_col`` control                finalizer, merger and chain    miter          not equivalent 5 s
 =================================== ============================== ============== ============== ========
 
-(1) Proved under the ``floor_held`` invariant, which the bench checks but no proof covers. The two last rows are the control mutants.
+(1) Proved under the ``floor_held`` invariant, which the bench checks but no proof covers. (2) The low-power build's survivor, with its time from the run ``mp-lp1`` of ``make mutant-proofs GRADE=lowpower`` (below, Low-power build). The two last rows are the control mutants.
 
 The run times are those of the deciding step, from the run of ``make mutant-proofs`` whose log excerpts are kept in ``tools/logs/mutant-proofs.txt``. Each undecided attempt of the equivalence checker adds about 110 s. The same model of ``texture_hold[5]`` took 132 s in the first run of the target and 218 s in this one, nearly all in interpolation, so each miter now has 600 s (``MITER_SECONDS``), where that run had 300 s; a proof that runs out still ends undecided and fails the target.
 
@@ -136,3 +137,52 @@ The ``REVISION`` cases (``tests/cases/README.rst``) were written from the specif
 The ``ring`` run also writes ``CONF`` in the ring edge that copies the working bank into the transfer bank, the case that release 1.1's top-level bench missed. The frame after next is checked against the model, and the generator asserts that each ``CONF`` field changes that frame's flits if the copy missed the write. A copy of the RTL whose transfer bank ignores a ``CONF`` write in that edge fails the run (window 0 flit with weight 922 where 698 is expected). The capture arms of ``GAIN``, ``SHIFT``, ``MIN_CONF`` and ``TEXTURE_FLOOR`` are now covered, and those of ``CTRL`` (``dpd_ring.v`` lines 237 and 238) remain uncovered, as in releases 1.0 and 1.1.
 
 ``make signoff-function ECO=revision`` and the whole sign-off of ``rev1`` (``eco-revision.rst``) gave 99.452% of lines and 98.775% of branches, and 28 of 30 mutants (all) and 17 of 20 (control), with the same five survivors as before. The draw put no mutant in the new logic. ``make mutant-proofs`` was not run on the 1.2 RTL, since no survivor changed.
+
+Low-power build
+---------------
+
+The low-power build gates the clocks of registers in the window merger and the finalizer, and both units gain a ``scan_en`` input, the test enable of their gates. Their unit benches had only run on release 1.2's ungated RTL. ``make units-patched GRADE=lowpower`` runs both benches on the build's patched copy (``build/dpd_lowpower/src``, written by ``make eco-source GRADE=lowpower``) in the simulator, with the ``dpd_clock_gate`` wrapper and the model of the kit's ``ICGx1_ASAP7_75t_L`` cell in ``tb/models``. The benches connect ``scan_en`` when ``SCAN_EN_PORT`` is defined and hold it low, as in function. The target fails when a bench fails, when the source folder or one of its files is missing, and when the merger or the finalizer has no ``scan_en`` port (``make units-patched ECO=revision`` fails that way). Its logs go to ``build/units-patched``.
+
+=================== ============================================= ============================================================ ======
+Run                 Command                                       Result                                                       Time
+=================== ============================================= ============================================================ ======
+``units-lp1``       ``make units-patched GRADE=lowpower``         merger: 464,890 flits and 66,125 frame ends, 0 errors;       2.4 s
+                                                                  finalizer: 10,798 and 10,670 cells at 32 and 24 shifts,
+                                                                  0 errors; both pass
+``units-lp1-fail``  ``make units-patched-fail GRADE=lowpower``    the faulty merger fails with 1,555 errors, the copy          2.6 s
+                                                                  without the gate model fails on the missing file
+=================== ============================================= ============================================================ ======
+
+Both runs were made on the working tree of ``c02a92a`` with these changes, seed 1. The failing copy takes ``tests/faults/lowpower_divide_gate_no_load.patch``, whose divide gate leaves ``LOAD`` out of its enable, so that each window's division starts from the registers of the window before::
+
+   ERROR: flit 5Xxxfc22e0, expected 51f9fc22e0
+   merge_tb: 464890 flits and 66125 frame ends checked, 1555 errors
+   units-patched: merge FAILED (exit 1) in 3 s
+   units-patched: no build/units-patched/fail/copy/tb/models/ICGx1_ASAP7_75t_L.v
+   units-patched-fail: the faulty merger and the copy without the gate model failed
+
+The benches must drive ``scan_en``. With the port left open, every gate latch takes an unknown enable in the simulator's four states, and the merger bench failed on the stripe frame (window 0 weight 2805 against 16524000). The finalizer bench passed all the same. With ``scan_en`` held high, which opens every gate, the merger bench failed with 234 errors, because all eight windows' sums then load at once, and the finalizer bench again passed. Shift mode has no function to check, so no run raises ``scan_en``. Note that the finalizer bench therefore cannot see whether the finalizer's search and fit gates close: its cells come out the same with those registers clocked on every cycle. That this holds for every input has not been proved, and it stays a weakness of the bench.
+
+``make units`` still runs the release benches in Verilator without the define. The merger and finalizer benches passed there on release 1.0's RTL and on release 1.2's copy after the change. A scratch Verilator build of both benches on the low-power copy also passed, which is not part of any target.
+
+The survivor in the merger
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw of ``lp1`` (``lowpower.rst``) left ``u_window_merge.state[2]`` stuck at 0 in the ``DIVIDE`` item of the logic of ``window`` (27 of 30, against 26). The item then compares ``{1'b0, state[1:0]}`` with ``DIVIDE``, so the mutant differs only in state code 6, where ``window`` holds instead of clearing. ``tests/cases/mutants/window_divide_state_stuck.patch`` writes it out against the low-power merger as a condition on the clear in the default arm. For ``GRADE=lowpower``, ``make mutant-proofs`` runs this mutant alone, with the merger as the scope. In ``mp-lp1`` (``make mutant-proofs GRADE=lowpower MUTANT_CPUS=12-14``) the equivalence checker found no relation between the registers within its budget, and no miter exists for the merger::
+
+   window_divide_state_stuck: UNDECIDED, as on record; it stays a survivor
+   mutant-proofs: 0 differ from the record, 110 s
+
+A budget of 600 s gave no answer either. Neither did the unmutated merger against its own RTL, in the low-power build or in release 1.2, each with 150 s. The proof after reset cannot decide anything at the merger, whatever the mutant.
+
+No test can catch this mutant, since state code 6 never occurs after a reset: every assignment to ``state`` is one of the six codes from ``IDLE`` to ``FINISH``. A scratch k-induction proof with the open tools of ``state != 6`` after the first reset cycle, on the low-power merger, passed at step 1, and the same assertion on code 5 failed at step 8 as its control. That proof is not part of the project. No test was therefore added, and the merger bench passed on the mutated copy with seeds 1 to 4. The mutant stays a survivor.
+
+Sign-off's own check then ran once on the low-power build (``mut-lp1``, ``signoff run signoff/dpd_lowpower.toml --only mutants -j 3`` on cores 12 to 14, same tree)::
+
+   PASS  mutants      2 of 2 items passed, 442 s
+   all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The draw is that of ``lp1``, with the same six survivors, this mutant among them. Its own proof of this mutant takes the whole top and reached its limit of 8 frames without a difference.
+
+The five other survivors of the draw were not proved again on the low-power sources. Their miters stand in for each clock gate with a plain clock, which does not model the gated finalizer. The whole sign-off was not run.

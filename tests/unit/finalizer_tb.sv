@@ -34,11 +34,18 @@ module finalizer_bench #(
     wire        cell_frame_abort;
     wire        cell_done;
 
+    // Test enable of the clock gates, held low as in function. Only a unit with gates
+    // has the port (SCAN_EN_PORT).
+    reg scan_en = 1'b0;
+
     always #5 clk = ~clk;
 
     dpd_finalizer #(.SHIFTS(SHIFTS)) dut (
         .clk             (clk),
         .rst_n           (rst_n),
+`ifdef SCAN_EN_PORT
+        .scan_en         (scan_en),
+`endif
         .sum_valid       (sum_valid),
         .sum_beat        (sum_beat),
         .sum_last        (sum_last),

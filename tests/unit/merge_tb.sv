@@ -5,6 +5,10 @@ module merge_tb;
     reg clk = 1'b0;
     reg rst_n = 1'b0;
 
+    // Test enable of the clock gates, held low as in function. Only a unit with gates
+    // has the port (SCAN_EN_PORT).
+    reg scan_en = 1'b0;
+
     always #5 clk = ~clk;
 
     // Stimulus from the sequence below or from the clocked frame generator
@@ -49,6 +53,9 @@ module merge_tb;
     dpd_window_merge dut (
         .clk             (clk),
         .rst_n           (rst_n),
+`ifdef SCAN_EN_PORT
+        .scan_en         (scan_en),
+`endif
         .cell_valid      (cell_valid),
         .cell_row        (cell_row),
         .cell_col        (cell_col),
