@@ -21,8 +21,15 @@ cell_col_load_stuck_WANT    := equivalent
 cell_col_load_control_JOB   := none cell_path_miter "dpd_finalizer dpd_window_merge dpd_chain"
 cell_col_load_control_WANT  := not equivalent
 
-MUTANT_NAMES ?= texture_hold_inverted side_plain_inverted col_first_idle_inverted side_capture_inverted \
-                cell_col_load_stuck side_plain_stuck cell_col_load_control
+# The low-power build's survivor, in its merger with clock gates. The equivalence
+# checker gave no answer on it, nor on the merger against its own RTL.
+window_divide_state_stuck_JOB  := dpd_window_merge none
+window_divide_state_stuck_WANT := UNDECIDED
+
+RELEASE_MUTANTS  = texture_hold_inverted side_plain_inverted col_first_idle_inverted side_capture_inverted \
+                   cell_col_load_stuck side_plain_stuck cell_col_load_control
+LOWPOWER_MUTANTS = window_divide_state_stuck
+MUTANT_NAMES    ?= $(if $(filter lowpower,$(GRADE)),$(LOWPOWER_MUTANTS),$(RELEASE_MUTANTS))
 
 .PHONY: mutant-proofs
 
@@ -40,6 +47,7 @@ mutant-proofs:
 	    side_plain_stuck)        job='$(side_plain_stuck_JOB)';        want='$(side_plain_stuck_WANT)' ;; \
 	    cell_col_load_stuck)     job='$(cell_col_load_stuck_JOB)';     want='$(cell_col_load_stuck_WANT)' ;; \
 	    cell_col_load_control)   job='$(cell_col_load_control_JOB)';   want='$(cell_col_load_control_WANT)' ;; \
+	    window_divide_state_stuck) job='$(window_divide_state_stuck_JOB)'; want='$(window_divide_state_stuck_WANT)' ;; \
 	    esac; \
 	    eval "set -- $$job"; scope=$$1; miter=$$2; units=$${3:-}; define=$${4:-}; \
 	    (cd $(MUTANT_ROOT) && taskset -c $(MUTANT_CPUS) $(CURDIR)/tools/mutant_equiv.sh $(MUTANT_PATCHES)/$$name.patch \
