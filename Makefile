@@ -444,28 +444,31 @@ layout-%:
 	@$(if $(filter $*,$(RELEASES)),,echo "layout-$*: no release $* of $(RELEASES)"; exit 1;) \
 	$(MAKE) --no-print-directory final ECO=$(ECO_OF_$*) GRADE=
 
-# Every release and build signed off: the layouts one after another, then the
-# sign-offs four side by side, each on cores of its own and with its log in
-# build/signoff. Release 1.2 and the grade share core 11. Five whole runs at once
-# would risk the memory, so the low-power build waits for a slot, and takes
-# release 1.0's cores, whose run ends first.
+# Every release and build signed off: the layouts one after another, then all
+# sign-offs side by side, each on cores of its own, with as many jobs as cores,
+# and with its log in build/signoff. One whole run at 8 jobs peaked at about
+# 12 GB, so 15 jobs in all stay well inside the memory. The releases with an
+# ECO and the low-power build, whose own checks hold more, take three cores.
 RELEASE_NAMES   = base $(ECOS) $(GRADES)
-CPUS_base       = 0-3
-CPUS_min_conf   = 4-7
-CPUS_revision   = 8-11
-CPUS_1400       = 11-14
-CPUS_lowpower   = 0-3
+CPUS_base       = 0-1
+CPUS_min_conf   = 2-4
+CPUS_revision   = 5-7
+CPUS_1400       = 8-9
+CPUS_lowpower   = 10-12
+CPUS_compact    = 13-14
+cpu_count       = $(words $(shell seq $(subst -, ,$(1))))
 release_args    = $(if $(filter base,$(1)),ECO= GRADE=,$(if $(filter $(1),$(GRADES)),GRADE=$(1),ECO=$(1) GRADE=))
 release_config  = $(if $(filter base,$(1)),dpd,dpd_$(1))
 
 signoff: layouts
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j 4 $(addprefix signoff-of-,$(RELEASE_NAMES))
+	@$(MAKE) --no-print-directory -j $(words $(RELEASE_NAMES)) $(addprefix signoff-of-,$(RELEASE_NAMES))
 
 signoff-of-%:
 	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: $* on cores $$cpus, log in $$log"; \
 	if ! $(MAKE) --no-print-directory signoff-release $(call release_args,$*) SIGNOFF_CPUS=$$cpus \
-	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus SIGNOFF_JOBS=4 > $$log 2>&1; then \
+	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus \
+	        SIGNOFF_JOBS=$(call cpu_count,$(CPUS_$*)) > $$log 2>&1; then \
 	    tail -40 $$log; echo "signoff: $* FAILED"; exit 1; fi; \
 	{ grep -E 'check-layout-hash:|check-abstract:' $$log; \
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(call release_config,$*).verdict.log; \

@@ -143,7 +143,14 @@ def unit_spread(def_path, units):
         unit = name.split(".")[0]
         if unit.startswith("u_") and "$_" in name:
             places[unit].append((int(x) / units, int(y) / units))
+    lanes = collections.defaultdict(list)
+    for index, x in re.findall(r"-\s+u_cost_array\.lane_gen\\\[(\d+)\\\]\S*\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s",
+                               section.group(1)):
+        lanes[int(index)].append(int(x) / units)
     rows = []
+    if lanes:
+        rows.append("lanes by shift, median x: " + " ".join(
+            f"{index}:{sorted(xs)[len(xs) // 2]:.0f}" for index, xs in sorted(lanes.items())))
     for unit, points in sorted(places.items(), key=lambda item: sorted(p[0] for p in item[1])[len(item[1]) // 2]):
         xs = sorted(point[0] for point in points)
         ys = sorted(point[1] for point in points)

@@ -8,7 +8,7 @@ GRADE_BASE       = revision
 GRADE_PATCHES    = ../lowpower/sram_gate.patch ../lowpower/register_gates.patch
 GRADE_SOURCE_REF = lowpower
 RELEASE_LABEL    = the compact build
-RELEASE_DEF_HASH = 0000000000000000
+RELEASE_DEF_HASH = a1bb51149eabc7c3
 
 # Outline: release 1.0's width, 18 x 2.160 um lower, so that the core stays a
 # whole number of rows and the SRAM pins stay on M4 tracks
