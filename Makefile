@@ -481,11 +481,15 @@ signoff-of-%:
 # 1.2's model, unit benches, coverage, mutants and reset run cover the grade
 # too; its own function run takes the lock, design and bench checks, whose bench
 # runs at the grade's period. The low-power build's sources are patched, so its
-# bench runs on them here; its equivalence proof takes about seven minutes and
-# runs in make signoff, with its coverage, mutants, reset run and scan shift.
+# bench and the merger and finalizer unit benches run on them here; its
+# equivalence proof takes about seven minutes and runs in make signoff, with its
+# coverage, mutants, reset run and scan shift. The compact build has the
+# low-power build's sources and netlist (check-grade-source), so those runs
+# cover it, and it adds its floorplan, abstract and placement checks
+# (grade/compact/grade.mk).
 CI_FUNCTION       = model units signoff-function xreset
 CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
-CI_GRADE          ?= $(if $(GRADE_PATCHES),,$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
+CI_GRADE          ?= $(if $(GRADE_PATCHES),units-patched units-patched-fail,$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
 CI_GRADE_FUNCTION ?= lock,design,bench
 
 ci-grade:

@@ -57,12 +57,17 @@ export RESERVED_M7_PITCH  = 0.192
 # Pixel pins along this share of the south edge, chain and ring pins 12 M4 tracks apart
 export PIXEL_PIN_SPAN   = 0.08 0.62
 export EDGE_PIN_PITCH   = 0.576
+# South-edge pins from another layout's abstract; empty here so that a build
+# called from one that sets it does not inherit it
+export SOUTH_PIN_POSITIONS_LEF =
 
 # Placement
 export PLACE_DENSITY    = 0.62
 export PLACE_SEED       = 1
 export SCAN_CHAINS      = 8
 export SCAN_ENABLE_FANOUT = 32
+# Rows of spare-cell tiles, empty for the script's own choice
+export SPARE_TILE_ROWS  =
 # Stage that detailed routing starts from, and the setup floor in ps at SS
 # down to which the sizing stage gives slack to power
 export ROUTE_DETAIL_FROM = route_global
