@@ -905,6 +905,32 @@ seq-equiv-fail: eco-source
 	    echo "seq-equiv-fail: the faulty copy was not found unequal (exit $$status)"; exit 1; fi
 	@echo "seq-equiv-fail: the faulty copy failed the proof"
 
+# The merger's state codes after reset, and its DIVIDE mutant against it, each
+# proved by k-induction on the build's sources (GRADE=lowpower)
+MERGE_STATE_DIR   = $(DPD_BUILD)/check/merge-state
+MERGE_STATE_FAULT = tests/faults/merge_load_state_six.patch
+
+.PHONY: merge-state-proof merge-state-proof-fail
+
+merge-state-proof: $(if $(PATCHED),eco-source)
+	@mkdir -p $(dir $(MERGE_STATE_DIR))
+	@bash tests/formal/merge_state.sh $(SOURCE_DIR) $(MERGE_STATE_DIR) 2>&1 | tee $(MERGE_STATE_DIR).log; \
+	status=$${PIPESTATUS[0]}; \
+	seconds=$$(sed -n 's/^merge-state: proved in \([0-9]*\) s$$/\1/p' $(MERGE_STATE_DIR).log); \
+	if [ $$status -ne 0 ] || [ -z "$$seconds" ]; then \
+	    echo "merge-state-proof: FAILED, no proof (exit $$status)"; exit 1; fi; \
+	echo "merge-state-proof: state stays in IDLE..FINISH and the DIVIDE mutant equals the merger, proved by k-induction in $$seconds s"
+
+# The same proofs with a planted fault that reaches state code 6; both must end in a counterexample
+merge-state-proof-fail: $(if $(PATCHED),eco-source)
+	@mkdir -p $(dir $(MERGE_STATE_DIR))
+	@bash tests/formal/merge_state.sh $(SOURCE_DIR) $(MERGE_STATE_DIR)-fault $(MERGE_STATE_FAULT) 2>&1 \
+	    | tee $(MERGE_STATE_DIR)-fault.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ] || [ $$(grep -c '^merge-state: [a-z_]*: counterexample, ' $(MERGE_STATE_DIR)-fault.log) -ne 2 ]; then \
+	    echo "merge-state-proof-fail: the faulty merger was not refuted (exit $$status)"; exit 1; fi; \
+	echo "merge-state-proof-fail: the faulty merger failed both proofs with a counterexample"
+
 # Copy the views that the repository keeps, with their provenance, into the
 # release's folder in views/
 KEPT_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME).pins $(foreach view,$(MODEL_VIEWS),$(DESIGN_NAME)_$(view).lib) provenance.txt

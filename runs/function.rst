@@ -68,12 +68,12 @@ Mutant                              Scope of the proof             Kind         
 ``state == IDLE`` in ``col_first``  top                            after reset    undecided      110 s
 ``sum_valid & sum_last`` inverted   finalizer, with ``floor_held`` miter          proved (1)     1 s
 ``fit_final`` in ``cell_col``       finalizer, merger and chain    miter          proved         20 s
-``state[2]`` in ``DIVIDE`` (2)      merger of the low-power build  after reset    undecided      108 s
+``state[2]`` in ``DIVIDE`` (2)      merger of the low-power build  miter          proved         31 s
 ``side_plain`` stuck at 0           finalizer                      after reset    not equivalent 1 s
 ``cell_col`` control                finalizer, merger and chain    miter          not equivalent 5 s
 =================================== ============================== ============== ============== ========
 
-(1) Proved under the ``floor_held`` invariant, which the bench checks but no proof covers. (2) The low-power build's survivor, with its time from the run ``mp-lp1`` of ``make mutant-proofs GRADE=lowpower`` (below, Low-power build). The two last rows are the control mutants.
+(1) Proved under the ``floor_held`` invariant, which the bench checks but no proof covers. (2) The low-power build's survivor, proved by k-induction with ``make merge-state-proof GRADE=lowpower`` in the run ``ms-lp1`` (below, Low-power build). ``make mutant-proofs GRADE=lowpower`` has no miter for it and still ends undecided after 108 s (run ``mp-lp1``), which stays its outcome on record there. The two last rows are the control mutants.
 
 The run times are those of the deciding step, from the run of ``make mutant-proofs`` whose log excerpts are kept in ``tools/logs/mutant-proofs.txt``. Each undecided attempt of the equivalence checker adds about 110 s. The same model of ``texture_hold[5]`` took 132 s in the first run of the target and 218 s in this one, nearly all in interpolation, so each miter now has 600 s (``MITER_SECONDS``), where that run had 300 s; a proof that runs out still ends undecided and fails the target.
 
@@ -168,14 +168,46 @@ The benches must drive ``scan_en``. With the port left open, every gate latch ta
 The survivor in the merger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draw of ``lp1`` (``lowpower.rst``) left ``u_window_merge.state[2]`` stuck at 0 in the ``DIVIDE`` item of the logic of ``window`` (27 of 30, against 26). The item then compares ``{1'b0, state[1:0]}`` with ``DIVIDE``, so the mutant differs only in state code 6, where ``window`` holds instead of clearing. ``tests/cases/mutants/window_divide_state_stuck.patch`` writes it out against the low-power merger as a condition on the clear in the default arm. For ``GRADE=lowpower``, ``make mutant-proofs`` runs this mutant alone, with the merger as the scope. In ``mp-lp1`` (``make mutant-proofs GRADE=lowpower MUTANT_CPUS=12-14``) the equivalence checker found no relation between the registers within its budget, and no miter exists for the merger::
+The draw of ``lp1`` (``lowpower.rst``) left ``u_window_merge.state[2]`` stuck at 0 in the ``DIVIDE`` item of the logic of ``window`` (27 of 30, against 26). The item then compares ``{1'b0, state[1:0]}`` with ``DIVIDE``, so the mutant differs only in state code 6, where ``window`` holds instead of clearing. ``tests/cases/mutants/window_divide_state_stuck.patch`` writes it out against the low-power merger as a condition on the clear in the default arm. For ``GRADE=lowpower``, ``make mutant-proofs`` runs this mutant alone, with the merger as the scope. In ``mp-lp1`` (``make mutant-proofs GRADE=lowpower MUTANT_CPUS=12-14``) the equivalence checker found no relation between the registers within its budget, and the target has no miter for the merger::
 
    window_divide_state_stuck: UNDECIDED, as on record; it stays a survivor
    mutant-proofs: 0 differ from the record, 110 s
 
 A budget of 600 s gave no answer either. Neither did the unmutated merger against its own RTL, in the low-power build or in release 1.2, each with 150 s. The proof after reset cannot decide anything at the merger, whatever the mutant.
 
-No test can catch this mutant, since state code 6 never occurs after a reset: every assignment to ``state`` is one of the six codes from ``IDLE`` to ``FINISH``. A scratch k-induction proof with the open tools of ``state != 6`` after the first reset cycle, on the low-power merger, passed at step 1, and the same assertion on code 5 failed at step 8 as its control. That proof is not part of the project. No test was therefore added, and the merger bench passed on the mutated copy with seeds 1 to 4. The mutant stays a survivor.
+No test can catch this mutant, since state code 6 never occurs after a reset: every assignment to ``state`` is one of the six codes from ``IDLE`` to ``FINISH``. ``make merge-state-proof GRADE=lowpower`` proves this, and the mutant's equivalence, by k-induction with SymbiYosys (``tests/formal/merge_state.sby``, driven by ``tests/formal/merge_state.sh``). Both proofs take the merger of ``build/dpd_lowpower/src`` with its ``dpd_clock_gate`` wrappers and the model of ``ICGx1_ASAP7_75t_L`` in ``tb/models``. The clock is a free input of the proof, so the gated registers step only on the edges that their gates let through. Reset is asserted up to the first clock edge, ``scan_en`` is held at 0 as in the sequential equivalence proof of the build, and every other input is free in every step. The merger's own assertions on its inputs are left out, so the inputs range wider than the design allows.
+
+==================== ====================================================================== ==================== ====
+Proof                Property after the first clock edge                                    Verdict              Time
+==================== ====================================================================== ==================== ====
+``state``            ``state`` is one of ``IDLE`` to ``FINISH`` (0 to 5)                    proved, depth 3      0 s
+``miter``            the merger and the mutant, started with the same register values,      proved, depth 3      31 s
+                     have every port and every register equal, with ``state`` in 0 to 5
+                     as a lemma
+==================== ====================================================================== ==================== ====
+
+The miter takes each register of both copies, gate latches included, out to a port and compares them all, which makes the comparison inductive. The lemma is needed: without it the induction step of a scratch run failed at depth 3, since it may start from code 6. The miter compares the mutant itself with the merger, so the proof does not rest on the argument that the patch changes only the default arm. The mutant is therefore equivalent, by proof.
+
+``make merge-state-proof-fail GRADE=lowpower`` runs the same proofs with ``tests/faults/merge_load_state_six.patch``, whose ``LOAD`` arm sends a window with its rectangle enabled to code 6 in place of ``DIVIDE``. The state proof takes the faulty merger, and the miter compares the clean merger with a mutant that carries the fault as well. Their base case is 8 steps long, where the passing proofs need 3. Both end in a counterexample at step 7, the fourth clock edge: reset, a frame end, ``LOAD`` of window 0 with its rectangle enabled, then code 6 (against ``DIVIDE`` in the miter's clean copy). Either target fails on anything else, an undecided proof, a time-out (300 s, ``MERGE_STATE_SECONDS``) or a missing tool or file included. ``make merge-state-proof ECO=revision`` fails that way, since release 1.2's merger has no ``scan_en`` port.
+
+=================== ================================================= ================================================ ======
+Run                 Command                                           Result                                           Time
+=================== ================================================= ================================================ ======
+``ms-lp1``          ``make merge-state-proof GRADE=lowpower``         both proved by k-induction                       32 s
+``ms-lp1-fail``     ``make merge-state-proof-fail GRADE=lowpower``    both fail with a counterexample at step 7        154 s
+=================== ================================================= ================================================ ======
+
+Both runs were made on cores 12 to 14, on the working tree of ``4d9f15a`` with these changes::
+
+   merge-state: state: proved by k-induction
+   merge-state: miter: proved by k-induction
+   merge-state-proof: state stays in IDLE..FINISH and the DIVIDE mutant equals the merger, proved by k-induction in 32 s
+
+   merge-state: state_fault: counterexample, merge_state.sv:73.13-73.37 at step 7
+   merge-state: miter_fault: counterexample, merge_state_miter.sv:65.13-65.29 at step 7
+   merge-state-proof-fail: the faulty merger failed both proofs with a counterexample
+
+The proof is one of the RTL with the testbench's gate model, not of the netlist or the kit's gate cell, and it leaves out shift mode, since ``scan_en`` is held at 0. Neither target is part of CI, and ``make mutant-proofs`` does not call them. The merger bench passed on the mutated copy with seeds 1 to 4, and no test was added.
 
 Sign-off's own check then ran once on the low-power build (``mut-lp1``, ``signoff run signoff/dpd_lowpower.toml --only mutants -j 3`` on cores 12 to 14, same tree)::
 
@@ -183,6 +215,6 @@ Sign-off's own check then ran once on the low-power build (``mut-lp1``, ``signof
    all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
    control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-The draw is that of ``lp1``, with the same six survivors, this mutant among them. Its own proof of this mutant takes the whole top and reached its limit of 8 frames without a difference.
+The draw is that of ``lp1``, with the same six survivors, this mutant among them. Its own proof of this mutant takes the whole top and reached its limit of 8 frames without a difference. That proof is bounded, so sign-off still lists the mutant as a survivor, although the proof above shows it equivalent.
 
 The five other survivors of the draw were not proved again on the low-power sources. Their miters stand in for each clock gate with a plain clock, which does not model the gated finalizer. The whole sign-off was not run.
