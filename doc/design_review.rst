@@ -160,6 +160,16 @@ Findings
      - medium
      - Both mode constraints of the low-power build check hold on the cell SRAMs' ``wd_in`` one cycle early, by a setting that no release sets (``DPD_CELL_WD_HOLD``), with those assertions as the reason. The RTL does not change for it
      - Hold buffers on the cell SRAMs' ``wd_in``, 2,118 before and none after (``runs/lowpower.rst``), hold at SS, TT and FF in the whole sign-off, and the assertions in the bench
+   * - 30
+     - Each of the west and east edges carries 91 pin slots (41 chain pins, a gap, 49 ring pins) at 12 M4 tracks (0.576 um), a column 51.84 um tall, where the compact build's strip below the SRAM halo is 39.12 um (1.08 to 40.20 um). Centred as the floorplan centred it, the lowest pin would land at -5.28 um and the highest at 46.56 um, in the SRAM row. Placed at release 1.0's recorded heights (14.16 to 66.0 um), 45 ring pins per edge would sit beside ``u_lb0`` and ``u_cs1`` and reach the strip only over the macros or through a 0.84 um gap. Neither way of the script placed the south pins at release 1.0's positions and the edge pins at new heights
+     - high
+     - The compact build places the edge pins at 8 M4 tracks (0.384 um), a column of 34.56 um with centres from 3.372 to 37.932 um, and takes the south-edge pins from release 1.0's abstract, both by a setting that no earlier build sets (``SOUTH_PIN_POSITIONS_LEF``, ``EDGE_PIN_PITCH``), so their DEF hashes hold
+     - ``make check-abstract GRADE=compact`` (every west and east pin below the SRAM halo, each east output on its west input's layer, track and height) and ``make check-abstract-fail GRADE=compact`` on a copy with one east pin moved by a track; ``make two-copies GRADE=compact``
+   * - 31
+     - The compact outline is 2.61:1 at about 68% of the core at the floorplan, where the requirements set 2:1 at 52% for the block and ``make check-floorplan`` held every die to 2:1 and that utilization, so the build would fail its own floorplan check in CI, and nothing said that the outline is the build's own target rather than a relaxed one
+     - medium
+     - The plan states the compact outline (330.048 x 126.360 um, 2.61:1, about 68% at the floorplan) as the build's own target, with the die area in its locked limits. ``check-floorplan`` takes the outline, aspect and utilization as settings (``grade/compact/grade.mk``), and releases 1.0 to the low-power build keep 2:1 at 52%
+     - ``make check-floorplan GRADE=compact``, and ``make check-floorplan-outline-fail GRADE=compact``, which must fail on release 1.0's placed layout with the build's settings
 
 Rechecked figures
 -----------------
@@ -167,3 +177,5 @@ Rechecked figures
 The same reading recomputed these and found them sound: 3,878 columns in 243 SRAM words, the 8K line period, the 19-column halo against shifts of -16 to +15 and the census radius, two SRAM accesses in 16 cycles at most, the sum widths, the 10-bit cell disparity, the 16-entry FIFO in the four-copy case, the SRAM read path (about 300 of 909 ps), the area (51.6% at 340 x 170 um), pins per edge and the periods and port budgets of the limits.
 
 For the low-power build the reading recomputed these and found them sound: the SRAM clock-edge energy of 1.345 pJ on each edge, with no enable condition, about 23.7 mW for eight SRAMs at 1.1 GHz, the gate passing exactly the access edges because ``ce`` is registered a cycle ahead, read data used only in the cycle after a read, every ``ce`` cleared by a core reset, ``ce_in`` low in shift, and the drop falling with the power. Its estimate of 0.68 SRAM accesses per cycle measured 0.644 on the workload.
+
+For the compact build the reading recomputed these and found them sound: the outline arithmetic (41,705 um2, 18 x 2.160 um off the height, 460 rows, the SRAM origin on an M4 track at 41.28 um), the unchanged channels and reserved-track pattern, about 40% density of the free rows against a placement density of 0.60, a horizontal demand of about 400 long wires at the worst cut against about 1,000 M4 and M6 tracks, a drop about twice the low-power build's 0.5%, power of 33.4 mW against 40.0 mW, and 429 ps for the pixel input path after its 450 ps input delay and 30 ps uncertainty. It also found that the spare-cell tiles fall to three rows of 41.4 um at the new height, whose diagonal and the legalizer's allowance exceed the script's 70 um reach bound, so the build keeps four rows (``SPARE_TILE_ROWS``), and that the abstract check must fail on a south pin moved by a track and on a reserved M7 track blocked as well.

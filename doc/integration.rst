@@ -168,3 +168,26 @@ Each SRAM is clocked only at the edges where it is enabled, and the chain FIFO, 
 The build's hand-off views are its own, in ``views/dpd_lowpower`` and ``build/dpd_lowpower/views`` (``make views GRADE=lowpower``). Its Liberty models carry its clock latency and agree with its extracted layout within 7.1 ps in both modes at SS, TT and FF. On those models alone two abutted copies close the chain with 510.5 ps of setup and 173.8 ps of hold slack at SS and 678.7 ps and 89.4 ps at FF, and the ring with 161.0 ps and 76.8 ps of hold at SS and FF (``make two-copies GRADE=lowpower``). Its hand-off SDCs are release 1.2's, with one more line in each mode that checks hold on the cell SRAMs' write data a cycle early. That line acts inside the block only, so use the build's models and SDCs together.
 
 The build has spare cells of its own (45 clusters of the same kinds as release 1.1's), and a later fix of the build is a metal-only ECO on its own layout.
+
+The compact build
+-----------------
+
+The build ``dpd_compact`` has the low-power build's function, ports, pin order, register map and timing budgets in a lower outline of the same width, for a slot that is lower than release 1.0's outline. ``REVISION`` reads 0x12. It is not a drop-in for the other builds: its outline, the heights of its west and east pins and its LEF abstract are its own.
+
+========================== ============================================ ==========================================
+Item                       Compact build                                Low-power build
+========================== ============================================ ==========================================
+Outline                    330.048 x 126.360 um, 41,705 um2             330.048 x 165.240 um, 54,540 um2
+SRAM row                   along the north edge, from y = 41.28 um      along the north edge, from y = 80.16 um
+West and east pins         M4, 8 tracks (0.384 um) apart, centres       M4, 12 tracks (0.576 um) apart, centres
+                           3.372 to 37.932 um                           14.172 to 66.012 um
+South pins                 release 1.0's positions and layers           the same
+``core_clk``, ``ring_clk`` 909 ps, 10 ns                                the same
+Port budgets, crossings    release 1.2's                                the same
+Power at TT, workload      33.3 mW (SS 29.7, FF 40.2), drop 0.56%       33.4 mW, drop 0.53%
+Clock insertion at SS      257 ps                                       263 ps
+========================== ============================================ ==========================================
+
+The west and east pins keep release 1.0's order, and each east output sits on the layer, M4 track and height of its west input, so copies of the compact build abut in a row as the other builds do, with the reserved M7 tracks continuing across them. A compact copy does not abut a copy of another build, because its edge pins stand at other heights. Your routes to the south pins do not move against release 1.0's.
+
+The build's hand-off views are its own, in ``views/dpd_compact`` and ``build/dpd_compact/views`` (``make views GRADE=compact``). Its Liberty models carry its clock latency and agree with its extracted layout within 9.1 ps in both modes at SS, TT and FF. On those models alone two abutted copies close the chain with 492.4 ps of setup and 160.5 ps of hold slack at SS and 666.3 ps and 84.9 ps at FF, and the ring with 145.7 ps and 75.3 ps of hold at SS and FF (``make two-copies GRADE=compact``). Its hand-off SDCs are the low-power build's, with the same line that checks hold on the cell SRAMs' write data a cycle early, so use the build's models and SDCs together. The build has 44 clusters of spare cells of its own, and a later fix of the build is a metal-only ECO on its own layout.

@@ -425,6 +425,60 @@ Lever 4 gave 0.04 mW for 67 ps of setup slack, less than the spread between two 
 
 Every RTL change is a patch on release 1.2's patched sources, with ``rtl/`` and ``eco/`` untouched: ``sram_gate.patch`` (lever 1) and ``register_gates.patch`` (lever 3, with a ``scan_en`` port on the chain, merger and finalizer, the gates' test enable). Before layout, ``make seq-equiv GRADE=lowpower`` proves the patched RTL equal to release 1.2's, cycle for cycle at the ports, from reset with free inputs and ``scan_en`` at 0, with the SRAMs as black boxes (``runs/lowpower.rst`` gives the method and its result).
 
+Compact build of release 1.2
+----------------------------
+
+The build ``dpd_compact`` is the low-power build's function at 1.1 GHz in a lower outline of the same width, for a chip whose slot for the four copies is lower than release 1.0's outline. Its sources are the low-power build's patched sources, file for file (``make check-grade-source GRADE=compact``), so the low-power build's equivalence proof against release 1.2 covers them, and it takes that build's netlist. The whole flow from the floorplan on runs anew in ``build/dpd_compact``. The ports, pin order, register map and timing budgets are release 1.0's, and ``REVISION`` still reads 0x12. It is not a drop-in for the earlier builds: the outline, the west and east pin heights and the LEF abstract are new. ``grade/compact/grade.mk`` holds every setting in which the build differs from the base flow, and ``signoff/dpd_compact.toml`` signs it off against the build's locked limits, which are the low-power build's with the die area at most 41,710 um2.
+
+=================================== ==========================================================================
+Figure                              Compact build
+=================================== ==========================================================================
+Outline                             330.048 x 126.360 um, 41,705 um2, 76.5% of release 1.0's 54,540 um2
+Aspect, utilization at floorplan    2.61:1, 67.8% of the core (the build's own target, 67% to 69%)
+Core                                327.888 x 124.200 um, 460 rows, SRAM origin at y = 41.28 um (an M4 track)
+Logic strip below the SRAM halo     1.08 to 40.20 um, 39.1 um tall
+West and east pins                  91 slots at 8 M4 tracks (0.384 um), centres 3.372 to 37.932 um
+South pins                          release 1.0's positions and layers, from its abstract
+Clocks, constraints, power goal     the low-power build's
+Setup, hold, insertion, skew, SLVT  release 1.2's targets, over every sink, the gated SRAM clock pins included
+=================================== ==========================================================================
+
+Outline and grid
+~~~~~~~~~~~~~~~~
+
+The SRAM row sets the width. Eight 33.25 um macros, three line channels of 11.18 um, the cell channel of 22.35 um and three 2 um gaps fill the 327.9 um core, and each line channel takes its pair's staging registers and the 512 write-data wires that rise into it, so the channels do not narrow and no SRAM can leave the row. The height is the lever. The build takes 38.880 um off release 1.0's height, 18 x 2.160 um, a common multiple of the 0.270 um row and the 0.048 um M4 pitch, so the core stays a whole number of rows (460) and the SRAMs, flush with the north edge, keep their pins on M4 tracks. The strip below the row shrinks from about 78 um to 39.1 um, about 12,800 um2, plus about 4,700 um2 of channels. The low-power build's 6,595 um2 of cells, taps and spares fill it to about 38%, channels included.
+
+The outline is the build's own target, in place of release 1.0's 2:1 at 52%. ``make check-floorplan GRADE=compact`` holds the die to 330.048 x 126.360 um, an aspect of 2.57 to 2.65 and 67% to 69% of the core at the floorplan, and ``make check-floorplan-outline-fail GRADE=compact`` shows the same limits failing on release 1.0's placed layout. Releases 1.0 to the low-power build keep 2:1 at 52%.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0's pitch of 12 M4 tracks would need 51.84 um for the 91 slots of each edge (41 chain pins, a gap and 49 ring pins), more than the strip's 39.1 um. The build places them at 8 tracks, a column of 34.56 um centred in the strip below the SRAM halo, each east output on the track of its west input (``EDGE_PIN_PITCH``). The south-edge pins, for the pixels, clocks, resets and scan, stay at release 1.0's positions and layers, taken from release 1.0's abstract by ``SOUTH_PIN_POSITIONS_LEF``, so the integrator's routes to them do not move. No earlier build sets that setting, so their floorplans and DEF hashes hold. The power grid is drawn by the same script, which finds the M6 and M8 straps of the new height by query. The spare-cell script would cut the 124.2 um core into three rows of 41.4 um tiles, whose diagonal and the legalizer's allowance exceed its 70 um reach bound, so the build keeps four rows (``SPARE_TILE_ROWS``).
+
+The earlier builds compare their abstract byte for byte with release 1.0's. The compact build has its own rules (``scripts/check_abstract_rules.py``): release 1.0's pin names, directions and order, every south pin on release 1.0's layer and rectangle, every east output on the layer, track and height of its west input, every west and east pin below the SRAM halo, M7 blocked except on the reserved tracks, and the outline. The check runs on the abstract of the power grid stage and on the routed views, and ``make check-abstract-fail GRADE=compact`` shows it failing on three copies: an east pin moved by a track, a south pin moved by a track and a reserved M7 track blocked.
+
+Study at placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing in detail, the build's netlist was taken through the floorplan, power grid, scan-stitched placement, clock trees and global route (run ``cp1``, ``runs/compact.rst``) and judged against the low-power build's global routes (``make congestion-map GRADE=compact``).
+
+=================================== ==================== ====================
+Figure at global route              Low-power build      Compact build
+=================================== ==================== ====================
+Setup WNS at SS, estimate           +130.2 ps            +101.8 ps
+Hold WNS at SS                      +32.0 ps             +35.4 ps
+Overflow                            0                    0
+Wire length                         377,667 um           378,929 um
+M2 / M3 / M4 usage                  4.9 / 11.2 / 16.5%   9.7 / 17.9 / 28.4%
+M5 / M6 / M7 usage                  5.2 / 16.5 / 4.6%    6.4 / 23.1 / 5.8%
+Strip, horizontal, mean / 95th pct  11.1 / 45.2%         22.5 / 52.7%
+Strip gcells over 80%, H / V        48 / 19              117 / 22
+=================================== ==================== ====================
+
+The wire length is the same, and the horizontal demand of the strip doubles on half the height without overflow. Cost lanes (49%) and window-merger nets (25%) carry most of the strip's horizontal demand, and the line write data lies in the channels (1% of the strip). The placer put the strip's units in data order along its length: the census at 66 to 76 um, the 32 lanes in shift order from lane 31 at 74 um to lane 0 at 189 um, the input registers at 198 um beside the pixel pins, the ring and crossing at 249 to 255 um, then finalizer, merger and chain node at 282 to 292 um. The pixel input path keeps 232.8 ps of its 429 ps, and the chain ports 300.8 ps (input) and 388.4 ps (output). Since every figure met its target with margin, the study justified no change of setting, and the same run went on to detailed routing.
+
+The routed layout ``cp1`` met every target at the first attempt: setup +115.1 ps at SS, hold +12.2 ps at FF, insertion 247.7 to 288.1 ps and skew 40.4 ps over every sink at SS, SLVT 0.74%, drop 0.56% at FF, 33.3 mW at TT, 36,084 placed cells and 71.3% of the core, in 41,705 um2 (``runs/compact.rst``). Against the low-power build, the window merger, finalizer and cell sums at the east end of the strip lose 20 to 34 ps of setup slack, and the layout has 99 fewer hold buffers.
+
 RTL freeze
 ----------
 

@@ -1,7 +1,7 @@
 Builds
 ======
 
-The README gives one column of figures for each build and shows the picture of the latest one. This record holds the rest: the other builds' pictures, the notes behind each column, how each build is chosen and checked, and the open items in full. Each column of the README is one release run from an exported tree, and the run records beside this file give its verdict lines. The drop is judged on every rail at SS, TT and FF, and the table gives the worst.
+The README gives one column of figures for each build and shows the picture of the latest one, the compact build. This record holds the rest: the other builds' pictures, the notes behind each column, how each build is chosen and checked, and the open items in full. Each column of the README is one release run from an exported tree, and the run records beside this file give its verdict lines. The drop is judged on every rail at SS, TT and FF, and the table gives the worst.
 
 Release 1.2
 -----------
@@ -29,7 +29,10 @@ The build draws 33.4 mW against release 1.2's 58.2 mW. The SRAMs' clock gates sa
 
 In the table the outline is release 1.0's, the models agree within 7.1 ps in both modes, two copies close with setup +511 ps and hold +77 ps, the scan run saw no SRAM access in shift (6,156 shift edges with ``ce_in`` low), and the 35,675 placed cells include 450 spare cells and ties. The logic power is 22.4 mW, 88.4% of release 1.2's 25.3 mW.
 
-The README's picture of this build (``doc/layout-lowpower.png``) is the one that ``make final GRADE=lowpower`` draws, with the routed layout's cells under a placement density map and no wires. ``rel5`` drew it again byte for byte.
+.. image:: ../doc/layout-lowpower.png
+   :width: 600
+
+The picture of this build (``doc/layout-lowpower.png``) is the one that ``make final GRADE=lowpower`` draws, with the routed layout's cells under a placement density map and no wires. ``rel5`` drew it again byte for byte.
 
 Its insertion delay and skew in the README are those of ``make clock-report`` over every register and SRAM clock pin, as for the other builds. In ``rel5`` the report gave 233.5 to 295.9 ps over 10,332 sinks at SS, a skew of 62.4 ps, and the 8 gated SRAM pins arrive at 233.5 to 235.0 ps, 26 ps before the earliest register. Sign-off's own clock figures for the same layout are 262.9 ps and 35.8 ps, against 247.7 ps and 25.1 ps for release 1.2 and 228.6 ps and 31.3 ps for the grade (``clock_latency_ns`` and ``clock_skew_ns`` of each configuration's sign-off report in ``rel5``).
 
@@ -37,12 +40,17 @@ The whole sign-off of ``lp1`` passed 30 checks, with ``record`` not applicable, 
 
    SIGNOFF PASS dpd_lowpower: 31 passed; not applicable: frozen, antenna, levels
 
+The compact build
+-----------------
+
+The build ``dpd_compact`` meets every limit of its own with the figures of its whole sign-off ``cp2`` on the working tree of commit ``4d9f15a`` (``compact.rst``), which passed 30 checks with ``record`` not applicable, because that run wrote the build's record. Its limits differ from the low-power build's only in the die area, at most 41,710 um2, and its outline of 330.048 x 126.360 um is its own target in place of 2:1 (``doc/plan.rst``, Compact build of release 1.2). The README shows its routed layout. In the table its drop is the worst rail at FF, its models agree within 9.1 ps in both modes, two copies close with setup +492 ps and hold +75 ps, and the 36,084 placed cells include 440 spare cells and ties. The logic power is the total less the SRAMs', 33.32 - 11.01 = 22.31 mW, 88.2% of release 1.2's 25.31 mW.
+
 Choosing and checking a build
 -----------------------------
 
-Each release builds in a folder of its own, and ``ECO`` chooses the release of a target: none for the latest (1.2), ``ECO=`` for 1.0, ``ECO=min_conf`` for 1.1 and ``ECO=revision`` for 1.2. The base stages through ``route_detail`` always build release 1.0. The speed grade is built with ``GRADE=1400`` (``make final GRADE=1400``) and signed off by ``signoff/dpd_1400.toml``, and the low-power build with ``GRADE=lowpower`` and ``signoff/dpd_lowpower.toml``. ``make signoff-power``, ``power-breakdown`` and ``stage-power-table`` give a build's power at TT on the workload, by group, unit and cell kind, and by stage.
+Each release builds in a folder of its own, and ``ECO`` chooses the release of a target: none for the latest (1.2), ``ECO=`` for 1.0, ``ECO=min_conf`` for 1.1 and ``ECO=revision`` for 1.2. The base stages through ``route_detail`` always build release 1.0. The speed grade is built with ``GRADE=1400`` (``make final GRADE=1400``) and signed off by ``signoff/dpd_1400.toml``, the low-power build with ``GRADE=lowpower`` and ``signoff/dpd_lowpower.toml``, and the compact build with ``GRADE=compact`` and ``signoff/dpd_compact.toml``. ``make signoff-power``, ``power-breakdown`` and ``stage-power-table`` give a build's power at TT on the workload, by group, unit and cell kind, and by stage.
 
-Continuous integration (``make ci``) checks the function of each release and takes the base design through scan-stitched placement with its early checks. For the grade it shows that the grade's sources equal release 1.2's, runs its bench at 714 ps, and takes it through scan-stitched placement with the abstract check after the power grid and the early sign-off. Release 1.2's run of the model, unit benches, coverage, mutants and reset check stands for the grade's, since the sources are the same. For the low-power build it runs the bench on its patched sources and takes it through scan-stitched placement with the same checks. Its equivalence proof against release 1.2 (``make seq-equiv GRADE=lowpower``, about seven minutes) and its failing copy run in ``make signoff``, with its coverage, mutants, reset run and scan shift.
+Continuous integration (``make ci``) checks the function of each release and takes the base design through scan-stitched placement with its early checks. For the grade it shows that the grade's sources equal release 1.2's, runs its bench at 714 ps, and takes it through scan-stitched placement with the abstract check after the power grid and the early sign-off. Release 1.2's run of the model, unit benches, coverage, mutants and reset check stands for the grade's, since the sources are the same. For the low-power build it runs the bench and the merger and finalizer unit benches (``make units-patched``, with a failing copy) on its patched sources and takes it through scan-stitched placement with the same checks. For the compact build it shows that the sources equal the low-power build's, file for file, so that the low-power build's bench, unit benches and synthesis stand for its own, runs its ``lock`` and ``design`` checks, and takes it through scan-stitched placement with its floorplan check on its own outline (and on release 1.0's, which must fail), its abstract rules after the power grid with their three failing copies, and the early sign-off. Its equivalence proof against release 1.2 (``make seq-equiv GRADE=lowpower``, about seven minutes), the merger's state proof (``make merge-state-proof``) and their failing copies run in ``make signoff``, with its coverage, mutants, reset run and scan shift.
 
 ========================== ===============================================================
 Target                     Result
@@ -58,7 +66,7 @@ Target                     Result
 ``make mutant-proofs``     the equivalence proofs of the mutant survivors
 ========================== ===============================================================
 
-The kept views of the low-power build are in ``views/dpd_lowpower``, of the grade in ``views/dpd_1400``, of 1.2 in ``views/dpd_revision``, of 1.1 in ``views/dpd_min_conf`` and of 1.0 in ``views/dpd``. The ``Makefile`` holds the other checks, among them ``check-spares``, ``check-abstract``, ``check-edit-fail``, ``check-floorplan``, ``check-handoff-sdc`` and ``stage-paths``. Every layout stage runs again only when the content of its inputs changes, and everything generated goes to ``build/``.
+The kept views of the compact build are in ``views/dpd_compact``, of the low-power build in ``views/dpd_lowpower``, of the grade in ``views/dpd_1400``, of 1.2 in ``views/dpd_revision``, of 1.1 in ``views/dpd_min_conf`` and of 1.0 in ``views/dpd``. The ``Makefile`` holds the other checks, among them ``check-spares``, ``check-abstract``, ``check-edit-fail``, ``check-floorplan``, ``check-handoff-sdc`` and ``stage-paths``. Every layout stage runs again only when the content of its inputs changes, and everything generated goes to ``build/``.
 
 Open items
 ----------
@@ -73,6 +81,7 @@ Each item names the record that holds its detail.
 - The design rule deck leaves 15 stock markers more on 1.2 than on 1.1, in rules that it does not judge. Each lies within 1 um of a wire of a net that the edit touched, and they stay in the layout (``release.rst``, Design rule markers against release 1.1).
 - The mutant ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` survived the draw of ``grade1`` (27 of 30 caught, against a bar of 26), where the mutant check's own proof found it equivalent in ``grade2``, ``rel4`` and 1.2's runs. The bench is locked as released, so no test was added (``grade-1400.rst``). In ``rel5`` the sign-off reports of release 1.0 and of the low-power build list it among the survivors.
 - The low-power build's equivalence proof starts every register without a reset at zero in both copies, sets undefined RTL values to 0, and lets ring-clock edges fall only on core-clock edges. Its lemma on the cell sums' loads is proved but was not seen to fire within 120 cycles (``lowpower.rst``).
-- The low-power build's mutant draw left ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` alive, as the grade's first draw did (27 of 30 caught, against a bar of 26), beside release 1.2's five survivors. The bench is locked, so no test was added. The unit benches of the window merger and finalizer compile the module alone and were not run on the build's patched sources, whose gated registers need the clock-gate model and a ``scan_en`` input.
+- The low-power build's mutant draw left ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` alive, as the grade's first draw did (27 of 30 caught, against a bar of 26), beside release 1.2's five survivors, and the compact build's draw in ``cp2`` did the same. The bench is locked, so no test was added. ``make merge-state-proof GRADE=lowpower`` proves by k-induction that the merger's state stays in IDLE to FINISH and that the mutant equals the merger (``ms-lp1``, 32 s), while the project's own mutant proof stays undecided and sign-off's proof is bounded (``function.rst``). The unit benches of the window merger and finalizer now run on the patched sources in CI (``make units-patched``), but the finalizer's bench still passes with its clock gates held open, so it cannot show that they close.
+- The compact build's Liberty models agree with its extraction within 9.1 ps, against a bound of 10 ps (``compact.rst``).
 - The low-power build's hold margin at FF is 5.5 ps, and its SRAM clock pins arrive 26 ps before the earliest register (skew 62.4 ps over every sink, against 80).
 - Four of the eleven nets that the edit script of 1.2 names have no equal in the resynthesized netlist, and their use rests on the proof of the 33 changed endpoints and on the ``equiv`` check of the sign-off (``eco-revision.rst``).

@@ -31,6 +31,22 @@ dpd_1400,setup_slack_ns,0.051508
 dpd_1400,synth_cells,32240
 dpd_1400,timed_endpoints,60332
 dpd_1400,wire_length_um,304809
+dpd_compact,bench_chain_latency_cycles,2
+dpd_compact,bench_line_period_cycles,3910
+dpd_compact,cell_area_um2,6591.03
+dpd_compact,core_area_um2,40723.7
+dpd_compact,die_area_um2,41704.9
+dpd_compact,excepted_endpoints,5584
+dpd_compact,exceptions,25
+dpd_compact,hold_slack_ns,0.012199
+dpd_compact,max_delays_ns,0.909
+dpd_compact,multicycles,1
+dpd_compact,period_ns,0.909
+dpd_compact,power_mw,33.3246
+dpd_compact,setup_slack_ns,0.115097
+dpd_compact,synth_cells,30710
+dpd_compact,timed_endpoints,60443
+dpd_compact,wire_length_um,305229
 dpd_lowpower,bench_chain_latency_cycles,2
 dpd_lowpower,bench_line_period_cycles,3910
 dpd_lowpower,cell_area_um2,6594.88

@@ -35,3 +35,7 @@ export PLACE_DENSITY = 0.60
 # Planted fault of the sequential equivalence run: the line-SRAM gates enabled by
 # the read term alone
 SEQ_EQUIV_FAULT = tests/faults/lowpower_gate_read_only.patch
+
+# The merger's state stays in IDLE..FINISH, so the surviving mutant of its
+# DIVIDE state is proved equal to the merger
+GRADE_EXTRA_CHECKS = merge-state-proof merge-state-proof-fail
