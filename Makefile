@@ -921,10 +921,15 @@ merge-state-proof: $(if $(PATCHED),eco-source)
 	    echo "merge-state-proof: FAILED, no proof (exit $$status)"; exit 1; fi; \
 	echo "merge-state-proof: state stays in IDLE..FINISH and the DIVIDE mutant equals the merger, proved by k-induction in $$seconds s"
 
-# The same proofs with a planted fault that reaches state code 6; both must end in a counterexample
+# The same proofs with a planted fault that reaches state code 6; both must end
+# in a counterexample. The miter's search for it took 154 s on three idle cores
+# and passed the default limit of 300 s beside five other sign-offs, so this
+# run has a limit of its own.
+MERGE_STATE_FAIL_SECONDS ?= 1200
+
 merge-state-proof-fail: $(if $(PATCHED),eco-source)
 	@mkdir -p $(dir $(MERGE_STATE_DIR))
-	@bash tests/formal/merge_state.sh $(SOURCE_DIR) $(MERGE_STATE_DIR)-fault $(MERGE_STATE_FAULT) 2>&1 \
+	@MERGE_STATE_SECONDS=$(MERGE_STATE_FAIL_SECONDS) bash tests/formal/merge_state.sh $(SOURCE_DIR) $(MERGE_STATE_DIR)-fault $(MERGE_STATE_FAULT) 2>&1 \
 	    | tee $(MERGE_STATE_DIR)-fault.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 1 ] || [ $$(grep -c '^merge-state: [a-z_]*: counterexample, ' $(MERGE_STATE_DIR)-fault.log) -ne 2 ]; then \
