@@ -66,8 +66,8 @@ echo "merge-state: state: state is one of IDLE..FINISH (0..5) after that edge"
 echo "merge-state: miter: the merger and its mutant $(basename "$mutant_patch" .patch), started equal, have"
 echo "merge-state:        every port and register equal after that edge, with state in 0..5 as a lemma"
 
-# Run both proofs, the fault tasks with their longer base case
-if [ -n "$fault" ]; then tasks="state_fault miter_fault"; else tasks="state miter"; fi
+# Run both proofs, or with a fault the tasks that MERGE_STATE_FAULT_TASKS names
+if [ -n "$fault" ]; then tasks=${MERGE_STATE_FAULT_TASKS:-state_fault miter_fault}; else tasks="state miter"; fi
 echo "merge-state: proving $tasks, at most $limit s"
 start=$(date +%s)
 status=0
