@@ -188,16 +188,17 @@ Proof                Property after the first clock edge                        
 
 The miter takes each register of both copies, gate latches included, out to a port and compares them all, which makes the comparison inductive. The lemma is needed: without it the induction step of a scratch run failed at depth 3, since it may start from code 6. The miter compares the mutant itself with the merger, so the proof does not rest on the argument that the patch changes only the default arm. The mutant is therefore equivalent, by proof.
 
-``make merge-state-proof-miter-fail GRADE=lowpower`` runs the same proofs with ``tests/faults/merge_load_state_six.patch``, whose ``LOAD`` arm sends a window with its rectangle enabled to code 6 in place of ``DIVIDE``. The state proof takes the faulty merger, and the miter compares the clean merger with a mutant that carries the fault as well. Their base case is 8 steps long, where the passing proofs need 3. Both end in a counterexample at step 7, the fourth clock edge: reset, a frame end, ``LOAD`` of window 0 with its rectangle enabled, then code 6 (against ``DIVIDE`` in the miter's clean copy). ``make merge-state-proof-fail GRADE=lowpower`` runs the state proof alone on the faulty merger, which ends in the same counterexample in about a second, and ``make signoff`` runs that one: in the release runs ``rel6`` and ``rel7`` the miter's failing copy, beside five other sign-offs on three shared cores, did not end within 300 s and then 1,200 s, and failed the runs. Each target fails on anything else, an undecided proof, a time-out (300 s, ``MERGE_STATE_SECONDS``, and 1,200 s for the miter's failing copy) or a missing tool or file included. ``make merge-state-proof ECO=revision`` fails that way, since release 1.2's merger has no ``scan_en`` port.
+``make merge-state-proof-miter-fail GRADE=lowpower`` runs the same proofs with ``tests/faults/merge_load_state_six.patch``, whose ``LOAD`` arm sends a window with its rectangle enabled to code 6 in place of ``DIVIDE``. The state proof takes the faulty merger, and the miter compares the clean merger with a mutant that carries the fault as well. Their base case is 8 steps long, where the passing proofs need 3. Both end in a counterexample at step 7, the fourth clock edge: reset, a frame end, ``LOAD`` of window 0 with its rectangle enabled, then code 6 (against ``DIVIDE`` in the miter's clean copy). ``make merge-state-proof-fail GRADE=lowpower`` runs the state proof alone on the faulty merger, which ends in the same counterexample in about a second. In the release runs ``rel6`` and ``rel7`` the miter's failing copy ended neither within 300 s nor within 1,200 s and failed the low-power build's own checks. Its engine had never started: with both tasks in one call, the second task's engine waited for a job slot that the first task did not give back once it had failed, under ``make -j`` and on a single core alike, where the run ``ms-lp1-fail`` had three cores free. ``tests/formal/merge_state.sh`` now runs each task in a call of its own with the make job server hidden, and the miter's failing copy then ended in its counterexample in 194 s on one shared core (``ms-lp2-fail``). ``make signoff`` runs all three targets among the low-power build's own checks. Each target fails on anything else, an undecided proof, a time-out (300 s, ``MERGE_STATE_SECONDS``, and 1,200 s for the miter's failing copy) or a missing tool or file included. ``make merge-state-proof ECO=revision`` fails that way, since release 1.2's merger has no ``scan_en`` port.
 
 =================== ======================================================= ============================================ ======
 Run                 Command                                                 Result                                       Time
 =================== ======================================================= ============================================ ======
 ``ms-lp1``          ``make merge-state-proof GRADE=lowpower``               both proved by k-induction                   32 s
 ``ms-lp1-fail``     ``make merge-state-proof-miter-fail GRADE=lowpower``    both fail with a counterexample at step 7    154 s
+``ms-lp2-fail``     ``make merge-state-proof-miter-fail GRADE=lowpower``    both fail with a counterexample at step 7    194 s
 =================== ======================================================= ============================================ ======
 
-Both runs were made on cores 12 to 14, on the working tree of ``4d9f15a`` with these changes::
+The first two runs were made on cores 12 to 14, on the working tree of ``4d9f15a`` with these changes, and ``ms-lp2-fail`` on core 14 beside a release run, on the working tree of ``78bea4f``::
 
    merge-state: state: proved by k-induction
    merge-state: miter: proved by k-induction
@@ -207,7 +208,7 @@ Both runs were made on cores 12 to 14, on the working tree of ``4d9f15a`` with t
    merge-state: miter_fault: counterexample, merge_state_miter.sv:65.13-65.29 at step 7
    merge-state-proof-fail: the faulty merger failed both proofs with a counterexample
 
-The proof is one of the RTL with the testbench's gate model, not of the netlist or the kit's gate cell, and it leaves out shift mode, since ``scan_en`` is held at 0. None of these targets is part of CI, and ``make mutant-proofs`` does not call them. ``make signoff`` runs ``merge-state-proof`` and ``merge-state-proof-fail`` among the low-power build's own checks. ``ms-lp1-fail`` ran the target under its earlier name, ``merge-state-proof-fail``, which then ran both proofs. The merger bench passed on the mutated copy with seeds 1 to 4, and no test was added.
+The proof is one of the RTL with the testbench's gate model, not of the netlist or the kit's gate cell, and it leaves out shift mode, since ``scan_en`` is held at 0. None of these targets is part of CI, and ``make mutant-proofs`` does not call them. ``ms-lp1-fail`` ran the target under its earlier name, ``merge-state-proof-fail``, which then ran both proofs. The merger bench passed on the mutated copy with seeds 1 to 4, and no test was added.
 
 Sign-off's own check then ran once on the low-power build (``mut-lp1``, ``signoff run signoff/dpd_lowpower.toml --only mutants -j 3`` on cores 12 to 14, same tree)::
 

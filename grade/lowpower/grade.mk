@@ -38,4 +38,4 @@ SEQ_EQUIV_FAULT = tests/faults/lowpower_gate_read_only.patch
 
 # The merger's state stays in IDLE..FINISH, so the surviving mutant of its
 # DIVIDE state is proved equal to the merger
-GRADE_EXTRA_CHECKS = merge-state-proof merge-state-proof-fail
+GRADE_EXTRA_CHECKS = merge-state-proof merge-state-proof-fail merge-state-proof-miter-fail

@@ -71,7 +71,12 @@ if [ -n "$fault" ]; then tasks=${MERGE_STATE_FAULT_TASKS:-state_fault miter_faul
 echo "merge-state: proving $tasks, at most $limit s"
 start=$(date +%s)
 status=0
-(cd "$out" && timeout "$limit" sby -f merge_state.sby $tasks > sby.log 2>&1) || status=$?
+# Run each task in its own call with the make job server hidden. With two tasks
+# in one call, the second task's engine waited for a job slot that the first
+# never gave back once it failed, under make -j and on a single core alike.
+(cd "$out" && timeout "$limit" env -u MAKEFLAGS -u MFLAGS bash -c \
+    'for task; do sby -f merge_state.sby "$task"; done' tasks $tasks > sby.log 2>&1) \
+    || status=$?
 seconds=$(( $(date +%s) - start ))
 if [ "$status" -eq 124 ]; then
     echo "merge-state: UNDECIDED, time-out after $seconds s"
