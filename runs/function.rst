@@ -198,7 +198,7 @@ Run                 Command                                                 Resu
 ``ms-lp2-fail``     ``make merge-state-proof-miter-fail GRADE=lowpower``    both fail with a counterexample at step 7    194 s
 =================== ======================================================= ============================================ ======
 
-The first two runs were made on cores 12 to 14, on the working tree of ``4d9f15a`` with these changes, and ``ms-lp2-fail`` on core 14 beside a release run, on the working tree of ``78bea4f``::
+The first two runs were made on cores 12 to 14, on the working tree of ``4d9f15a`` with these changes, and ``ms-lp2-fail`` on core 14 beside a release run, with the files of ``e1c2ea1``::
 
    merge-state: state: proved by k-induction
    merge-state: miter: proved by k-induction
