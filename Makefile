@@ -445,10 +445,11 @@ layout-%:
 	$(MAKE) --no-print-directory final ECO=$(ECO_OF_$*) GRADE=
 
 # Every release and build signed off: the layouts one after another, then all
-# sign-offs side by side, each on cores of its own, with as many jobs as cores,
-# and with its log in build/signoff. One whole run at 8 jobs peaked at about
-# 12 GB, so 15 jobs in all stay well inside the memory. The releases with an
-# ECO and the low-power build, whose own checks hold more, take three cores.
+# sign-offs side by side, each on cores of its own and with its log in
+# build/signoff. The releases with an ECO and the low-power build, whose own
+# checks hold more, take three cores. Each whole run takes two jobs: with as
+# many jobs as cores, 15 in all, the six runs of rel7 held 30 to 40 GB of the
+# 47 GB for a quarter of an hour.
 RELEASE_NAMES   = base $(ECOS) $(GRADES)
 CPUS_base       = 0-1
 CPUS_min_conf   = 2-4
@@ -456,7 +457,7 @@ CPUS_revision   = 5-7
 CPUS_1400       = 8-9
 CPUS_lowpower   = 10-12
 CPUS_compact    = 13-14
-cpu_count       = $(words $(shell seq $(subst -, ,$(1))))
+SIGNOFF_RELEASE_JOBS = 2
 release_args    = $(if $(filter base,$(1)),ECO= GRADE=,$(if $(filter $(1),$(GRADES)),GRADE=$(1),ECO=$(1) GRADE=))
 release_config  = $(if $(filter base,$(1)),dpd,dpd_$(1))
 
@@ -468,7 +469,7 @@ signoff-of-%:
 	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: $* on cores $$cpus, log in $$log"; \
 	if ! $(MAKE) --no-print-directory signoff-release $(call release_args,$*) SIGNOFF_CPUS=$$cpus \
 	        PNR_CPUS=$$cpus VIEWS_CPUS=$$cpus SYNTH_CPUS=$$cpus HANDOFF_CPUS=$$cpus \
-	        SIGNOFF_JOBS=$(call cpu_count,$(CPUS_$*)) > $$log 2>&1; then \
+	        SIGNOFF_JOBS=$(SIGNOFF_RELEASE_JOBS) > $$log 2>&1; then \
 	    tail -40 $$log; echo "signoff: $* FAILED"; exit 1; fi; \
 	{ grep -E 'check-layout-hash:|check-abstract:' $$log; \
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(call release_config,$*).verdict.log; \

@@ -96,6 +96,52 @@ Nothing was open, and there is no ``signoff/pending``.
 
 Continuous integration (``.ci/run``, ``make ci``) passed on commit ``36d9ab7`` in a fresh clone with an empty HOME in 1,642 s, beside ``rel5``. For the low-power build it ran the lock, design and bench checks on the patched sources, scan-stitched placement, ``check-abstract-floorplan`` and the early sign-off on the stitched layout.
 
+The compact build
+-----------------
+
+The compact build has no release run yet. ``rel6`` and ``rel7`` ran ``make signoff`` on exports of commits ``883f4c3`` and ``dde36a6`` (``git archive``, empty build folder, empty HOME), for the first time with all six configurations side by side. Both stopped in the low-power build's own checks, on the failing copy of its merger state proof, which ended neither within 300 s (``rel6``, stopped at once) nor within 1,200 s (``rel7``). The miter task's engine of that copy had never started: it waited for a job slot that the failed state task did not give back, under ``make -j`` (``function.rst``, Low-power build). Commit ``e1c2ea1`` runs each task in a call of its own. ``rel7`` ran to the end for the other five configurations, in 123 minutes with the layouts::
+
+   base: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   base: check-layout-hash: dpd DEF hash 4d4982c2a11f90ed, equal to release 1.0's
+   base: SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+   min_conf: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   min_conf: check-layout-hash: dpd_min_conf DEF hash f35af65fd4f09751, equal to release 1.1's
+   min_conf: SIGNOFF PASS dpd_min_conf: 32 passed; not applicable: antenna, levels
+   revision: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   revision: check-layout-hash: dpd_revision DEF hash e247ad3fa30c0c98, equal to release 1.2's
+   revision: SIGNOFF PASS dpd_revision: 32 passed; not applicable: antenna, levels
+   1400: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   1400: check-layout-hash: dpd_1400 DEF hash 01a7b0a422f4e22d, equal to the 1.4 GHz grade's
+   1400: SIGNOFF PASS dpd_1400: 31 passed; not applicable: frozen, antenna, levels
+   lowpower: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   lowpower: merge-state-proof-fail: the faulty merger was not refuted (exit 2)
+   compact: check-abstract: dpd.lef and dpd.pins meet the compact build's abstract rules (sha256 dd617760d13ac433 and bef23eb83ef41180)
+   compact: check-layout-hash: dpd_compact DEF hash a1bb51149eabc7c3, equal to the compact build's
+   compact: PASS  record       18 of 18 items passed, 0 s
+   compact: SIGNOFF PASS dpd_compact: 31 passed; not applicable: frozen, antenna, levels
+
+The low-power build's layout kept its DEF hash ``2f92399f869be5a1``, and its sequential equivalence proof, its failing copy and the merger state proof passed before the stop; its whole sign-off did not run. Every check of the other five ran, ``check-handoff-sdc`` included, and every failing copy failed as it must. The compact build's abstract was checked by its rules after the power grid and on the routed views. With as many jobs as cores, 15 in all, the six runs side by side held 30 to 40 GB of the machine's 47 GB for a quarter of an hour (peak 40.3 GB), so ``make signoff`` now gives each whole run two jobs, 12 in all.
+
+On the same export, once ``rel7`` had ended, ``signoff run signoff/dpd_compact.toml --release`` on 12 jobs passed in 15 minutes::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 116 s
+   PASS  lvs          7 of 7 items passed, 137 s
+   PASS  bench        16 of 16 items passed, 254 s
+   PASS  power        4 of 4 items passed, 418 s
+   PASS  drc          3 of 3 items passed, 624 s
+   PASS  mutants      2 of 2 items passed, 673 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 211 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=41705 ... power_mw=33.325 period_ns=0.909 setup_slack_ns=0.1151 ...
+   SIGNOFF PASS dpd_compact: 31 passed; not applicable: frozen, antenna, levels
+
+This is no release run, since the ``make signoff`` before it failed.
+
+A release run of a commit from ``e1c2ea1`` on, ``make signoff`` and then ``signoff run signoff/dpd_compact.toml --release`` with nothing open, is still to be made.
+
 Release history
 ---------------
 
