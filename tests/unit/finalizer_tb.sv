@@ -230,6 +230,87 @@ module finalizer_bench #(
         end
     endtask
 
+`ifdef SCAN_EN_PORT
+    // The gated copy clocks the search only in the cycles after a sum beat, and
+    // the fit from the end of a cell's search to its last step. The bench keeps
+    // its own copy of both enables, made from the sums that it sends, and checks
+    // in every cycle that each gated clock rises exactly when its enable was
+    // high, so a gate that stays open (or shut) fails here even where the cells
+    // come out the same.
+    localparam FIT_CYCLES = 9;
+
+    reg  model_pair_valid = 1'b0;
+    reg  model_pair_last = 1'b0;
+    reg  model_search_done = 1'b0;
+    int  model_fit_left = 0;
+    wire model_search_enable = model_pair_valid;
+    wire model_fit_enable = model_search_done | (model_fit_left != 0);
+
+    always @(posedge clk) begin
+        model_pair_valid <= rst_n & sum_valid;
+        model_pair_last <= sum_last;
+        model_search_done <= rst_n & model_pair_valid & model_pair_last;
+        if (!rst_n)
+            model_fit_left <= 0;
+        else if (model_search_done)
+            model_fit_left <= FIT_CYCLES;
+        else if (model_fit_left != 0)
+            model_fit_left <= model_fit_left - 1;
+    end
+
+    bit search_rose = 1'b0;
+    bit fit_rose = 1'b0;
+    bit search_was_enabled = 1'b0;
+    bit fit_was_enabled = 1'b0;
+    bit gates_armed = 1'b0;
+    int gate_cycles = 0;
+    int search_edges = 0;
+    int fit_edges = 0;
+
+    always @(posedge dut.search_clk) search_rose = 1'b1;
+    always @(posedge dut.fit_clk) fit_rose = 1'b1;
+
+    // Each gated edge falls between two falling edges of the clock, and the
+    // enable that it follows is the one held over the low phase before it
+    always @(negedge clk) begin
+        if (gates_armed) begin
+            gate_cycles++;
+            search_edges += search_rose;
+            fit_edges += fit_rose;
+            if (search_rose != search_was_enabled) begin
+                errors++;
+                if (errors < 20)
+                    $display("ERROR: search clock %s in a cycle whose enable was %b", search_rose ? "rose" : "stayed low",
+                             search_was_enabled);
+            end
+            if (fit_rose != fit_was_enabled) begin
+                errors++;
+                if (errors < 20)
+                    $display("ERROR: fit clock %s in a cycle whose enable was %b", fit_rose ? "rose" : "stayed low",
+                             fit_was_enabled);
+            end
+        end
+        gates_armed = (rst_n === 1'b1);
+        search_rose = 1'b0;
+        fit_rose = 1'b0;
+        search_was_enabled = model_search_enable;
+        fit_was_enabled = model_fit_enable;
+    end
+
+    function automatic void report_gates();
+        $display("finalizer_tb: SHIFTS %0d: clock gates: search clocked in %0d and fit in %0d of %0d cycles, each as its enable",
+                 SHIFTS, search_edges, fit_edges, gate_cycles);
+        if (gate_cycles == 0 || search_edges == 0 || fit_edges == 0 ||
+            search_edges == gate_cycles || fit_edges == gate_cycles) begin
+            errors++;
+            $display("ERROR: the gate check saw no closed or no open cycle");
+        end
+    endfunction
+`else
+    function automatic void report_gates();
+    endfunction
+`endif
+
     // Compare every result and token in order
     always @(posedge clk) begin
         if (rst_n) begin
@@ -508,6 +589,7 @@ module finalizer_bench #(
             errors++;
             $display("ERROR: %0d results never came out", expected.size());
         end
+        report_gates();
         $display("finalizer_tb: SHIFTS %0d: %0d cells and %0d tokens checked, %0d errors", SHIFTS, checked, tokens_checked, errors);
         failures = errors;
         done = 1'b1;
