@@ -60,8 +60,10 @@ units-patched: $(if $(PATCHED),eco-source)
 	echo "units-patched: passed ($(UNITS_BENCHES)) on $$src"
 
 # The merger's bench on a copy with UNITS_PATCHED_FAULT, then on the same copy
-# without the gate model; each must fail
+# without the gate model, then the finalizer's bench on a copy with
+# UNITS_GATE_FAULT, whose cells come out right; each must fail
 UNITS_PATCHED_FAULT ?= tests/faults/lowpower_divide_gate_no_load.patch
+UNITS_GATE_FAULT    ?= tests/faults/lowpower_fit_gate_open.patch
 UNITS_FAULT_DIR      = $(UNITS_PATCHED_DIR)/fail
 
 units-patched-fail: $(if $(PATCHED),eco-source)
@@ -84,4 +86,16 @@ units-patched-fail: $(if $(PATCHED),eco-source)
 	@grep '^units-patched' $(UNITS_FAULT_DIR)/missing.log
 	@grep -q '^units-patched: no .*/$(notdir $(UNIT_GATE_MODEL))$$' $(UNITS_FAULT_DIR)/missing.log \
 	    || { echo "units-patched-fail: the copy without the gate model failed for another reason"; exit 1; }
-	@echo "units-patched-fail: the faulty merger and the copy without the gate model failed"
+	@mkdir -p $(UNITS_FAULT_DIR)/gate/tb $(UNITS_FAULT_DIR)/gate/tests
+	@cp -r $(UNITS_SOURCE)/rtl $(UNITS_FAULT_DIR)/gate/ && cp -r $(UNITS_SOURCE)/tb/models $(UNITS_FAULT_DIR)/gate/tb/ \
+	    && cp -r $(UNITS_SOURCE)/tests/unit $(UNITS_FAULT_DIR)/gate/tests/
+	@patch -d $(UNITS_FAULT_DIR)/gate -p1 -s -f --no-backup-if-mismatch < $(UNITS_GATE_FAULT) \
+	    || { echo "units-patched-fail: $(UNITS_GATE_FAULT) does not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory units-patched UNITS_SOURCE=$(UNITS_FAULT_DIR)/gate UNITS_BENCHES=finalizer \
+	        UNITS_PATCHED_DIR=$(UNITS_FAULT_DIR)/open > $(UNITS_FAULT_DIR)/open.log 2>&1; then \
+	    cat $(UNITS_FAULT_DIR)/open.log; echo "units-patched-fail: the finalizer with its fit gate open passed"; exit 1; fi
+	@grep -m 2 '^ERROR: fit clock' $(UNITS_FAULT_DIR)/open/finalizer.log; \
+	    grep -E '^(units-patched|finalizer_tb: SHIFTS [0-9]+: [0-9]+ cells)' $(UNITS_FAULT_DIR)/open.log
+	@grep -q '^ERROR: fit clock rose' $(UNITS_FAULT_DIR)/open/finalizer.log \
+	    || { echo "units-patched-fail: the finalizer with its fit gate open failed for another reason"; exit 1; }
+	@echo "units-patched-fail: the faulty merger, the copy without the gate model and the open fit gate failed"
