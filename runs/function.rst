@@ -151,9 +151,16 @@ Run                 Command                                                 Resu
                                                                   0 errors; both pass
 ``units-lp1-fail``  ``make units-patched-fail GRADE=lowpower``    the faulty merger fails with 1,555 errors, the copy          2.6 s
                                                                   without the gate model fails on the missing file
+``units-lp2``       ``make units-patched GRADE=lowpower``         as ``units-lp1``; the finalizer's gate check: search         1.7 s
+                                                                  clocked in 172,768 and fit in 107,980 of 204,450 cycles
+                                                                  at 32 shifts (128,040 and 106,700 of 202,806 at 24), each
+                                                                  as its enable; both pass
+``units-lp2-fail``  ``make units-patched-fail GRADE=lowpower``    as ``units-lp1-fail``, and the finalizer with its fit gate   2.3 s
+                                                                  held open fails the gate check in 96,471 and 96,107
+                                                                  cycles, its cells all right
 =================== ============================================= ============================================================ ======
 
-Both runs were made on the working tree of ``c02a92a`` with these changes, seed 1. The failing copy takes ``tests/faults/lowpower_divide_gate_no_load.patch``, whose divide gate leaves ``LOAD`` out of its enable, so that each window's division starts from the registers of the window before::
+``units-lp1`` and ``units-lp1-fail`` were made on the working tree of ``c02a92a`` with these changes, ``units-lp2`` and ``units-lp2-fail`` on that of ``c8e8528`` with the gate check below, all with seed 1. The failing copy takes ``tests/faults/lowpower_divide_gate_no_load.patch``, whose divide gate leaves ``LOAD`` out of its enable, so that each window's division starts from the registers of the window before::
 
    ERROR: flit 5Xxxfc22e0, expected 51f9fc22e0
    merge_tb: 464890 flits and 66125 frame ends checked, 1555 errors
@@ -161,7 +168,14 @@ Both runs were made on the working tree of ``c02a92a`` with these changes, seed 
    units-patched: no build/units-patched/fail/copy/tb/models/ICGx1_ASAP7_75t_L.v
    units-patched-fail: the faulty merger and the copy without the gate model failed
 
-The benches must drive ``scan_en``. With the port left open, every gate latch takes an unknown enable in the simulator's four states, and the merger bench failed on the stripe frame (window 0 weight 2805 against 16524000). The finalizer bench passed all the same. With ``scan_en`` held high, which opens every gate, the merger bench failed with 234 errors, because all eight windows' sums then load at once, and the finalizer bench again passed. Shift mode has no function to check, so no run raises ``scan_en``. Note that the finalizer bench therefore cannot see whether the finalizer's search and fit gates close: its cells come out the same with those registers clocked on every cycle. That this holds for every input has not been proved, and it stays a weakness of the bench.
+The benches must drive ``scan_en``. With the port left open, every gate latch takes an unknown enable in the simulator's four states, and the merger bench failed on the stripe frame (window 0 weight 2805 against 16524000). The finalizer bench passed all the same. With ``scan_en`` held high, which opens every gate, the merger bench failed with 234 errors, because all eight windows' sums then load at once, and the finalizer bench again passed. Shift mode has no function to check, so no run raises ``scan_en``. The finalizer's cells come out the same with its search and fit registers clocked on every cycle, so until ``units-lp2`` its bench could not see whether those gates close. With ``SCAN_EN_PORT`` the bench now keeps its own copy of both enables, made from the sums that it sends (the search in the cycle after each sum beat, the fit from the cycle after a cell's last pair through its nine fit steps), and checks in every cycle that each gated clock rises exactly when its enable was high over the low phase before; a gate that never closes or never opens fails it as well. The counts match the stimulus: 16 search cycles and 10 fit cycles for each of 10,798 cells at 32 shifts, 12 and 10 for each of 10,670 at 24. ``tests/faults/lowpower_fit_gate_open.patch`` holds the fit gate open; its cells all come out right, and the check fails it (``units-lp2-fail``)::
+
+   ERROR: fit clock rose in a cycle whose enable was 0
+   finalizer_tb: SHIFTS 32: 10798 cells and 112 tokens checked, 96471 errors
+   units-patched: finalizer FAILED (exit 1) in 0 s
+   units-patched-fail: the faulty merger, the copy without the gate model and the open fit gate failed
+
+The check compares the gated clocks with the bench's model of the enables, which follows the RTL's enable terms; it shows that the gates close when the finalizer has nothing to do, not that a smaller enable would also be correct. The merger's gates need no such check: held open, its cells go wrong.
 
 ``make units`` still runs the release benches in Verilator without the define. The merger and finalizer benches passed there on release 1.0's RTL and on release 1.2's copy after the change. A scratch Verilator build of both benches on the low-power copy also passed, which is not part of any target.
 
