@@ -43,7 +43,7 @@ The whole sign-off of ``lp1`` passed 30 checks, with ``record`` not applicable, 
 The compact build
 -----------------
 
-The build ``dpd_compact`` meets every limit of its own with the figures of its whole sign-off ``cp2`` on the working tree of commit ``4d9f15a`` (``compact.rst``), which passed 30 checks with ``record`` not applicable, because that run wrote the build's record. Its limits differ from the low-power build's only in the die area, at most 41,710 um2, and its outline of 330.048 x 126.360 um is its own target in place of 2:1 (``doc/plan.rst``, Compact build of release 1.2). The README shows its routed layout. In the table its drop is the worst rail at FF, its models agree within 9.1 ps in both modes, two copies close with setup +492 ps and hold +75 ps, and the 36,084 placed cells include 440 spare cells and ties. The logic power is the total less the SRAMs', 33.32 - 11.01 = 22.31 mW, 88.2% of release 1.2's 25.31 mW.
+The build ``dpd_compact`` meets every limit of its own with the figures of its release run ``rel8`` of commit ``c8e8528`` (``release.rst``), 31 checks passed, which equal those of its whole sign-off ``cp2`` on the working tree of commit ``4d9f15a`` (``compact.rst``), the run that wrote the build's record. Its limits differ from the low-power build's only in the die area, at most 41,710 um2, and its outline of 330.048 x 126.360 um is its own target in place of 2:1 (``doc/plan.rst``, Compact build of release 1.2). The README shows its routed layout. In the table its drop is the worst rail at FF, its models agree within 9.1 ps in both modes, two copies close with setup +492 ps and hold +75 ps, and the 36,084 placed cells include 440 spare cells and ties. The logic power is the total less the SRAMs', 33.32 - 11.01 = 22.31 mW, 88.2% of release 1.2's 25.31 mW.
 
 Choosing and checking a build
 -----------------------------
@@ -81,7 +81,7 @@ Each item names the record that holds its detail.
 - The design rule deck leaves 15 stock markers more on 1.2 than on 1.1, in rules that it does not judge. Each lies within 1 um of a wire of a net that the edit touched, and they stay in the layout (``release.rst``, Design rule markers against release 1.1).
 - The mutant ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` survived the draw of ``grade1`` (27 of 30 caught, against a bar of 26), where the mutant check's own proof found it equivalent in ``grade2``, ``rel4`` and 1.2's runs. The bench is locked as released, so no test was added (``grade-1400.rst``). In ``rel5`` the sign-off reports of release 1.0 and of the low-power build list it among the survivors.
 - The low-power build's equivalence proof starts every register without a reset at zero in both copies, sets undefined RTL values to 0, and lets ring-clock edges fall only on core-clock edges. Its lemma on the cell sums' loads is proved but was not seen to fire within 120 cycles (``lowpower.rst``).
-- The low-power build's mutant draw left ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` alive, as the grade's first draw did (27 of 30 caught, against a bar of 26), beside release 1.2's five survivors, and the compact build's draw in ``cp2`` did the same. The bench is locked, so no test was added. ``make merge-state-proof GRADE=lowpower`` proves by k-induction that the merger's state stays in IDLE to FINISH and that the mutant equals the merger (``ms-lp1``, 32 s), while the project's own mutant proof stays undecided and sign-off's proof is bounded (``function.rst``). The unit benches of the window merger and finalizer run on the patched sources in CI (``make units-patched``), and the finalizer's bench checks in every cycle that its search and fit gates open and close with their enables (``units-lp2``, ``function.rst``).
+- The low-power build's mutant draw left ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` alive, as the grade's first draw did (27 of 30 caught, against a bar of 26), beside release 1.2's five survivors, and the compact build's draws in ``cp2`` and ``rel7`` did the same; the draws of ``rel8`` judged it equivalent by sign-off's own proof. The bench is locked, so no test was added. ``make merge-state-proof GRADE=lowpower`` proves by k-induction that the merger's state stays in IDLE to FINISH and that the mutant equals the merger (``ms-lp1``, 32 s), while the project's own mutant proof stays undecided and sign-off's proof is bounded (``function.rst``). The unit benches of the window merger and finalizer run on the patched sources in CI (``make units-patched``), and the finalizer's bench checks in every cycle that its search and fit gates open and close with their enables (``units-lp2``, ``function.rst``).
 - The compact build's Liberty models agree with its extraction within 9.1 ps, against a bound of 10 ps (``compact.rst``).
 - The low-power build's hold margin at FF is 5.5 ps, and its SRAM clock pins arrive 26 ps before the earliest register (skew 62.4 ps over every sink, against 80).
 - Four of the eleven nets that the edit script of 1.2 names have no equal in the resynthesized netlist, and their use rests on the proof of the 33 changed endpoints and on the ``equiv`` check of the sign-off (``eco-revision.rst``).

@@ -232,4 +232,6 @@ Sign-off's own check then ran once on the low-power build (``mut-lp1``, ``signof
 
 The draw is that of ``lp1``, with the same six survivors, this mutant among them. Its own proof of this mutant takes the whole top and reached its limit of 8 frames without a difference. That proof is bounded, so sign-off still lists the mutant as a survivor, although the proof above shows it equivalent.
 
+The same draw in the release run ``rel8`` (``release.rst``), in the whole sign-off of the low-power and compact builds and in the compact build's ``--release`` run, judged the mutant equivalent by sign-off's own proof: ``28 of 30 caught (1 others proved equivalent)`` and 17 of 20 in control, with release 1.2's five survivors. The project's proof above stands either way; why sign-off's proof decided there and not in ``cp2`` or ``rel7`` is not known.
+
 The five other survivors of the draw were not proved again on the low-power sources. Their miters stand in for each clock gate with a plain clock, which does not model the gated finalizer. The whole sign-off was not run.

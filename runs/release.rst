@@ -9,6 +9,7 @@ Release  Commit      Layout (DEF hash)    Run          Change
 1.2      ``efebd17`` ``e247ad3fa30c0c98`` ``rel3``     ``REVISION``, a metal-only ECO on 1.1's layout
 1400     ``747084a`` ``01a7b0a422f4e22d`` ``rel4``     1.2's function laid out anew at 714 ps
 lowpower ``36d9ab7`` ``2f92399f869be5a1`` ``rel5``     1.2's function laid out anew with power levers
+compact  ``c8e8528`` ``a1bb51149eabc7c3`` ``rel8``     the low-power build laid out anew, 38.88 um lower
 ======== =========== ==================== ============ =================================================
 
 A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO), and ``make layout-1.2`` the ECO ``eco/revision`` on 1.1's (Metal-only ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
@@ -99,7 +100,7 @@ Continuous integration (``.ci/run``, ``make ci``) passed on commit ``36d9ab7`` i
 The compact build
 -----------------
 
-The compact build has no release run yet. ``rel6`` and ``rel7`` ran ``make signoff`` on exports of commits ``883f4c3`` and ``dde36a6`` (``git archive``, empty build folder, empty HOME), for the first time with all six configurations side by side. Both stopped in the low-power build's own checks, on the failing copy of its merger state proof, which ended neither within 300 s (``rel6``, stopped at once) nor within 1,200 s (``rel7``). The miter task's engine of that copy had never started: it waited for a job slot that the failed state task did not give back, under ``make -j`` (``function.rst``, Low-power build). Commit ``e1c2ea1`` runs each task in a call of its own. ``rel7`` ran to the end for the other five configurations, in 123 minutes with the layouts::
+The compact build's release run is ``rel8`` of commit ``c8e8528`` (below). Before it, ``rel6`` and ``rel7`` ran ``make signoff`` on exports of commits ``883f4c3`` and ``dde36a6`` (``git archive``, empty build folder, empty HOME), for the first time with all six configurations side by side. Both stopped in the low-power build's own checks, on the failing copy of its merger state proof, which ended neither within 300 s (``rel6``, stopped at once) nor within 1,200 s (``rel7``). The miter task's engine of that copy had never started: it waited for a job slot that the failed state task did not give back, under ``make -j`` (``function.rst``, Low-power build). Commit ``e1c2ea1`` runs each task in a call of its own. ``rel7`` ran to the end for the other five configurations, in 123 minutes with the layouts::
 
    base: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
    base: check-layout-hash: dpd DEF hash 4d4982c2a11f90ed, equal to release 1.0's
@@ -140,7 +141,60 @@ On the same export, once ``rel7`` had ended, ``signoff run signoff/dpd_compact.t
 
 This is no release run, since the ``make signoff`` before it failed.
 
-A release run of a commit from ``e1c2ea1`` on, ``make signoff`` and then ``signoff run signoff/dpd_compact.toml --release`` with nothing open, is still to be made.
+``rel8`` is the release run of commit ``c8e8528``, exported with ``git archive`` into an empty folder with no ``.git``, with an empty build folder and an empty HOME. ``make signoff`` built the six layouts one after another and ran each one's own checks and whole sign-off side by side on two or three cores and two jobs each, in 118.5 minutes; the machine held at most 39.1 GB of its 47 GB, read once a minute. Each configuration's lines::
+
+   base: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   base: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   base: check-layout-hash: dpd DEF hash 4d4982c2a11f90ed, equal to release 1.0's
+   base: SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+   min_conf: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   min_conf: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   min_conf: check-layout-hash: dpd_min_conf DEF hash f35af65fd4f09751, equal to release 1.1's
+   min_conf: SIGNOFF PASS dpd_min_conf: 32 passed; not applicable: antenna, levels
+   revision: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   revision: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   revision: check-layout-hash: dpd_revision DEF hash e247ad3fa30c0c98, equal to release 1.2's
+   revision: SIGNOFF PASS dpd_revision: 32 passed; not applicable: antenna, levels
+   1400: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   1400: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   1400: check-layout-hash: dpd_1400 DEF hash 01a7b0a422f4e22d, equal to the 1.4 GHz grade's
+   1400: SIGNOFF PASS dpd_1400: 31 passed; not applicable: frozen, antenna, levels
+   lowpower: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   lowpower: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   lowpower: check-layout-hash: dpd_lowpower DEF hash 2f92399f869be5a1, equal to the low-power build's
+   lowpower: SIGNOFF PASS dpd_lowpower: 31 passed; not applicable: frozen, antenna, levels
+   compact: check-abstract: dpd.lef and dpd.pins meet the compact build's abstract rules (sha256 dd617760d13ac433 and bef23eb83ef41180)
+   compact: check-layout-hash: dpd_compact DEF hash a1bb51149eabc7c3, equal to the compact build's
+   compact: SIGNOFF PASS dpd_compact: 31 passed; not applicable: frozen, antenna, levels
+
+The abstracts of the grade, the low-power build and the compact build were checked after the power grid and again on the routed views, and ``check-handoff-sdc`` passed on all six. Every failing copy failed as it must. The low-power build's own proofs, in its log::
+
+   seq-equiv: equivalent, proved in 367 s
+   seq-equiv: NOT EQUIVALENT, macro u_linebuf.u_lb0.u_ram differs at step 22, found in 54 s (part 1)
+   merge-state-proof: state stays in IDLE..FINISH and the DIVIDE mutant equals the merger, proved by k-induction in 27 s
+   merge-state-proof-fail: the faulty merger failed the state proof with a counterexample
+   merge-state-proof-miter-fail: the faulty merger failed both proofs with a counterexample
+
+The failing copy with both proofs ended in 151 s. ``make signoff`` ended with exit 0, and the six DEF hashes printed after it equal the table above. Then ``signoff run signoff/dpd_compact.toml --release`` on 14 jobs passed in 12.4 minutes::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 67 s
+   PASS  slack        36 of 36 items passed, 92 s
+   PASS  bench        16 of 16 items passed, 101 s
+   PASS  lvs          7 of 7 items passed, 127 s
+   PASS  power        4 of 4 items passed, 475 s
+   PASS  drc          3 of 3 items passed, 523 s
+   PASS  mutants      2 of 2 items passed, 582 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 157 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=41705 ... power_mw=33.325 period_ns=0.909 setup_slack_ns=0.1151 hold_slack_ns=0.012199 ...
+   SIGNOFF PASS dpd_compact: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal ``cp2``'s record. The mutant draws of ``rel8``, in the low-power and compact builds' whole sign-off and in the release run, caught 28 of 30 (all) and 17 of 20 (control) and judged ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` equivalent by sign-off's own proof; the five survivors are release 1.2's. The draws of ``cp2`` and ``rel7`` had left that mutant a survivor with their bounded proof (``function.rst``). Nothing was open, and there is no ``signoff/pending``.
+
+The commits after ``c8e8528`` change the finalizer's unit bench, its failing copy in ``tools/sim.mk`` and the records, none of which ``make signoff`` or the release run reads (``function.rst``, ``units-lp2``).
 
 Release history
 ---------------
