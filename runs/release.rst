@@ -194,7 +194,7 @@ The failing copy with both proofs ended in 151 s. ``make signoff`` ended with ex
 
 Its figures equal ``cp2``'s record. The mutant draws of ``rel8``, in the low-power and compact builds' whole sign-off and in the release run, caught 28 of 30 (all) and 17 of 20 (control) and judged ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE`` equivalent by sign-off's own proof; the five survivors are release 1.2's. The draws of ``cp2`` and ``rel7`` had left that mutant a survivor with their bounded proof (``function.rst``). Nothing was open, and there is no ``signoff/pending``.
 
-The commits after ``c8e8528`` change the finalizer's unit bench, its failing copy in ``tools/sim.mk`` and the records, none of which ``make signoff`` or the release run reads (``function.rst``, ``units-lp2``).
+The commits after ``c8e8528`` change the finalizer's unit bench, its failing copy in ``tools/sim.mk`` and the records, none of which ``make signoff`` or the release run reads (``function.rst``, ``units-lp2``). Continuous integration (``.ci/run``, ``make ci``) passed on commit ``4ccdc76``, which holds them all but the records of ``rel8``, in a fresh clone with an empty HOME in 1,282 s, after ``rel8`` had ended. For the compact build it ran 8 steps; the finalizer's gate check and its failing copy ran in the low-power build's ``units-patched`` steps.
 
 Release history
 ---------------
