@@ -48,10 +48,10 @@ Signal           Width Meaning
 ``col_index``    12    column, 0 to W-1
 ``col_first``    1     column 0
 ``col_last``     1     column W-1
-``col_line``     13    line of the frame, 0 to H+2 (flush lines are H to H+2)
+``col_line``     13    line of the frame, 0 to H+2 modulo 8,192 (flush lines are H to H+2)
 ``col_flush``    1     a flush line
 ``frame_width``   13   W, valid from line 1 of a frame until line 1 of the next
-``frame_end``    1     token at the frame's end, HBMIN after the last flush column
+``frame_end``    1     token in the cycle after the last flush column, HBMIN - 1 before the frame's end
 ``frame_abort``   1    token after the last column of an aborted frame
 ``err_event``    7     one pulse per error flag 0 to 6
 ================ ===== =================================================================================
