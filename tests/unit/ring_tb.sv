@@ -51,6 +51,10 @@ module ring_tb;
     wire [65:0]      status_data_w [0:NODES-1];
     wire [65:0]      mirror_w [0:NODES-1];
 
+    // ENABLE and COPY_ID of the transfer and active banks
+    wire [2:0]       transfer_ctrl_w [0:NODES-1];
+    wire [2:0]       cfg_ctrl_w [0:NODES-1];
+
     assign link_valid[0] = master_valid;
     assign link_data[0] = master_data;
 
@@ -175,6 +179,9 @@ module ring_tb;
                                          transfer_floor, transfer_rect, transfer_tag};
             assign status_data_w[c] = status_data;
             assign mirror_w[c] = u_ring.status_mirror;
+
+            assign transfer_ctrl_w[c] = {transfer_enable, transfer_copy_id};
+            assign cfg_ctrl_w[c] = {cfg_enable, cfg_copy_id};
 
             // Check that no control level is unknown once the resets have run
             always @(negedge core_clk) begin
@@ -523,6 +530,24 @@ module ring_tb;
             fail($sformatf("%s: copy %0d loaded tag %h", phase, node, tag));
     endtask
 
+    // Compare ENABLE and COPY_ID of each bank with a CTRL word
+    task automatic expect_transfer_ctrl(input int node, input bit [31:0] ctrl, input string phase);
+        if (transfer_ctrl_w[node][2] !== ctrl[0])
+            fail($sformatf("%s: node %0d transfer_enable %b, expected %b", phase, node,
+                           transfer_ctrl_w[node][2], ctrl[0]));
+        if (transfer_ctrl_w[node][1:0] !== ctrl[5:4])
+            fail($sformatf("%s: node %0d transfer_copy_id %0d, expected %0d", phase, node,
+                           transfer_ctrl_w[node][1:0], ctrl[5:4]));
+    endtask
+
+    task automatic expect_active_ctrl(input int node, input bit [31:0] ctrl, input string phase);
+        if (cfg_ctrl_w[node][2] !== ctrl[0])
+            fail($sformatf("%s: copy %0d cfg_enable %b, expected %b", phase, node, cfg_ctrl_w[node][2], ctrl[0]));
+        if (cfg_ctrl_w[node][1:0] !== ctrl[5:4])
+            fail($sformatf("%s: copy %0d cfg_copy_id %0d, expected %0d", phase, node, cfg_ctrl_w[node][1:0],
+                           ctrl[5:4]));
+    endtask
+
     // Status words the mirror must show once the engine is quiet
     function automatic bit [65:0] live_status(input int node);
         live_status = {overflow_count_in[node], error_frames_in[node], error_flags_in[node],
@@ -839,6 +864,66 @@ module ring_tb;
             wait_loaded(0, 8'h16, "write behind the commit");
         end
 
+        $display("ring: a CTRL write right behind the commit joins the snapshot");
+        begin
+            string phase;
+            bit [31:0] ctrl;
+            phase = "CTRL write behind the commit";
+            ctrl = work_ctrl[0] ^ 32'h0000_0031;
+            wait_snapshot_quiet(0);
+            @(negedge ring_clk);
+            burst_requests = {};
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0017));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, CTRL, ctrl));
+            ring_burst();
+            expect_transfer_ctrl(0, ctrl, phase);
+            work_ctrl[0] = ctrl;
+            last_tag[0] = 8'h17;
+            wait_commit_taken(0, 8'h17);
+            pulse_frame_done(0);
+            wait_loaded(0, 8'h17, phase);
+            expect_active_ctrl(0, ctrl, phase);
+        end
+
+        $display("ring: a CTRL write one cycle after the commit waits for the next commit");
+        begin
+            string phase;
+            bit [31:0] early;
+            bit [31:0] late;
+            phase = "CTRL write one cycle after the commit";
+            early = work_ctrl[0];
+            late = early ^ 32'h0000_0031;
+            wait_snapshot_quiet(0);
+            @(negedge ring_clk);
+
+            // Read COMMIT in the copying edge, so the CTRL write lands one edge later
+            burst_requests = {};
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0018));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b0, COMMIT, 32'h0));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, CTRL, late));
+            ring_burst();
+            commit_word = burst_responses[1];
+            if (commit_word[31:0] !== {22'd0, 1'b1, 1'b1, 8'h18})
+                fail($sformatf("%s: COMMIT in the copying edge reads %h, expected pending", phase,
+                               commit_word[31:0]));
+            expect_transfer_ctrl(0, early, phase);
+            last_tag[0] = 8'h18;
+            wait_commit_taken(0, 8'h18);
+            work_ctrl[0] = late;
+            expect_register(0, CTRL, late);
+            pulse_frame_done(0);
+            wait_loaded(0, 8'h18, phase);
+            expect_active_ctrl(0, early, phase);
+
+            // Take the late write with the next commit
+            phase = "commit after the late CTRL write";
+            commit(0, 8'h19);
+            expect_transfer_ctrl(0, late, phase);
+            pulse_frame_done(0);
+            wait_loaded(0, 8'h19, phase);
+            expect_active_ctrl(0, late, phase);
+        end
+
         $display("ring: cell_done blocks a late load");
         random_bank(0, 1'b1);
         commit(0, 8'h14);
@@ -928,6 +1013,42 @@ module ring_tb;
             wait_commit_taken(1, 8'h36);
             pulse_frame_done(1);
             wait_loaded(1, 8'h36, "addressed commit ignores the group");
+        end
+
+        $display("ring: a broadcast CTRL write right behind a broadcast commit joins each snapshot");
+        begin
+            string phase;
+            bit [31:0] ctrl;
+            phase = "broadcast CTRL write behind the commit";
+            ctrl = 32'h0000_0021;
+            write_register(0, GROUP, 32'd9);
+            write_register(1, GROUP, 32'd9);
+            write_register(0, CTRL, 32'h0000_0010);
+            write_register(1, CTRL, 32'h0000_0000);
+            wait_snapshot_quiet(0);
+            wait_snapshot_quiet(1);
+            @(negedge ring_clk);
+            burst_requests = {};
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b1, 1'b1, COMMIT, 32'h0000_091A));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b1, 1'b1, CTRL, ctrl));
+            ring_burst();
+            if (burst_responses[0] !== packet(1'b1, 1'b0, 4'd0, 1'b1, 1'b1, COMMIT, 32'h0000_091A))
+                fail($sformatf("%s: COMMIT returned %h", phase, burst_responses[0]));
+            if (burst_responses[1] !== packet(1'b1, 1'b0, 4'd0, 1'b1, 1'b1, CTRL, ctrl))
+                fail($sformatf("%s: CTRL returned %h", phase, burst_responses[1]));
+            for (int node = 0; node < node_count; node = node + 1) begin
+                expect_transfer_ctrl(node, ctrl, phase);
+                work_ctrl[node] = ctrl;
+                last_tag[node] = 8'h1A;
+            end
+            for (int node = 0; node < node_count; node = node + 1)
+                wait_commit_taken(node, 8'h1A);
+            pulse_frame_done(0);
+            pulse_frame_done(1);
+            for (int node = 0; node < node_count; node = node + 1) begin
+                wait_loaded(node, 8'h1A, phase);
+                expect_active_ctrl(node, ctrl, phase);
+            end
         end
 
         $display("ring: status mirror");
