@@ -99,3 +99,19 @@ units-patched-fail: $(if $(PATCHED),eco-source)
 	@grep -q '^ERROR: fit clock rose' $(UNITS_FAULT_DIR)/open/finalizer.log \
 	    || { echo "units-patched-fail: the finalizer with its fit gate open failed for another reason"; exit 1; }
 	@echo "units-patched-fail: the faulty merger, the copy without the gate model and the open fit gate failed"
+
+# The input unit's bench in four states, beside its two-state run in make units
+INPUT_FOUR_STATE_DIR = $(DPD_BUILD)/check/input-four-state
+
+.PHONY: input-four-state
+
+input-four-state: $(if $(PATCHED),eco-source)
+	@mkdir -p $(INPUT_FOUR_STATE_DIR); start=$$(date +%s); log=$(INPUT_FOUR_STATE_DIR)/input.log; \
+	$(SIM) sim --threads 1 $(SOURCE_DIR)/rtl/dpd_input.v $(SOURCE_DIR)/tests/unit/input_tb.sv --top input_tb \
+	    --seed $(UNITS_SEED) +seed=$(UNITS_SEED) > $$log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(ERROR|FATAL)' $$log | head -5; grep -E '^input_tb: [0-9]+ cycles' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^input_tb: PASS$$' $$log; then \
+	    echo "input-four-state: passed in $$seconds s"; \
+	else \
+	    echo "input-four-state: FAILED (exit $$status) in $$seconds s"; exit 1; \
+	fi
