@@ -475,22 +475,27 @@ signoff-of-%:
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(call release_config,$*).verdict.log; \
 	  grep -E '^check-handoff-sdc: passed' $$log; } | sed "s/^/$*: /"
 
-# What continuous integration runs: the function of every release, then the
-# base design's flow through global placement with its early checks, then each
-# build's synthesis and placement with its abstract and early checks. The
+# What continuous integration runs: the function of every release, with the
+# failing copies of the input and ring unit benches and the ring's coverage, then
+# the floor proof and its failing copies on release 1.2's sources, then the base
+# design's flow through global placement with its early checks, then each build's
+# synthesis and placement with its abstract and early checks. The
 # grade's sources are release 1.2's, file for file (check-grade-source), so
 # 1.2's model, unit benches, coverage, mutants and reset run cover the grade
 # too; its own function run takes the lock, design and bench checks, whose bench
 # runs at the grade's period. The low-power build's sources are patched, so its
-# bench and the merger and finalizer unit benches run on them here; its
+# bench, the merger and finalizer unit benches, the floor proof and the gated
+# finalizer's survivor miter run on them here; its
 # equivalence proof takes about seven minutes and runs in make signoff, with its
 # coverage, mutants, reset run and scan shift. The compact build has the
 # low-power build's sources and netlist (check-grade-source), so those runs
 # cover it, and it adds its floorplan, abstract and placement checks
 # (grade/compact/grade.mk).
-CI_FUNCTION       = model units signoff-function xreset
+CI_FUNCTION       = model units units-fail ring-coverage input-four-state signoff-function xreset
+CI_PROOF          = floor-held-proof floor-held-proof-fail
 CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
-CI_GRADE          ?= $(if $(GRADE_PATCHES),units-patched units-patched-fail,$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
+CI_GRADE_PROOF    = floor-held-proof side-capture-gated-proof side-capture-gated-proof-fail
+CI_GRADE          ?= $(if $(GRADE_PATCHES),units-patched units-patched-fail $(CI_GRADE_PROOF),$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
 CI_GRADE_FUNCTION ?= lock,design,bench
 
 ci-grade:
@@ -499,9 +504,10 @@ ci-grade:
 
 ci:
 	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco GRADE= || exit 1; done
+	@$(MAKE) --no-print-directory $(CI_PROOF) ECO=$(LATEST_ECO) GRADE=
 	@$(MAKE) --no-print-directory $(CI_FLOW) ECO= GRADE=
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-grade GRADE=$$grade || exit 1; done
-	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASES)) releases, $(words $(CI_FLOW)) flow steps" \
+	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASES)) releases, $(words $(CI_PROOF)) proof steps, $(words $(CI_FLOW)) flow steps" \
 	    "and the steps of the builds $(GRADES) passed"
 
 # Design rule markers of release 1.1's sign-off run against release 1.0's, and of
@@ -946,6 +952,111 @@ merge-state-proof-miter-fail: $(if $(PATCHED),eco-source)
 	if [ $$status -ne 1 ] || [ $$(grep -c '^merge-state: [a-z_]*: counterexample, ' $(MERGE_STATE_DIR)-miter-fault.log) -ne 2 ]; then \
 	    echo "merge-state-proof-miter-fail: the faulty merger was not refuted (exit $$status)"; exit 1; fi; \
 	echo "merge-state-proof-miter-fail: the faulty merger failed both proofs with a counterexample"
+
+# The input unit's bench on a copy with the col_first mutant, and the ring's bench on
+# a copy whose transfer bank ignores a CTRL write in the copying edge; each must fail
+# with the check that the record names
+UNITS_FAIL_DIR = $(DPD_BUILD)/check/units-fail
+input_FAIL     = tests/cases/mutants/col_first_idle_inverted.patch
+input_CAUGHT   = ^ERROR: .*col_first
+ring_FAIL      = tests/faults/ring_ctrl_capture_ignored.patch
+ring_CAUGHT    = CTRL write behind the commit: node 0 transfer_enable
+
+.PHONY: units-fail ring-coverage
+
+# Arguments: bench (input or ring)
+define unit_fail
+copy=$(UNITS_FAIL_DIR)/$(1); mkdir -p $$copy/tb $$copy/tests; \
+cp -r $(SOURCE_DIR)/rtl $$copy/ && cp -r $(SOURCE_DIR)/tb/models $$copy/tb/ && cp -r $(SOURCE_DIR)/tests/unit $$copy/tests/ \
+    || { echo "units-fail: no copy of $(SOURCE_DIR) for the $(1) bench"; exit 1; }; \
+patch -d $$copy -p1 -s -f --no-backup-if-mismatch < $($(1)_FAIL) \
+    || { echo "units-fail: $($(1)_FAIL) does not apply to $(SOURCE_DIR)"; exit 1; }; \
+if BUILD_DIR=$$copy/build SEED=1 bash $$copy/tests/unit/run_$(1).sh > $$copy.log 2>&1; then \
+    tail -3 $$copy.log; echo "units-fail: the $(1) bench passed with $(notdir $($(1)_FAIL))"; exit 1; fi; \
+grep -m 2 -E '$($(1)_CAUGHT)' $$copy.log; grep -E '^(input_tb: [0-9]+ errors on|RING FAIL)' $$copy.log; \
+grep -q -E '$($(1)_CAUGHT)' $$copy.log \
+    || { tail -5 $$copy.log; echo "units-fail: the $(1) bench failed for another reason"; exit 1; }; \
+echo "units-fail: the $(1) bench failed with $(notdir $($(1)_FAIL))";
+endef
+
+units-fail: $(if $(PATCHED),eco-source)
+	@rm -rf $(UNITS_FAIL_DIR); mkdir -p $(UNITS_FAIL_DIR)
+	@$(call unit_fail,input)
+	@$(call unit_fail,ring)
+
+# Line and branch coverage of the ring node from its unit bench, with the CTRL arms
+# of the transfer bank's load
+ring-coverage: $(if $(PATCHED),eco-source)
+	@cd $(SOURCE_DIR) && BUILD_DIR=$(DPD_BUILD)/check bash tests/unit/ring_coverage.sh
+
+# The finalizer's floor_held property over the crossing, the cell accumulator and the
+# cost array, proved by k-induction on the release's or the build's sources
+FLOOR_HELD_DIR    = $(DPD_BUILD)/check/floor-held
+FLOOR_HELD_FAULTS = tests/faults/floor_moves_after_cell.patch tests/faults/texture_moves_after_cell.patch
+floor_moves_after_cell_CHECK   = cfg_floor == floor_seen
+texture_moves_after_cell_CHECK = sum_texture == texture_seen
+
+.PHONY: floor-held-proof floor-held-proof-fail floor-held-cover
+
+floor-held-proof: $(if $(PATCHED),eco-source)
+	@mkdir -p $(dir $(FLOOR_HELD_DIR))
+	@bash tests/formal/floor_held.sh $(SOURCE_DIR) $(FLOOR_HELD_DIR) 2>&1 | tee $(FLOOR_HELD_DIR).log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || ! grep -q '^floor-held: prove: proved by k-induction' $(FLOOR_HELD_DIR).log; then \
+	    echo "floor-held-proof: FAILED, no proof (exit $$status)"; exit 1; fi; \
+	echo "floor-held-proof: the floor and the texture stand still after a cell's last sums, proved by k-induction"
+
+# Each planted fault must end in a counterexample to its own half of the property
+floor-held-proof-fail: $(if $(PATCHED),eco-source)
+	@mkdir -p $(dir $(FLOOR_HELD_DIR))
+	@for fault in $(FLOOR_HELD_FAULTS); do \
+	    name=$$(basename $$fault .patch); log=$(FLOOR_HELD_DIR)-$$name.log; \
+	    bash tests/formal/floor_held.sh $(SOURCE_DIR) $(FLOOR_HELD_DIR)-$$name $$fault > $$log 2>&1; status=$$?; \
+	    grep -E '^floor-held: (planted|fault|NOT|UNDECIDED|model)' $$log; \
+	    case $$name in \
+	    floor_moves_after_cell)   check='$(floor_moves_after_cell_CHECK)' ;; \
+	    texture_moves_after_cell) check='$(texture_moves_after_cell_CHECK)' ;; \
+	    *) echo "floor-held-proof-fail: no check named for $$name"; exit 1 ;; \
+	    esac; \
+	    if [ $$status -ne 1 ] || ! grep -qF "counterexample, assert ($$check) fails" $$log; then \
+	        echo "floor-held-proof-fail: $$name was not refuted on assert ($$check) (exit $$status)"; exit 1; fi; \
+	done
+	@echo "floor-held-proof-fail: both faults failed the proof with a counterexample"
+
+# The assumptions leave a cell's last sums, a floor load (after the crossing's 64-cycle
+# hold-off), a texture change and a load next to a cell reachable; about five minutes
+floor-held-cover: $(if $(PATCHED),eco-source)
+	@mkdir -p $(dir $(FLOOR_HELD_DIR))
+	@FLOOR_HELD_TASKS=cover FLOOR_HELD_SECONDS=1800 bash tests/formal/floor_held.sh $(SOURCE_DIR) $(FLOOR_HELD_DIR)-cover 2>&1 \
+	    | tee $(FLOOR_HELD_DIR)-cover.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then echo "floor-held-cover: FAILED (exit $$status)"; exit 1; fi
+
+# The survivor 'sum_valid & sum_last' inverted on the build's gated finalizer, with the
+# kit's gate model and floor_held as the assumption (GRADE=lowpower); without the
+# assumption, and with the control mutant, the same miter must fail
+GATED_MITER_DIR     = $(DPD_BUILD)/check/gated-miter
+GATED_MITER_MUTANT  = tests/cases/mutants/side_capture_inverted.patch
+GATED_MITER_CONTROL = tests/cases/mutants/side_plain_stuck.patch
+
+.PHONY: side-capture-gated-proof side-capture-gated-proof-fail
+
+side-capture-gated-proof: $(if $(PATCHED),eco-source)
+	@mkdir -p $(dir $(GATED_MITER_DIR))
+	@bash tests/formal/run_gated_miter.sh $(SOURCE_DIR) $(GATED_MITER_MUTANT) $(GATED_MITER_DIR) FLOOR_HELD 2>&1 \
+	    | tee $(GATED_MITER_DIR).log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then echo "side-capture-gated-proof: FAILED, no proof (exit $$status)"; exit 1; fi
+
+side-capture-gated-proof-fail: $(if $(PATCHED),eco-source)
+	@mkdir -p $(dir $(GATED_MITER_DIR))
+	@for run in "$(GATED_MITER_MUTANT) free" "$(GATED_MITER_CONTROL) FLOOR_HELD"; do \
+	    set -- $$run; name=$$(basename $$1 .patch)-$$2; log=$(GATED_MITER_DIR)-$$name.log; \
+	    bash tests/formal/run_gated_miter.sh $(SOURCE_DIR) $$1 $(GATED_MITER_DIR)-$$name $${2/free/} > $$log 2>&1; status=$$?; \
+	    grep -E 'asserted|not equivalent|UNDECIDED|not built' $$log | sed -e "s|^|$$name: |"; \
+	    if [ $$status -ne 1 ]; then echo "side-capture-gated-proof-fail: $$name was not found unequal (exit $$status)"; exit 1; fi; \
+	done
+	@echo "side-capture-gated-proof-fail: the mutant without the assumption and the control mutant failed"
 
 # Copy the views that the repository keeps, with their provenance, into the
 # release's folder in views/
