@@ -170,6 +170,36 @@ Findings
      - medium
      - The plan states the compact outline (330.048 x 126.360 um, 2.61:1, about 68% at the floorplan) as the build's own target, with the die area in its locked limits. ``check-floorplan`` takes the outline, aspect and utilization as settings (``grade/compact/grade.mk``), and releases 1.0 to the low-power build keep 2:1 at 52%
      - ``make check-floorplan GRADE=compact``, and ``make check-floorplan-outline-fail GRADE=compact``, which must fail on release 1.0's placed layout with the build's settings
+   * - 32
+     - The closure of the ``col_first`` survivor had the project's mutant check apply the mutant to the new input bench. That check copies the RTL, applies the patch and ends in an equivalence or miter verdict. It runs no bench, and sign-off's own draw runs only the top-level bench, so a record that the check failed the input bench would be false
+     - medium
+     - A failing-copy target applies the mutant's patch to a copy of the RTL and fails when the input bench passes on it. The mutant's proof at the block's ports stays undecided, and is recorded so
+     - ``make units`` (the input bench on the RTL) and ``make units-fail``, whose input bench must fail on ``tests/cases/mutants/col_first_idle_inverted.patch``
+   * - 33
+     - A proof of ``floor_held`` with every input free leaves ``scan_en`` free. The active bank's gate takes ``scan_en`` as its test enable, so it loads the free transfer floor in the edge after ``cell_done``, a counterexample two cycles long. With the miters' stand-in, which passes the clock on, the clean design fails as well, and the fault that adds ``cell_done`` to the gate's enable changes nothing
+     - high
+     - The proof holds ``scan_en`` at 0 as the interface requires in function, asserts reset up to the first edge, takes the kit gate's model for every ``dpd_clock_gate``, and connects ``cell_done`` and the core reset as the top does. These are stated as its assumptions
+     - ``make floor-held-proof``, and ``make floor-held-proof-fail`` with ``tests/faults/floor_moves_after_cell.patch``
+   * - 34
+     - The texture is the accumulator's high total, which changes when beat 9 reaches the accumulator's last stages, while the last sums come from beat 15. With the accumulator's beat inputs free, beat 9 right after beat 15 moves the texture in the cycle after the last sums. Beats arrive in order only because the cost array's counter counts from beat 0 to the last beat after each request, and the accumulator's ``beats_in_order`` assertion, which states it, is left out of every proof
+     - high
+     - The proof's scope holds the cost array, with its lanes and its beat handover, ahead of the accumulator, and leaves the cost array's inputs free, so no handover rule is assumed
+     - ``make floor-held-proof`` over that scope
+   * - 35
+     - The only failing copy named, the fault that loads the active bank at a cell's last sums, moves the floor alone. A proof whose texture half proved nothing would still fail on it
+     - medium
+     - A second fault moves the texture after the last sums (``tests/faults/texture_moves_after_cell.patch``, the high total taking the row's texture one cycle after the last sums). Each fault must end in a counterexample to its own half of the property
+     - ``make floor-held-proof-fail``
+   * - 36
+     - The low-power patches leave the crossing, the accumulator and the cost array alone, so the invariant holds there as in 1.2. The survivor's miter, the invariant's only user, had never run on the gated finalizer, whose stand-in gates do not model it, so a record that the survivor is closed in the low-power and compact builds would be wrong
+     - medium
+     - The survivor's miter runs on the low-power build's gated finalizer with the kit gate's model and the clock as a signal, and its outcome is recorded for each source
+     - ``make mutant-proofs MUTANT_NAMES=side_capture_inverted`` on 1.2's sources, ``make floor-held-proof GRADE=lowpower``, ``make side-capture-gated-proof GRADE=lowpower`` and its failing copies ``make side-capture-gated-proof-fail GRADE=lowpower``
+   * - 37
+     - Found by the input unit bench, which was written from the plan's table "Input to line buffer": the table put the ``frame_end`` token at the frame's end, HBMIN after the last flush column, where the RTL and the line buffer put it in the cycle after that column, 31 cycles earlier. The table also gave ``col_line`` up to H+2, which 13 bits cannot hold for frames of 8,190 and 8,191 lines
+     - low
+     - The table gives the RTL's timing and says modulo 8,192. Nothing moves at the ports: error flags reach the merger directly while the token takes 43 cycles to get there, so a frame's flags are still taken after its end, and no cell uses the wrapped flush rows. The RTL does not change
+     - ``make units`` (the input bench checks the token's cycle, and the frame's end through ``early_sof``)
 
 Rechecked figures
 -----------------

@@ -479,6 +479,33 @@ The wire length is the same, and the horizontal demand of the strip doubles on h
 
 The routed layout ``cp1`` met every target at the first attempt: setup +115.1 ps at SS, hold +12.2 ps at FF, insertion 247.7 to 288.1 ps and skew 40.4 ps over every sink at SS, SLVT 0.74%, drop 0.56% at FF, 33.3 mW at TT, 36,084 placed cells and 71.3% of the core, in 41,705 um2 (``runs/compact.rst``). Against the low-power build, the window merger, finalizer and cell sums at the east end of the strip lose 20 to 34 ps of setup slack, and the layout has 99 fewer hold buffers.
 
+Verification closure of the released function
+---------------------------------------------
+
+Three items of release 1.2's function rested on reasoning alone: the mutant survivor ``state == IDLE`` inverted in ``u_input.col_first``, the ``CTRL`` arms of the ring's transfer-bank load, and the finalizer's ``floor_held`` property, which the proof of the survivor ``sum_valid & sum_last`` inverted takes as given. They are closed by unit benches and proofs alone. No RTL, constraint, flow, layout, view or limit changes, the top-level bench stays as released, and every release and build keeps its DEF hash and its sign-off.
+
+=============================== =================================================================================
+Item                            Closed by
+=============================== =================================================================================
+``col_first`` survivor          An input unit bench (``tests/unit/input_tb.sv``) written from the input unit's
+                                outputs in "Input to line buffer" and the interface's frame format and protocol
+                                errors, checked in every cycle. ``make units-fail`` applies the mutant's patch to
+                                a copy of the RTL and fails when the bench passes on it. At the block's ports the
+                                mutant's proof stays undecided
+``CTRL`` capture arms           The ring unit bench writes ``CTRL`` in the ring edge that makes the copy,
+                                addressed and broadcast, and one edge later, against the interface's "Where
+                                requests meet". ``make units-fail`` runs it on a ring whose transfer bank ignores
+                                that write, and ``make ring-coverage`` gives the ring's line and branch coverage
+``floor_held`` property         A k-induction proof over the core reset synchronizer, the cost array with its
+                                beat handover, the cell accumulator, the finalizer and the crossing with the kit
+                                gate's model, ``scan_en`` at 0 and reset up to the first edge
+                                (``make floor-held-proof``), with one failing copy for the floor and one for the
+                                texture. On the low-power sources the survivor's miter runs on the gated
+                                finalizer with the gate model (``make side-capture-gated-proof GRADE=lowpower``)
+=============================== =================================================================================
+
+``runs/function.rst`` gives each run, its scope and assumptions, and the outcome for each source.
+
 RTL freeze
 ----------
 

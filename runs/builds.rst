@@ -50,7 +50,7 @@ Choosing and checking a build
 
 Each release builds in a folder of its own, and ``ECO`` chooses the release of a target: none for the latest (1.2), ``ECO=`` for 1.0, ``ECO=min_conf`` for 1.1 and ``ECO=revision`` for 1.2. The base stages through ``route_detail`` always build release 1.0. The speed grade is built with ``GRADE=1400`` (``make final GRADE=1400``) and signed off by ``signoff/dpd_1400.toml``, the low-power build with ``GRADE=lowpower`` and ``signoff/dpd_lowpower.toml``, and the compact build with ``GRADE=compact`` and ``signoff/dpd_compact.toml``. ``make signoff-power``, ``power-breakdown`` and ``stage-power-table`` give a build's power at TT on the workload, by group, unit and cell kind, and by stage.
 
-Continuous integration (``make ci``) checks the function of each release and takes the base design through scan-stitched placement with its early checks. For the grade it shows that the grade's sources equal release 1.2's, runs its bench at 714 ps, and takes it through scan-stitched placement with the abstract check after the power grid and the early sign-off. Release 1.2's run of the model, unit benches, coverage, mutants and reset check stands for the grade's, since the sources are the same. For the low-power build it runs the bench and the merger and finalizer unit benches (``make units-patched``, with a failing copy) on its patched sources and takes it through scan-stitched placement with the same checks. For the compact build it shows that the sources equal the low-power build's, file for file, so that the low-power build's bench, unit benches and synthesis stand for its own, runs its ``lock`` and ``design`` checks, and takes it through scan-stitched placement with its floorplan check on its own outline (and on release 1.0's, which must fail), its abstract rules after the power grid with their three failing copies, and the early sign-off. Its equivalence proof against release 1.2 (``make seq-equiv GRADE=lowpower``, about seven minutes), the merger's state proof (``make merge-state-proof``) and their failing copies run in ``make signoff``, with its coverage, mutants, reset run and scan shift.
+Continuous integration (``make ci``) checks the function of each release, with the unit benches in both simulators, their failing copies and the ring's coverage, proves the ``floor_held`` property on release 1.2's sources with its two failing copies, and takes the base design through scan-stitched placement with its early checks. For the grade it shows that the grade's sources equal release 1.2's, runs its bench at 714 ps, and takes it through scan-stitched placement with the abstract check after the power grid and the early sign-off. Release 1.2's run of the model, unit benches, coverage, mutants and reset check stands for the grade's, since the sources are the same. For the low-power build it runs the bench and the merger and finalizer unit benches (``make units-patched``, with a failing copy), the ``floor_held`` proof and the survivor's gated finalizer miter with its failing copies on its patched sources and takes it through scan-stitched placement with the same checks. For the compact build it shows that the sources equal the low-power build's, file for file, so that the low-power build's bench, unit benches and synthesis stand for its own, runs its ``lock`` and ``design`` checks, and takes it through scan-stitched placement with its floorplan check on its own outline (and on release 1.0's, which must fail), its abstract rules after the power grid with their three failing copies, and the early sign-off. Its equivalence proof against release 1.2 (``make seq-equiv GRADE=lowpower``, about seven minutes), the merger's state proof (``make merge-state-proof``) and their failing copies run in ``make signoff``, with its coverage, mutants, reset run and scan shift.
 
 ========================== ===============================================================
 Target                     Result
@@ -64,6 +64,9 @@ Target                     Result
 ``make views``             the hand-off views (``keep-views`` keeps them in ``views/``)
 ``make bench``             the top-level bench (``units`` for the unit benches)
 ``make mutant-proofs``     the equivalence proofs of the mutant survivors
+``make units-fail``        the input and ring unit benches on their failing copies
+``make ring-coverage``     the ring node's line and branch coverage from its unit bench
+``make floor-held-proof``  the ``floor_held`` proof (``-fail``: its two faults, ``floor-held-cover``)
 ========================== ===============================================================
 
 The kept views of the compact build are in ``views/dpd_compact``, of the low-power build in ``views/dpd_lowpower``, of the grade in ``views/dpd_1400``, of 1.2 in ``views/dpd_revision``, of 1.1 in ``views/dpd_min_conf`` and of 1.0 in ``views/dpd``. The ``Makefile`` holds the other checks, among them ``check-spares``, ``check-abstract``, ``check-edit-fail``, ``check-floorplan``, ``check-handoff-sdc`` and ``stage-paths``. Every layout stage runs again only when the content of its inputs changes, and everything generated goes to ``build/``.
@@ -74,8 +77,9 @@ Open items
 Each item names the record that holds its detail.
 
 - The timing, power and drop of the SRAM rest on a typical-only view with a 10% derate and a fixed 1 mW (``release.rst``, Release 1.0, and ``doc/integration.rst``).
-- The survivor ``state == IDLE`` inverted in ``u_input.col_first`` changes nothing at the ports by reasoning, but its proof stays undecided. ``sum_valid & sum_last`` inverted is proved only under the ``floor_held`` invariant, which the bench asserts but no proof covers (``function.rst``).
-- The ``CTRL`` arms of the ring edge that captures a snapshot are covered in no release, and in 1.0 and 1.1 the ``CONF`` arms only by the ring unit bench (``function.rst``).
+- The survivor ``state == IDLE`` inverted in ``u_input.col_first`` is caught by the input unit bench (``make units-fail``), but its proof at the block's ports stays undecided, so sign-off's draw still lists it (``function.rst``, Verification closure).
+- The ``CTRL`` arms of the ring edge that captures a snapshot are covered by the ring unit bench alone, not by the top-level bench whose coverage sign-off reports, and no bench writes a rectangle or a second ``COMMIT`` in that edge (``function.rst``, Verification closure).
+- The input unit bench learns its error latency apart from its column latency, resets only in mid-line, and runs the tallest frames at the smallest width (``function.rst``, Verification closure).
 - The trial route after detailed placement of 1.0 finds one gcell edge one track over capacity, where global routing finds none (``overflow.rst``).
 - Placed cells are 42,371 against about 50,000, with ``SHIFTS`` at its maximum (``synthesis.rst``).
 - The design rule deck leaves 15 stock markers more on 1.2 than on 1.1, in rules that it does not judge. Each lies within 1 um of a wire of a net that the edit touched, and they stay in the layout (``release.rst``, Design rule markers against release 1.1).
