@@ -954,35 +954,38 @@ merge-state-proof-miter-fail: $(if $(PATCHED),eco-source)
 	echo "merge-state-proof-miter-fail: the faulty merger failed both proofs with a counterexample"
 
 # The input unit's bench on a copy with the col_first mutant, and the ring's bench on
-# a copy whose transfer bank ignores a CTRL write in the copying edge; each must fail
-# with the check that the record names
+# copies whose transfer bank ignores a CTRL or a rectangle write, or a second COMMIT,
+# in the copying edge; each must fail with the check that the record names
 UNITS_FAIL_DIR = $(DPD_BUILD)/check/units-fail
-input_FAIL     = tests/cases/mutants/col_first_idle_inverted.patch
-input_CAUGHT   = ^ERROR: .*col_first
-ring_FAIL      = tests/faults/ring_ctrl_capture_ignored.patch
-ring_CAUGHT    = CTRL write behind the commit: node 0 transfer_enable
+input_FAILS    = tests/cases/mutants/col_first_idle_inverted.patch
+ring_FAILS     = tests/faults/ring_ctrl_capture_ignored.patch tests/faults/ring_rect_capture_ignored.patch \
+                 tests/faults/ring_tag_capture_first.patch
+col_first_idle_inverted_CAUGHT   = ^ERROR: .*col_first
+ring_ctrl_capture_ignored_CAUGHT = CTRL write behind the commit: node 0 transfer_enable
+ring_rect_capture_ignored_CAUGHT = rectangle (column|row) write behind the commit: copy 0 active bank differs
+ring_tag_capture_first_CAUGHT    = second commit behind the first: copy 0 never loaded tag 74
 
 .PHONY: units-fail ring-coverage
 
-# Arguments: bench (input or ring)
+# Arguments: bench (input or ring), fault patch
 define unit_fail
-copy=$(UNITS_FAIL_DIR)/$(1); mkdir -p $$copy/tb $$copy/tests; \
+name=$(basename $(notdir $(2))); copy=$(UNITS_FAIL_DIR)/$$name; mkdir -p $$copy/tb $$copy/tests; \
 cp -r $(SOURCE_DIR)/rtl $$copy/ && cp -r $(SOURCE_DIR)/tb/models $$copy/tb/ && cp -r $(SOURCE_DIR)/tests/unit $$copy/tests/ \
     || { echo "units-fail: no copy of $(SOURCE_DIR) for the $(1) bench"; exit 1; }; \
-patch -d $$copy -p1 -s -f --no-backup-if-mismatch < $($(1)_FAIL) \
-    || { echo "units-fail: $($(1)_FAIL) does not apply to $(SOURCE_DIR)"; exit 1; }; \
+patch -d $$copy -p1 -s -f --no-backup-if-mismatch < $(2) \
+    || { echo "units-fail: $(2) does not apply to $(SOURCE_DIR)"; exit 1; }; \
 if BUILD_DIR=$$copy/build SEED=1 bash $$copy/tests/unit/run_$(1).sh > $$copy.log 2>&1; then \
-    tail -3 $$copy.log; echo "units-fail: the $(1) bench passed with $(notdir $($(1)_FAIL))"; exit 1; fi; \
-grep -m 2 -E '$($(1)_CAUGHT)' $$copy.log; grep -E '^(input_tb: [0-9]+ errors on|RING FAIL)' $$copy.log; \
-grep -q -E '$($(1)_CAUGHT)' $$copy.log \
+    tail -3 $$copy.log; echo "units-fail: the $(1) bench passed with $$name"; exit 1; fi; \
+grep -m 2 -E '$($(basename $(notdir $(2)))_CAUGHT)' $$copy.log; grep -E '^(input_tb: [0-9]+ errors on|RING FAIL)' $$copy.log; \
+grep -q -E '$($(basename $(notdir $(2)))_CAUGHT)' $$copy.log \
     || { tail -5 $$copy.log; echo "units-fail: the $(1) bench failed for another reason"; exit 1; }; \
-echo "units-fail: the $(1) bench failed with $(notdir $($(1)_FAIL))";
+echo "units-fail: the $(1) bench failed with $$name";
 endef
 
 units-fail: $(if $(PATCHED),eco-source)
 	@rm -rf $(UNITS_FAIL_DIR); mkdir -p $(UNITS_FAIL_DIR)
-	@$(call unit_fail,input)
-	@$(call unit_fail,ring)
+	@$(foreach fault,$(input_FAILS),$(call unit_fail,input,$(fault)))
+	@$(foreach fault,$(ring_FAILS),$(call unit_fail,ring,$(fault)))
 
 # Line and branch coverage of the ring node from its unit bench, with the CTRL arms
 # of the transfer bank's load

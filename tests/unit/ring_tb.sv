@@ -924,6 +924,56 @@ module ring_tb;
             expect_active_ctrl(0, late, phase);
         end
 
+        $display("ring: a rectangle write right behind the commit joins the snapshot");
+        begin
+            string phase;
+            bit [31:0] column;
+            bit [31:0] row;
+            phase = "rectangle column write behind the commit";
+            column = work_column[0][5] ^ 32'h8000_0155;
+            wait_snapshot_quiet(0);
+            @(negedge ring_clk);
+            burst_requests = {};
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0071));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, 8'h1A, column));
+            ring_burst();
+            work_column[0][5] = column & read_mask(8'h1A);
+            last_tag[0] = 8'h71;
+            wait_commit_taken(0, 8'h71);
+            pulse_frame_done(0);
+            wait_loaded(0, 8'h71, phase);
+
+            // The row word of the same window
+            phase = "rectangle row write behind the commit";
+            row = work_row[0][5] ^ 32'h0155_00AA;
+            wait_snapshot_quiet(0);
+            @(negedge ring_clk);
+            burst_requests = {};
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0072));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, 8'h1B, row));
+            ring_burst();
+            work_row[0][5] = row & read_mask(8'h1B);
+            last_tag[0] = 8'h72;
+            wait_commit_taken(0, 8'h72);
+            pulse_frame_done(0);
+            wait_loaded(0, 8'h72, phase);
+        end
+
+        // Two commits before a copy give one copy with the second tag
+        $display("ring: a second commit right behind the first gives one copy with its tag");
+        begin
+            wait_snapshot_quiet(0);
+            @(negedge ring_clk);
+            burst_requests = {};
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0073));
+            burst_requests.push_back(packet(1'b0, 1'b0, 4'd0, 1'b0, 1'b1, COMMIT, 32'h0000_0074));
+            ring_burst();
+            last_tag[0] = 8'h74;
+            wait_commit_taken(0, 8'h74);
+            pulse_frame_done(0);
+            wait_loaded(0, 8'h74, "second commit behind the first");
+        end
+
         $display("ring: cell_done blocks a late load");
         random_bank(0, 1'b1);
         commit(0, 8'h14);
