@@ -818,6 +818,20 @@ module input_tb;
         idle(1);
         clean_frame(72, 3);
         clean_frame(54, 2);
+
+        // core reset in the second flush line, then a frame from the second cycle after it
+        play_frame(70, 3);
+        idle(2 * HBMIN + 70 + 20);
+        core_reset(4, 1'b0);
+        idle(1);
+        clean_frame(58, 2);
+
+        // core reset in the blanking before line 2, then a frame from the first cycle after it
+        play_frame(74, 4, CUT, 2, 0);
+        core_reset(3, 1'b0);
+        play_frame(60, 3, CLEAN, 0, 0, 1'b0);
+        idle(vbmin(60));
+        clean_frame(62, 2);
         progress("core reset");
 
         idle(2 * MAX_LATENCY);
