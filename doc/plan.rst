@@ -493,9 +493,10 @@ Item                            Closed by
                                 a copy of the RTL and fails when the bench passes on it. At the block's ports the
                                 mutant's proof stays undecided
 ``CTRL`` capture arms           The ring unit bench writes ``CTRL`` in the ring edge that makes the copy,
-                                addressed and broadcast, and one edge later, against the interface's "Where
-                                requests meet". ``make units-fail`` runs it on a ring whose transfer bank ignores
-                                that write, and ``make ring-coverage`` gives the ring's line and branch coverage
+                                addressed and broadcast, and one edge later, and a rectangle word and a second
+                                ``COMMIT`` in that edge, against the interface's "Where requests meet".
+                                ``make units-fail`` runs it on rings whose transfer bank ignores each of these,
+                                and ``make ring-coverage`` gives the ring's line and branch coverage
 ``floor_held`` property         A k-induction proof over the core reset synchronizer, the cost array with its
                                 beat handover, the cell accumulator, the finalizer and the crossing with the kit
                                 gate's model, ``scan_en`` at 0 and reset up to the first edge

@@ -64,7 +64,7 @@ Target                     Result
 ``make views``             the hand-off views (``keep-views`` keeps them in ``views/``)
 ``make bench``             the top-level bench (``units`` for the unit benches)
 ``make mutant-proofs``     the equivalence proofs of the mutant survivors
-``make units-fail``        the input and ring unit benches on their failing copies
+``make units-fail``        the input and ring unit benches on their four failing copies
 ``make ring-coverage``     the ring node's line and branch coverage from its unit bench
 ``make floor-held-proof``  the ``floor_held`` proof (``-fail``: its two faults, ``floor-held-cover``)
 ========================== ===============================================================
@@ -78,8 +78,8 @@ Each item names the record that holds its detail.
 
 - The timing, power and drop of the SRAM rest on a typical-only view with a 10% derate and a fixed 1 mW (``release.rst``, Release 1.0, and ``doc/integration.rst``).
 - The survivor ``state == IDLE`` inverted in ``u_input.col_first`` is caught by the input unit bench (``make units-fail``), but its proof at the block's ports stays undecided, so sign-off's draw still lists it (``function.rst``, Verification closure).
-- The ``CTRL`` arms of the ring edge that captures a snapshot are covered by the ring unit bench alone, not by the top-level bench whose coverage sign-off reports, and no bench writes a rectangle or a second ``COMMIT`` in that edge (``function.rst``, Verification closure).
-- The input unit bench learns its error latency apart from its column latency, resets only in mid-line, and runs the tallest frames at the smallest width (``function.rst``, Verification closure).
+- The ``CTRL`` arms of the ring edge that captures a snapshot are covered by the ring unit bench alone, not by the top-level bench whose coverage sign-off reports (``function.rst``, Verification closure).
+- The input unit bench learns its error latency apart from its column latency, and runs the tallest frames at the smallest width (``function.rst``, Verification closure).
 - The trial route after detailed placement of 1.0 finds one gcell edge one track over capacity, where global routing finds none (``overflow.rst``).
 - Placed cells are 42,371 against about 50,000, with ``SHIFTS`` at its maximum (``synthesis.rst``).
 - The design rule deck leaves 15 stock markers more on 1.2 than on 1.1, in rules that it does not judge. Each lies within 1 um of a wire of a net that the edit touched, and they stay in the layout (``release.rst``, Design rule markers against release 1.1).
