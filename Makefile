@@ -475,9 +475,9 @@ signoff-of-%:
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(call release_config,$*).verdict.log; \
 	  grep -E '^check-handoff-sdc: passed' $$log; } | sed "s/^/$*: /"
 
-# What continuous integration runs: the function of every release, with the
-# failing copies of the input and ring unit benches and the ring's coverage, then
-# the floor proof and its failing copies on release 1.2's sources, then the base
+# What continuous integration runs: the function of every release, then on
+# release 1.2's sources the failing copies of the input and ring unit benches,
+# the ring's coverage and the floor proof with its failing copies, then the base
 # design's flow through global placement with its early checks, then each build's
 # synthesis and placement with its abstract and early checks. The
 # grade's sources are release 1.2's, file for file (check-grade-source), so
@@ -491,8 +491,8 @@ signoff-of-%:
 # low-power build's sources and netlist (check-grade-source), so those runs
 # cover it, and it adds its floorplan, abstract and placement checks
 # (grade/compact/grade.mk).
-CI_FUNCTION       = model units units-fail ring-coverage input-four-state signoff-function xreset
-CI_PROOF          = floor-held-proof floor-held-proof-fail
+CI_FUNCTION       = model units input-four-state signoff-function xreset
+CI_LATEST         = units-fail ring-coverage floor-held-proof floor-held-proof-fail
 CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
 CI_GRADE_PROOF    = floor-held-proof side-capture-gated-proof side-capture-gated-proof-fail
 CI_GRADE          ?= $(if $(GRADE_PATCHES),units-patched units-patched-fail $(CI_GRADE_PROOF),$(GRADE_SOURCE_CHECKS)) signoff-function scan_stitch check-abstract-floorplan early-stitched
@@ -504,10 +504,10 @@ ci-grade:
 
 ci:
 	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco GRADE= || exit 1; done
-	@$(MAKE) --no-print-directory $(CI_PROOF) ECO=$(LATEST_ECO) GRADE=
+	@$(MAKE) --no-print-directory $(CI_LATEST) ECO=$(LATEST_ECO) GRADE=
 	@$(MAKE) --no-print-directory $(CI_FLOW) ECO= GRADE=
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-grade GRADE=$$grade || exit 1; done
-	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASES)) releases, $(words $(CI_PROOF)) proof steps, $(words $(CI_FLOW)) flow steps" \
+	@echo "ci: $(words $(CI_FUNCTION)) steps for each of $(words $(RELEASES)) releases, $(words $(CI_LATEST)) steps on the latest, $(words $(CI_FLOW)) flow steps" \
 	    "and the steps of the builds $(GRADES) passed"
 
 # Design rule markers of release 1.1's sign-off run against release 1.0's, and of
