@@ -196,7 +196,7 @@ Its figures equal ``cp2``'s record. The mutant draws of ``rel8``, in the low-pow
 
 The commits after ``c8e8528`` change the finalizer's unit bench, its failing copy in ``tools/sim.mk`` and the records, none of which ``make signoff`` or the release run reads (``function.rst``, ``units-lp2``). Continuous integration (``.ci/run``, ``make ci``) passed on commit ``4ccdc76``, which holds them all but the records of ``rel8``, in a fresh clone with an empty HOME in 1,282 s, after ``rel8`` had ended. For the compact build it ran 8 steps; the finalizer's gate check and its failing copy ran in the low-power build's ``units-patched`` steps.
 
-The commits from ``9b40a0a`` to ``76ee206`` close three verification items of the released function with unit benches, proofs, their Make targets and CI steps (``function.rst``, Verification closure). They change no file under ``rtl/``, ``constraints/``, ``flow/``, ``eco/``, ``grade/``, ``signoff/``, ``views/`` or ``tb/``, so no release or build was signed off again. ``make layouts`` on an export of ``76ee206`` with an empty build folder and HOME (``lay9``, 432 s) gave every DEF hash of record: ``4d4982c2a11f90ed``, ``f35af65fd4f09751``, ``e247ad3fa30c0c98``, ``01a7b0a422f4e22d``, ``2f92399f869be5a1`` and ``a1bb51149eabc7c3``. Continuous integration passed on ``76ee206`` in a fresh clone with an empty HOME in 1,507 s, with the new steps.
+The commits from ``9b40a0a`` to ``190dfb2`` close three verification items of the released function with unit benches, proofs, their Make targets and CI steps (``function.rst``, Verification closure). They change no file under ``rtl/``, ``constraints/``, ``flow/``, ``eco/``, ``grade/``, ``signoff/``, ``views/`` or ``tb/``, so no release or build was signed off again. ``make layouts`` on an export with an empty build folder and HOME gave every DEF hash of record, ``4d4982c2a11f90ed``, ``f35af65fd4f09751``, ``e247ad3fa30c0c98``, ``01a7b0a422f4e22d``, ``2f92399f869be5a1`` and ``a1bb51149eabc7c3``, on ``76ee206`` (``lay9``, 432 s) and on ``190dfb2`` (``lay10``, 526 s). Continuous integration passed in a fresh clone with an empty HOME on ``76ee206`` in 1,507 s and on ``190dfb2`` in 1,990 s, on a machine that ran the unchanged sign-off steps about 1.3 times slower than in the first of these runs (``function.rst``).
 
 Release history
 ---------------
