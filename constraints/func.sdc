@@ -25,7 +25,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Derates
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The SRAMs have a typical view only, so they take twice the derate
+# The SRAMs have a typical view only, so their clock-to-output takes twice the
+# derate. Their setup and hold checks are not derated (that needs -cell_check).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 

@@ -105,7 +105,7 @@ Model                      Mode                              What it leaves out
 ``dpd_shift_SS.sdc`` etc.  shift constraints, resolved       the same
 ========================== ================================= ==================================================
 
-Every model and SDC exists at SS, TT and FF. The SRAM arcs inside them rest on the macro's typical-only view with a 10% derate, so they are estimates.
+Every model and SDC exists at SS, TT and FF. The SRAM arcs inside them rest on the macro's typical-only view, with a 10% derate on its clock-to-output and none on its setup and hold checks, so they are estimates.
 
 Power
 -----

@@ -76,7 +76,7 @@ Open items
 
 Each item names the record that holds its detail.
 
-- The timing, power and drop of the SRAM rest on a typical-only view with a 10% derate and a fixed 1 mW (``release.rst``, Release 1.0, and ``doc/integration.rst``).
+- The timing, power and drop of the SRAM rest on a typical-only view, with a 10% derate on the clock-to-output alone, and a fixed 1 mW (``release.rst``, Release 1.0, and ``doc/integration.rst``).
 - The survivor ``state == IDLE`` inverted in ``u_input.col_first`` is caught by the input unit bench (``make units-fail``), but its proof at the block's ports stays undecided, so sign-off's draw still lists it (``function.rst``, Verification closure).
 - The ``CTRL`` arms of the ring edge that captures a snapshot are covered by the ring unit bench alone, not by the top-level bench whose coverage sign-off reports (``function.rst``, Verification closure).
 - The input unit bench learns its error latency apart from its column latency, and runs the tallest frames at the smallest width (``function.rst``, Verification closure).
