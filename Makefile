@@ -422,8 +422,11 @@ ECO_CHECKS     = check-floorplan-final check-spares check-spares-fail check-spar
 GRADE_SOURCE_CHECKS = $(if $(and $(GRADE_PATCHES),$(if $(GRADE_SOURCE_REF),,patched)),seq-equiv seq-equiv-fail,check-grade-source check-grade-source-fail)
 GRADE_CHECKS   = $(GRADE_SOURCE_CHECKS) check-floorplan check-abstract-floorplan check-spares check-spares-fail \
                  check-spares-used-fail check-abstract check-abstract-fail equiv-final $(GRADE_EXTRA_CHECKS)
+NEW_LAYOUT_CHECKS = check-floorplan check-abstract-floorplan check-spares check-spares-fail check-spares-used-fail \
+                 check-abstract check-abstract-fail equiv-final
 RELEASE_CHECKS = final check-layout-hash views xreset scan clock-report scan-enable-report check-vt \
-                 $(if $(ECO),$(ECO_CHECKS),$(if $(GRADE),$(GRADE_CHECKS),$(BASE_CHECKS))) check-views two-copies signoff-ir
+                 $(if $(ECO),$(ECO_CHECKS),$(if $(GRADE),$(GRADE_CHECKS),$(if $(RELEASE_ECO),$(NEW_LAYOUT_CHECKS),$(BASE_CHECKS)))) \
+                 check-views two-copies signoff-ir
 
 # The whole sign-off of one release, after its own checks. SIGNOFF_ARGS passes
 # --record or --release.
@@ -446,14 +449,17 @@ layout-%:
 
 # Every release and build signed off: the layouts one after another, then all
 # sign-offs side by side, each on cores of its own and with its log in
-# build/signoff. The releases with an ECO and the low-power build, whose own
-# checks hold more, take three cores. Each whole run takes two jobs: with as
-# many jobs as cores, 15 in all, the six runs of rel7 held 30 to 40 GB of the
-# 47 GB for a quarter of an hour.
+# build/signoff. Each whole run takes two jobs: with as many jobs as cores, 15
+# in all, the six runs of rel7 held 30 to 40 GB of the 47 GB for a quarter of an
+# hour, and six at two jobs held 39 GB at most (rel8). So six run at a time, and
+# the last starts when the first ends. The low-power build, whose own checks
+# hold more, takes three cores.
+SIGNOFF_PARALLEL ?= 6
 RELEASE_NAMES   = base $(ECOS) $(GRADES)
 CPUS_base       = 0-1
-CPUS_min_conf   = 2-4
-CPUS_revision   = 5-7
+CPUS_min_conf   = 2-3
+CPUS_revision   = 4-5
+CPUS_frame_ends = 6-7
 CPUS_1400       = 8-9
 CPUS_lowpower   = 10-12
 CPUS_compact    = 13-14
@@ -463,7 +469,7 @@ release_config  = $(if $(filter base,$(1)),dpd,dpd_$(1))
 
 signoff: layouts
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j $(words $(RELEASE_NAMES)) $(addprefix signoff-of-,$(RELEASE_NAMES))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-of-,$(RELEASE_NAMES))
 
 signoff-of-%:
 	@log=build/signoff/release-$*.log; cpus=$(CPUS_$*); echo "signoff: $* on cores $$cpus, log in $$log"; \
@@ -475,13 +481,14 @@ signoff-of-%:
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures:)' build/signoff/$(call release_config,$*).verdict.log; \
 	  grep -E '^check-handoff-sdc: passed' $$log; } | sed "s/^/$*: /"
 
-# What continuous integration runs: the function of every release, then on
-# release 1.2's sources the failing copies of the input and ring unit benches,
-# the ring's coverage and the floor proof with its failing copies, then the base
-# design's flow through global placement with its early checks, then each build's
-# synthesis and placement with its abstract and early checks. The
-# grade's sources are release 1.2's, file for file (check-grade-source), so
-# 1.2's model, unit benches, coverage, mutants and reset run cover the grade
+# What continuous integration runs: the function of every release (coverage and
+# mutants only for the latest, since the earlier releases' sources are frozen),
+# then on release 1.3's sources the failing copies of the input and ring unit
+# benches, the ring's coverage and the floor proof with its failing copies, then
+# the base design's flow through global placement with its early checks, then
+# each build's synthesis and placement with its abstract and early checks. The
+# grade's sources are release 1.3's, file for file (check-grade-source), so
+# 1.3's model, unit benches, coverage, mutants and reset run cover the grade
 # too; its own function run takes the lock, design and bench checks, whose bench
 # runs at the grade's period. The low-power build's sources are patched, so its
 # bench, the merger and finalizer unit benches, the floor proof and the gated
@@ -492,6 +499,7 @@ signoff-of-%:
 # cover it, and it adds its floorplan, abstract and placement checks
 # (grade/compact/grade.mk).
 CI_FUNCTION       = model units input-four-state signoff-function xreset
+CI_EARLIER_FUNCTION = lock,design,bench
 CI_LATEST         = units-fail ring-coverage floor-held-proof floor-held-proof-fail
 CI_FLOW           = scan_stitch equiv-stitched early-stitched place check-floorplan check-floorplan-fail
 CI_GRADE_PROOF    = floor-held-proof side-capture-gated-proof side-capture-gated-proof-fail
@@ -503,7 +511,9 @@ ci-grade:
 	@echo "ci-grade: $(words $(CI_GRADE)) steps of $(CONFIG) passed"
 
 ci:
-	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco GRADE= || exit 1; done
+	@for eco in '' $(filter-out $(LATEST_ECO),$(ECOS)); do \
+	    $(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$$eco GRADE= FUNCTION_CHECKS=$(CI_EARLIER_FUNCTION) || exit 1; done
+	@$(MAKE) --no-print-directory $(CI_FUNCTION) ECO=$(LATEST_ECO) GRADE=
 	@$(MAKE) --no-print-directory $(CI_LATEST) ECO=$(LATEST_ECO) GRADE=
 	@$(MAKE) --no-print-directory $(CI_FLOW) ECO= GRADE=
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory ci-grade GRADE=$$grade || exit 1; done

@@ -200,6 +200,26 @@ Findings
      - low
      - The table gives the RTL's timing and says modulo 8,192. Nothing moves at the ports: error flags reach the merger directly while the token takes 43 cycles to get there, so a frame's flags are still taken after its end, and no cell uses the wrapped flush rows. The RTL does not change
      - ``make units`` (the input bench checks the token's cycle, and the frame's end through ``early_sof``)
+   * - 38
+     - Found after release 1.2: a frame that starts in the cycle after an abort corrupts the aborted frame's last cell. The lanes' boundary follows the column phase of the new frame's first columns, and a boundary inside the last handover of the aborted frame reloads the partials still shifting out. Inside a frame HBMIN keeps the boundaries clear, after an abort nothing did. SHIFTS of 28 to 32 are hit
+     - high
+     - The cost array holds off any boundary from the cycle before a handover's load until the chain has shifted its last pair (``doc/plan.rst``, Census and cost array). Release 1.3
+     - ``make bench ECO=frame_ends`` (``close_aborts`` run), ``make units ECO=frame_ends`` (cost array bench, aborts 1 to 5 columns after a cell's last column with the next frame 1 to 20 cycles later)
+   * - 39
+     - Found after release 1.2: frames that end less than 6 cycles apart. The merger spent 6 cycles on each abort and counted waiting aborts in 8 bits, which wrap; frame-end flits came more than 128 cycles after their frame's end and frame ends were lost (144 counted of 400)
+     - high
+     - A 128-entry queue holds every frame from its end, and an aborted frame makes its frame-end flit in one cycle, also straight after the frame before. The worst wait is 105 cycles (``doc/plan.rst``, Frame ends). Release 1.3
+     - ``make bench ECO=frame_ends`` (``errors`` and ``close_aborts`` runs), ``make units ECO=frame_ends`` (merger bench: bursts of 400, gaps of 1 to 6 cycles, bursts behind a frame with eight windows, the latency bound)
+   * - 40
+     - Found after release 1.2: an error of the next frame raised before the frame before has made its frame-end flit is reported with that frame, and its own flit shows none. The interface allowed it for 128 cycles, against the model and the rule that every aborted frame reports its own flag
+     - high
+     - The input unit closes each frame with the flags raised since the frame before ended, and the merger's queue carries them to the frame's own flit. Only ``fifo_overflow`` may come later. The interface's Protocol errors, the model's description and the cases now hold flags 0 to 6 to their own frame. Release 1.3
+     - ``make bench ECO=frame_ends``, ``make units ECO=frame_ends`` (input bench: ``frame_close`` and ``frame_flags`` every cycle)
+   * - 41
+     - The constraints said that the SRAMs take twice the derate. ``set_timing_derate -cell_delay`` scales the macro's clock-to-output and not its setup and hold checks, which would need ``-cell_check``
+     - low
+     - The comment in both mode constraints says what is derated; the derate is unchanged
+     - Reading ``constraints/func.sdc`` and ``constraints/shift.sdc``, Derates
 
 Rechecked figures
 -----------------

@@ -79,7 +79,7 @@ Flag  Name           Cause
 
 A ``pix_sof`` that causes ``bad_frame`` or ``early_sof`` starts no frame. An ``early_sof`` does not abort the frame being flushed. The pixels of a frame that was never started are ignored and send nothing.
 
-A frame ends at its aborting pixel, or VBMIN cycles after its last pixel. Its frame-end flit reports the flags raised since the previous frame ended, so an ``early_sof`` is reported with the frame being flushed. The flags are taken when the frame-end flit is made, less than 128 cycles after the frame's end, so an error raised in those 128 cycles can be reported with that frame or with a later one. The order is free there, and no flag is lost.
+A frame ends at its aborting pixel, or VBMIN cycles after its last pixel, so an ``early_sof`` is reported with the frame being flushed. The frame-end flit is made less than 128 cycles after the frame's end. It reports the flags raised after the previous frame's end up to its own end, except ``fifo_overflow``, which goes in the first frame-end flit made after the drop.
 
 Results
 -------
@@ -187,7 +187,7 @@ Address       Name      Access Fields
 0x04          STATUS    RO     [15:0] frame count, [23:16] loaded tag, [24] loaded, [25] overflow
 0x05          ERRORS    RO     [7:0] error flags seen since the core reset, [31:16] frames ended with an error
 0x06          OVERFLOW  RO     [15:0] local flits dropped
-0x07          REVISION  RO     [7:4] major release number, [3:0] minor release number (0x12 in release 1.2)
+0x07          REVISION  RO     [7:4] major release number, [3:0] minor release number (0x13 in release 1.3)
 0x10 + 2k     RECTk_COL RW     [7:0] COL0, [15:8] COL1, [31] window enable (k = 0 to 7)
 0x11 + 2k     RECTk_ROW RW     [8:0] ROW0, [24:16] ROW1 (k = 0 to 7)
 ============= ========= ====== ================================================================================
@@ -223,7 +223,7 @@ Status
 Revision
 ~~~~~~~~
 
-``REVISION`` gives the release of the design, and reads 0x12 in release 1.2. A read of it is served with error 0 from the first packet that the node takes after ``ring_rst_n``, and neither ``core_rst_n`` nor ``ring_rst_n`` changes it. A write to it, addressed or broadcast, sets error and changes nothing, as for every read-only register. Releases 1.0 and 1.1 have no register at 0x07, so there a read of it returns error 1. ``doc/integration.rst`` says how a driver uses this.
+``REVISION`` gives the release of the design, and reads 0x13 in release 1.3 (0x12 in release 1.2). A read of it is served with error 0 from the first packet that the node takes after ``ring_rst_n``, and neither ``core_rst_n`` nor ``ring_rst_n`` changes it. A write to it, addressed or broadcast, sets error and changes nothing, as for every read-only register. Releases 1.0 and 1.1 have no register at 0x07, so there a read of it returns error 1. ``doc/integration.rst`` says how a driver uses this.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

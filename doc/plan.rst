@@ -56,6 +56,8 @@ Signal           Width Meaning
 ``err_event``    7     one pulse per error flag 0 to 6
 ================ ===== =================================================================================
 
+The input unit also tells the merger where each frame ends. ``frame_close`` is high for one cycle at the frame's end: with ``frame_abort`` for an aborted frame, and HBMIN - 1 cycles after ``frame_end`` for a complete one, in the cycle whose ``err_event`` covers the last cycle of the blanking after the flush lines. ``frame_flags`` (7 bits, valid with ``frame_close``) holds the flags raised since the previous frame's end, that cycle's included.
+
 Line buffer to census
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -102,6 +104,8 @@ Census and cost array
 
 The census window is seven columns of the seven-row column, with 48 comparisons (neighbour less than centre) for each half-image, and rows outside the frame masked. The cost lanes are placed in shift order. The right descriptor window is a shift register distributed through the lanes, so each lane holds its own tap and passes it to the next, and the window nets stay between neighbours. The left descriptor is delayed by ``SHIFTS/2`` columns and broadcast through a registered fan-out tree, one register copy for every eight lanes. Each lane XORs, counts in two pipeline stages and sums 16 columns into a 10-bit partial. At each cell boundary the partials leave on the 20-bit handover, two lanes a cycle, so no wide bus crosses the die.
 
+A boundary reloads every lane's partial, so none may fall while a handover shifts the partials out. Inside a frame the boundaries come every 16 columns and HBMIN keeps a line's first boundary clear of the last handover of the line before. After an abort the next frame may start at once, and its first columns set the column phase. The array therefore holds off any boundary from the cycle before a handover's load until the chain has shifted its last pair. No boundary of a frame's own cells falls there.
+
 Cell sums and finalizer
 -----------------------
 
@@ -111,6 +115,21 @@ Window merger
 -------------
 
 For every finished cell inside an enabled window the merger adds the confidence and the confidence times the disparity, in 25 and 34 bits. At the frame end it divides the two sums of each enabled window with a sequential divider, pushes one window flit each and then the frame-end flit. The division may overlap the first lines of the next frame, because that frame's first cell finishes 18 lines after its start.
+
+Frame ends
+~~~~~~~~~~
+
+Each ``frame_close`` puts the frame in a 128-entry queue, as an aborted flag and its seven flags. The queue is a shift register clocked only when a frame ends. The frame's token (``frame_end`` or ``frame_abort``) comes down the pipeline behind its last cell: 43 cycles after the input unit's token (3 + 2 + 21 + 5 + 12), which is 12 cycles after a complete frame's end and 43 after an abort. The merger takes the oldest frame in the queue once its token has come and no cell is in the multiply and window steps. A complete frame goes through the windows, four settling cycles (so that a drop of a window flit still lands in its frame-end flit) and the frame-end flit. An aborted frame has no window flit and makes its frame-end flit at once, also in the cycle after the frame-end flit of the frame before, so aborts take one cycle each. Each frame-end flit advances the frame count, and the count of frames with an error when a flag is set. It carries the frame's own flags and ``fifo_overflow`` if a local flit was dropped since the previous frame-end flit.
+
+============================================ ========================================================================
+Case                                         Cycles from the frame's end to its frame-end flit
+============================================ ========================================================================
+Aborted frame, merger idle                   43 for the token, 1 to begin: 44
+Complete frame, 8 enabled windows            12 for the token, 1 to begin, 8 x 11 for the windows, 4 settling: 105
+Abort behind that frame                      ends k cycles after it and leaves k cycles after its flit: 105
+============================================ ========================================================================
+
+Frames can end in every cycle, since a frame may start in the cycle after an abort. Behind a complete frame, aborts therefore wait at most 105 cycles, so at most 106 frames stand in the queue, and every frame-end flit is made less than 128 cycles after its frame's end. Assertions in ``dpd_window_merge`` show that the queue never overflows and that every token finds its frame queued.
 
 Chain, ring and crossings
 -------------------------
@@ -322,7 +341,7 @@ The grade ``dpd_1400`` is release 1.2's function laid out anew for processors th
 Figure                              1.4 GHz grade
 =================================== ==========================================================================
 Core period                         714 ps (``func``), 10 ns (``shift``)
-Uncertainty, derates                30 ps setup, 8 ps hold, 5% early and late, 10% on the SRAMs
+Uncertainty, derates                30 ps setup, 8 ps hold, 5% early and late, 10% on the SRAMs' clock-to-output
 Crossing bound                      714 ps, one functional core period, in both modes
 Chain and ring port delays          35% of the period: 250 ps for the chain, 3.5 ns for the ring
 Pixel input delay                   450 ps, so 264 ps of the period remain inside the block
@@ -510,4 +529,4 @@ Item                            Closed by
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes have been made since. Commit ``c2cf482`` passes the cost array's frame tokens through a delay line, because the ``close_aborts`` bench run found that two aborts less than 20 cycles apart gave one frame-end flit. Commit ``8c6ff63`` adds ``MIN_CONF`` for release 1.1, a change of the specification (review finding 19), and is built as the functional ECO above. Release 1.2 adds ``REVISION`` (review finding 20) as a patch in ``eco/revision`` on the RTL of 1.1, built as the metal-only ECO above.
+The RTL is frozen at commit ``d964d4b``, after the whole sign-off had passed the bench, coverage (99.5% of lines, 98.0% of branches) and mutants on it, and the scan and reset runs had passed. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes have been made since. Commit ``c2cf482`` passes the cost array's frame tokens through a delay line, because the ``close_aborts`` bench run found that two aborts less than 20 cycles apart gave one frame-end flit. Commit ``8c6ff63`` adds ``MIN_CONF`` for release 1.1, a change of the specification (review finding 19), and is built as the functional ECO above. Release 1.2 adds ``REVISION`` (review finding 20) as a patch in ``eco/revision`` on the RTL of 1.1, built as the metal-only ECO above. Release 1.3 mends three faults of frame ends, found after release 1.2 by cases that the bench did not have (review findings 38 to 40), as a patch in ``eco/frame_ends`` on the RTL of 1.2, laid out anew: the cost array's boundary hold-off, the frame queue of the merger (Frame ends) and the input unit's frame close. ``REVISION`` reads 0x13.

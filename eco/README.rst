@@ -1,15 +1,17 @@
 ECOs
 ====
 
-Each release after 1.0 is an ECO on the routed database of the release before it, kept in a folder of its own here. The base design in ``rtl/``, ``constraints/`` and ``flow/`` stays release 1.0, so that make rebuilds that database from the checkout.
+Each release after 1.0 is a change of the release before it, kept in a folder of its own here. Releases 1.1 and 1.2 are ECOs on the routed database of the release before; release 1.3 is laid out anew from synthesis, with the base design's stages. The base design in ``rtl/``, ``constraints/`` and ``flow/`` stays release 1.0, so that make rebuilds that database from the checkout.
 
-============ ======== ================================================== ================================
-Folder       Release  Change                                             Configuration
-============ ======== ================================================== ================================
-``min_conf`` 1.1      ``MIN_CONF`` in ``CONF[15:12]``, a functional ECO  ``signoff/dpd_min_conf.toml``
-``revision`` 1.2      ``REVISION`` at ring address 0x07, a metal-only    ``signoff/dpd_revision.toml``
-                      ECO
-============ ======== ================================================== ================================
+============== ======== ================================================== ================================
+Folder         Release  Change                                             Configuration
+============== ======== ================================================== ================================
+``min_conf``   1.1      ``MIN_CONF`` in ``CONF[15:12]``, a functional ECO  ``signoff/dpd_min_conf.toml``
+``revision``   1.2      ``REVISION`` at ring address 0x07, a metal-only    ``signoff/dpd_revision.toml``
+                        ECO
+``frame_ends`` 1.3      three mends of frame ends and aborted frames and   ``signoff/dpd_frame_ends.toml``
+                        ``REVISION`` 0x13, laid out anew
+============== ======== ================================================== ================================
 
 A folder holds:
 

@@ -2,19 +2,33 @@
 
 # ECO folders in the order of the releases; each starts from the one before it,
 # and the first from the base design
-ECOS       = min_conf revision
+ECOS       = min_conf revision frame_ends
 LATEST_ECO = $(lastword $(ECOS))
 ECO       ?= $(LATEST_ECO)
 
 # Release numbers and the ECO that makes each
-RELEASES       = 1.0 1.1 1.2
+RELEASES       = 1.0 1.1 1.2 1.3
 ECO_OF_1.0     =
 ECO_OF_1.1     = min_conf
 ECO_OF_1.2     = revision
+ECO_OF_1.3     = frame_ends
 
-# Speed grades: a release's function laid out anew at another core clock, from
-# synthesis on, in build/dpd_<grade>. GRADE names the folder in grade/; a grade
-# is no ECO, so it sets ECO empty and takes the base design's stages.
+# Releases laid out anew: the ECO's patches make the sources from those of the
+# release before, and the layout takes the base design's stages from synthesis
+# on, as a grade's does. RELEASE_ECO names the folder, and ECO is set empty.
+NEW_LAYOUT_ECOS = frame_ends
+RELEASE_ECO    :=
+ifeq ($(GRADE),)
+ifneq ($(filter $(ECO),$(NEW_LAYOUT_ECOS)),)
+RELEASE_ECO := $(ECO)
+override ECO :=
+endif
+endif
+
+# Grades: the speed grade and the low-power and compact builds, each a release's
+# function laid out anew with its own settings, from synthesis on, in
+# build/dpd_<grade>. GRADE names the folder in grade/; a grade is no ECO, so it
+# sets ECO empty and takes the base design's stages.
 GRADES = 1400 lowpower compact
 GRADE ?=
 ifneq ($(GRADE),)
@@ -25,8 +39,8 @@ override ECO :=
 endif
 
 # Patched sources: an ECO's, or a grade's copy of its release's
-PATCHED    = $(ECO)$(GRADE)
-PATCH_DIR  = $(if $(GRADE),grade/$(GRADE),eco/$(ECO))
+PATCHED    = $(ECO)$(GRADE)$(RELEASE_ECO)
+PATCH_DIR  = $(if $(GRADE),grade/$(GRADE),eco/$(ECO)$(RELEASE_ECO))
 
 ifeq ($(ECO),)
 ifneq ($(GRADE),)
@@ -41,6 +55,19 @@ export DPD_BUILD := $(CURDIR)/build/$(CONFIG)
 ECO_BASE    = $(GRADE_BASE)
 BASE_SOURCE = build/dpd_$(GRADE_BASE)/src
 ECO_PATCHES = $(GRADE_PATCHES)
+export FINISH_FROM = route_detail
+export FINISH_FILL = 1
+
+else ifneq ($(RELEASE_ECO),)
+
+# Release laid out anew: the sources of release ECO_BASE with the ECO's
+# patches, the base design's stages with the settings of its eco.mk
+include eco/$(RELEASE_ECO)/eco.mk
+CONFIG      = dpd_$(RELEASE_ECO)
+SOURCE_DIR  = build/$(CONFIG)/src
+DESIGN_JSON = eco/$(RELEASE_ECO)/design.json
+export DPD_BUILD := $(CURDIR)/build/$(CONFIG)
+BASE_SOURCE = build/dpd_$(ECO_BASE)/src
 export FINISH_FROM = route_detail
 export FINISH_FILL = 1
 

@@ -15,7 +15,10 @@ module merge_state (
     input wire [1:0]   cfg_copy_id,
     input wire [3:0]   cfg_min_conf,
     input wire [279:0] cfg_rect,
-    input wire [7:0]   err_event
+    input wire [7:0]   err_event,
+    input wire         frame_close,
+    input wire         close_abort,
+    input wire [6:0]   close_flags
 );
 
     localparam FINISH = 3'd5;
@@ -47,6 +50,9 @@ module merge_state (
         .cfg_min_conf    (cfg_min_conf),
         .cfg_rect        (cfg_rect),
         .err_event       (err_event),
+        .frame_close     (frame_close),
+        .close_abort     (close_abort),
+        .close_flags     (close_flags),
         .local_valid     (local_valid),
         .local_flit      (local_flit),
         .frame_done      (frame_done),

@@ -15,7 +15,10 @@ module merge_state_miter (
     input wire [1:0]   cfg_copy_id,
     input wire [3:0]   cfg_min_conf,
     input wire [279:0] cfg_rect,
-    input wire [7:0]   err_event
+    input wire [7:0]   err_event,
+    input wire         frame_close,
+    input wire         close_abort,
+    input wire [6:0]   close_flags
 );
 
     localparam FINISH = 3'd5;
@@ -44,6 +47,9 @@ module merge_state_miter (
         .in_cfg_min_conf    (cfg_min_conf),
         .in_cfg_rect        (cfg_rect),
         .in_err_event       (err_event),
+        .in_frame_close     (frame_close),
+        .in_close_abort     (close_abort),
+        .in_close_flags     (close_flags),
         .gold_state         (state),
         .trigger            (differ)
     );
