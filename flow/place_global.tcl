@@ -19,9 +19,15 @@ foreach iterm $tied {
     $iterm disconnect
 }
 
-# Place for timing and room for routes
-global_placement -timing_driven -routability_driven \
-    -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# Place for timing and room for routes. PLACE_ROUTABILITY_TARGET, where a build
+# sets it, is the share of a gcell edge's capacity that cells swell to leave free
+# for routes (the placer aims at 1.0 without it).
+set place_args [list -timing_driven -routability_driven \
+    -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)]
+if {[info exists ::env(PLACE_ROUTABILITY_TARGET)] && $::env(PLACE_ROUTABILITY_TARGET) ne ""} {
+    lappend place_args -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
+}
+global_placement {*}$place_args
 
 foreach iterm $tied {
     $iterm connect $tie_net

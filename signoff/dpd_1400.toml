@@ -1,4 +1,4 @@
-# The 1.4 GHz speed grade: release 1.2's function laid out anew at a 714 ps core clock
+# The 1.4 GHz speed grade: release 1.3's function laid out anew at a 714 ps core clock
 include = "signoff/dpd_1400.limits.toml"
 design = "grade/1400/design.json"
 
@@ -73,7 +73,7 @@ from = ["u_cdc.status_data"]
 reason = "the status hold register is held while the engine's request is high, and the node takes it only on the synchronized request"
 
 # Own checks, each shown to fail on a planted fault. A fault in rtl/ reaches the
-# grade's copy through make eco-source, which copies release 1.2's patched sources.
+# grade's copy through make eco-source, which copies release 1.3's patched sources.
 [[fault]]
 patch = "tests/faults/chain_count_no_reset.patch"
 build = "make eco-source GRADE=1400"

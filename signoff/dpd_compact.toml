@@ -73,7 +73,7 @@ from = ["u_cdc.status_data"]
 reason = "the status hold register is held while the engine's request is high, and the node takes it only on the synchronized request"
 
 # Own checks, each shown to fail on a planted fault. A fault in rtl/ reaches the
-# build's copy through make eco-source, which copies release 1.2's patched sources and applies the build's patches.
+# build's copy through make eco-source, which copies release 1.3's patched sources and applies the build's patches.
 [[fault]]
 patch = "tests/faults/chain_count_no_reset.patch"
 build = "make eco-source GRADE=compact"

@@ -1,4 +1,4 @@
-# The low-power build: release 1.2's function laid out anew at 1.1 GHz with its power levers
+# The low-power build: release 1.3's function laid out anew at 1.1 GHz with its power levers
 include = "signoff/dpd_lowpower.limits.toml"
 design = "grade/lowpower/design.json"
 
@@ -73,7 +73,7 @@ from = ["u_cdc.status_data"]
 reason = "the status hold register is held while the engine's request is high, and the node takes it only on the synchronized request"
 
 # Own checks, each shown to fail on a planted fault. A fault in rtl/ reaches the
-# build's copy through make eco-source, which copies release 1.2's patched sources and applies the build's patches.
+# build's copy through make eco-source, which copies release 1.3's patched sources and applies the build's patches.
 [[fault]]
 patch = "tests/faults/chain_count_no_reset.patch"
 build = "make eco-source GRADE=lowpower"

@@ -1,8 +1,8 @@
-# The 1.4 GHz speed grade, dpd_1400: release 1.2's function laid out anew at a
+# The 1.4 GHz speed grade, dpd_1400: release 1.3's function laid out anew at a
 # 714 ps core clock. Every setting of flow/config.mk holds unless it is set here.
 
-# Sources: release 1.2's patched copy, with the grade's own patches (none)
-GRADE_BASE    = revision
+# Sources: release 1.3's patched copy, with the grade's own patches (none)
+GRADE_BASE    = frame_ends
 GRADE_PATCHES =
 RELEASE_LABEL = the 1.4 GHz grade
 RELEASE_DEF_HASH = 01a7b0a422f4e22d

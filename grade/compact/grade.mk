@@ -2,9 +2,9 @@
 # at 1.1 GHz in a lower outline of the same width. Every setting of
 # flow/config.mk holds unless it is set here.
 
-# Sources: release 1.2's patched copy with the low-power build's patches, equal
+# Sources: release 1.3's patched copy with the low-power build's patches, equal
 # file for file to build/dpd_lowpower/src (check-grade-source)
-GRADE_BASE       = revision
+GRADE_BASE       = frame_ends
 GRADE_PATCHES    = ../lowpower/sram_gate.patch ../lowpower/register_gates.patch
 GRADE_SOURCE_REF = lowpower
 RELEASE_LABEL    = the compact build

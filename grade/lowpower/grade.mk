@@ -1,9 +1,9 @@
-# The low-power build, dpd_lowpower: release 1.2's function laid out anew at
+# The low-power build, dpd_lowpower: release 1.3's function laid out anew at
 # 1.1 GHz with its power levers. Every setting of flow/config.mk holds unless it
 # is set here.
 
-# Sources: release 1.2's patched copy with the build's own patches
-GRADE_BASE    = revision
+# Sources: release 1.3's patched copy with the build's own patches
+GRADE_BASE    = frame_ends
 GRADE_PATCHES = sram_gate.patch register_gates.patch
 RELEASE_LABEL = the low-power build
 RELEASE_DEF_HASH = 2f92399f869be5a1
@@ -27,6 +27,12 @@ export SRAM_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L I
 # A little more room in global placement. At 0.62 a dense cluster of small
 # inverters near (279, 122) um left one M3 edge a track over in global routing.
 export PLACE_DENSITY = 0.60
+
+# Swell cells until a gcell edge's demand is 95% of its capacity, not 100%. With
+# release 1.3's frame queue, densities of 0.58, 0.60 and 0.62 each left one or two
+# edges a track over in global routing, by the window sums near (280, 50) um or in
+# the line channel near (120, 148) um.
+export PLACE_ROUTABILITY_TARGET = 0.95
 
 # Detailed routing starts from the global routes. The sizing stage (make
 # power_size ROUTE_DETAIL_FROM=power_size) saved 0.04 mW for 67 ps of setup
