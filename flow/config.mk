@@ -60,6 +60,13 @@ export EDGE_PIN_PITCH   = 0.576
 # South-edge pins from another layout's abstract; empty here so that a build
 # called from one that sets it does not inherit it
 export SOUTH_PIN_POSITIONS_LEF =
+# The same for the settings that a release laid out anew or a grade sets for
+# itself: every pin from another layout's abstract, the spare cells, and the
+# placer's routability target. make layouts and make signoff run with the
+# latest release's settings, whose eco.mk exports the first two.
+export PIN_POSITIONS_LEF =
+export SPARE_CELLS =
+export PLACE_ROUTABILITY_TARGET =
 
 # Placement
 export PLACE_DENSITY    = 0.62
