@@ -7,7 +7,7 @@ ECO_BASE         = revision
 
 # Sources and the released layout
 ECO_PATCHES      = rtl.patch tests.patch
-RELEASE_DEF_HASH = 0000000000000000
+RELEASE_DEF_HASH = a45a8667ffd54bc7
 RELEASE          = 1.3
 
 # Every pin at release 1.0's recorded position, pixel pins included

@@ -5,7 +5,7 @@
 GRADE_BASE    = frame_ends
 GRADE_PATCHES =
 RELEASE_LABEL = the 1.4 GHz grade
-RELEASE_DEF_HASH = 01a7b0a422f4e22d
+RELEASE_DEF_HASH = 8a635008daace226
 
 # Core clock period in ps, read by both mode constraints; the crossing bound follows it
 export DPD_CORE_PERIOD = 714

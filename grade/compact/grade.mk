@@ -8,7 +8,7 @@ GRADE_BASE       = frame_ends
 GRADE_PATCHES    = ../lowpower/sram_gate.patch ../lowpower/register_gates.patch
 GRADE_SOURCE_REF = lowpower
 RELEASE_LABEL    = the compact build
-RELEASE_DEF_HASH = a1bb51149eabc7c3
+RELEASE_DEF_HASH = f8e500eb1a7456fe
 
 # Outline: release 1.0's width, 18 x 2.160 um lower, so that the core stays a
 # whole number of rows and the SRAM pins stay on M4 tracks

@@ -6,7 +6,7 @@
 GRADE_BASE    = frame_ends
 GRADE_PATCHES = sram_gate.patch register_gates.patch
 RELEASE_LABEL = the low-power build
-RELEASE_DEF_HASH = 2f92399f869be5a1
+RELEASE_DEF_HASH = 322951c093a7776a
 
 # Every pin at release 1.0's recorded position, pixel pins included
 export PIN_POSITIONS_LEF = $(CURDIR)/views/dpd/dpd.lef
