@@ -48,6 +48,7 @@ cts_VARS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE S
                      SRAM_GATE_CELLS
 route_global_VARS  = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 route_detail_VARS  = SIGNAL_LAYERS ROUTE_DETAIL_FROM
+hold_eco_VARS      = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT HOLD_ECO_PINS HOLD_ECO_CELL
 power_size_VARS    = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT POWER_SETUP_FLOOR
 eco_place_VARS     = ECO_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAINS TIE_LO_CELL
 eco_edit_VARS      = ECO_EDIT_SCRIPT
@@ -57,7 +58,7 @@ finish_VARS        = FINISH_FROM FINISH_FILL FILL_CELLS SC_GDS KLAYOUT_TECH SRAM
 
 # A stage's key hashes its script, the shared procedures, its input database
 # and its settings; the stages that time hash the constraints too
-timed_stages = place_global scan_stitch place_detail cts route_global route_detail power_size \
+timed_stages = place_global scan_stitch place_detail cts route_global route_detail hold_eco power_size \
                eco_edit eco_place eco_route eco_repair finish
 stage_files  = flow/common.tcl flow/$(1).tcl $(2) $(if $(filter $(1),$(timed_stages)),$(SDC_FILE))
 stage_key    = { sha256sum $(call stage_files,$(1),$(2)) | cut -d' ' -f1; \
@@ -121,6 +122,11 @@ route_detail: $(ROUTE_DETAIL_FROM)
 	$(call run_stage,route_detail,$(call stage_db,$(ROUTE_DETAIL_FROM)))
 
 route: route_detail
+
+# Hold ECO on the routed layout: a delay buffer ahead of each load pin that a
+# build names in HOLD_ECO_PINS, from sign-off's hold report
+hold_eco: route_detail
+	$(call run_stage,hold_eco,$(call stage_db,route_detail))
 
 # Power recovery by sizing on the global routes, where a build asks for it
 power_size: route_global

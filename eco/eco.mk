@@ -55,7 +55,7 @@ export DPD_BUILD := $(CURDIR)/build/$(CONFIG)
 ECO_BASE    = $(GRADE_BASE)
 BASE_SOURCE = build/dpd_$(GRADE_BASE)/src
 ECO_PATCHES = $(GRADE_PATCHES)
-export FINISH_FROM = route_detail
+export FINISH_FROM = $(or $(GRADE_FINISH_FROM),route_detail)
 export FINISH_FILL = 1
 
 else ifneq ($(RELEASE_ECO),)

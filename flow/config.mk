@@ -61,12 +61,15 @@ export EDGE_PIN_PITCH   = 0.576
 # called from one that sets it does not inherit it
 export SOUTH_PIN_POSITIONS_LEF =
 # The same for the settings that a release laid out anew or a grade sets for
-# itself: every pin from another layout's abstract, the spare cells, and the
-# placer's routability target. make layouts and make signoff run with the
-# latest release's settings, whose eco.mk exports the first two.
+# itself: every pin from another layout's abstract, the spare cells, the
+# placer's routability target and the hold ECO's pins and buffer. make layouts
+# and make signoff run with the latest release's settings, whose eco.mk exports
+# the first two.
 export PIN_POSITIONS_LEF =
 export SPARE_CELLS =
 export PLACE_ROUTABILITY_TARGET =
+export HOLD_ECO_PINS =
+export HOLD_ECO_CELL =
 
 # Placement
 export PLACE_DENSITY    = 0.62
