@@ -14,7 +14,9 @@ harness=$(realpath "$3")
 read -r -a units <<< "$4"
 out=$5
 define=${6:-}
-limit=${MITER_SECONDS:-600}
+# The cost array's miter of texture_hold[5] took 174 s on release 1.2's sources
+# and 1,042 s on release 1.3's, whose boundary hold-off reads the beat counter
+limit=${MITER_SECONDS:-1800}
 mkdir -p "$out"
 out=$(realpath "$out")
 
