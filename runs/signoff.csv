@@ -33,36 +33,52 @@ dpd_1400,timed_endpoints,60332
 dpd_1400,wire_length_um,304809
 dpd_compact,bench_chain_latency_cycles,2
 dpd_compact,bench_line_period_cycles,3910
-dpd_compact,cell_area_um2,6591.03
+dpd_compact,cell_area_um2,7144.59
 dpd_compact,core_area_um2,40723.7
 dpd_compact,die_area_um2,41704.9
 dpd_compact,excepted_endpoints,5584
 dpd_compact,exceptions,25
-dpd_compact,hold_slack_ns,0.012199
+dpd_compact,hold_slack_ns,0.00847
 dpd_compact,max_delays_ns,0.909
 dpd_compact,multicycles,1
 dpd_compact,period_ns,0.909
-dpd_compact,power_mw,33.3246
-dpd_compact,setup_slack_ns,0.115097
-dpd_compact,synth_cells,30710
-dpd_compact,timed_endpoints,60443
-dpd_compact,wire_length_um,305229
+dpd_compact,power_mw,33.4111
+dpd_compact,setup_slack_ns,0.10828
+dpd_compact,synth_cells,33294
+dpd_compact,timed_endpoints,65641
+dpd_compact,wire_length_um,329595
+dpd_frame_ends,bench_chain_latency_cycles,2
+dpd_frame_ends,bench_line_period_cycles,3910
+dpd_frame_ends,cell_area_um2,7691.08
+dpd_frame_ends,core_area_um2,53472
+dpd_frame_ends,die_area_um2,54537.1
+dpd_frame_ends,excepted_endpoints,4656
+dpd_frame_ends,exceptions,23
+dpd_frame_ends,hold_slack_ns,0.005629
+dpd_frame_ends,max_delays_ns,0.909
+dpd_frame_ends,multicycles,1
+dpd_frame_ends,period_ns,0.909
+dpd_frame_ends,power_mw,58.3597
+dpd_frame_ends,setup_slack_ns,0.129838
+dpd_frame_ends,synth_cells,34867
+dpd_frame_ends,timed_endpoints,65530
+dpd_frame_ends,wire_length_um,308852
 dpd_lowpower,bench_chain_latency_cycles,2
 dpd_lowpower,bench_line_period_cycles,3910
-dpd_lowpower,cell_area_um2,6594.88
+dpd_lowpower,cell_area_um2,7080.38
 dpd_lowpower,core_area_um2,53472
 dpd_lowpower,die_area_um2,54537.1
 dpd_lowpower,excepted_endpoints,5584
 dpd_lowpower,exceptions,25
-dpd_lowpower,hold_slack_ns,0.00546
+dpd_lowpower,hold_slack_ns,0.003795
 dpd_lowpower,max_delays_ns,0.909
 dpd_lowpower,multicycles,1
 dpd_lowpower,period_ns,0.909
-dpd_lowpower,power_mw,33.3947
-dpd_lowpower,setup_slack_ns,0.135457
-dpd_lowpower,synth_cells,30710
-dpd_lowpower,timed_endpoints,60443
-dpd_lowpower,wire_length_um,304433
+dpd_lowpower,power_mw,33.1509
+dpd_lowpower,setup_slack_ns,0.105386
+dpd_lowpower,synth_cells,33294
+dpd_lowpower,timed_endpoints,65641
+dpd_lowpower,wire_length_um,309115
 dpd_min_conf,bench_chain_latency_cycles,2
 dpd_min_conf,bench_line_period_cycles,3910
 dpd_min_conf,cell_area_um2,7161.96
