@@ -17,20 +17,20 @@ dpd,timed_endpoints,60272
 dpd,wire_length_um,298607
 dpd_1400,bench_chain_latency_cycles,2
 dpd_1400,bench_line_period_cycles,3910
-dpd_1400,cell_area_um2,7241.27
+dpd_1400,cell_area_um2,7720.08
 dpd_1400,core_area_um2,53472
 dpd_1400,die_area_um2,54537.1
 dpd_1400,excepted_endpoints,4656
 dpd_1400,exceptions,23
-dpd_1400,hold_slack_ns,0.004497
+dpd_1400,hold_slack_ns,0.000211
 dpd_1400,max_delays_ns,0.714
 dpd_1400,multicycles,1
 dpd_1400,period_ns,0.714
-dpd_1400,power_mw,72.4291
-dpd_1400,setup_slack_ns,0.051508
-dpd_1400,synth_cells,32240
-dpd_1400,timed_endpoints,60332
-dpd_1400,wire_length_um,304809
+dpd_1400,power_mw,71.7418
+dpd_1400,setup_slack_ns,0.037492
+dpd_1400,synth_cells,34764
+dpd_1400,timed_endpoints,65530
+dpd_1400,wire_length_um,312192
 dpd_compact,bench_chain_latency_cycles,2
 dpd_compact,bench_line_period_cycles,3910
 dpd_compact,cell_area_um2,7144.59
