@@ -208,7 +208,7 @@ Findings
    * - 39
      - Found after release 1.2: frames that end less than 6 cycles apart. The merger spent 6 cycles on each abort and counted waiting aborts in 8 bits, which wrap; frame-end flits came more than 128 cycles after their frame's end and frame ends were lost (144 counted of 400)
      - high
-     - A 128-entry queue holds every frame from its end, and an aborted frame makes its frame-end flit in one cycle, also straight after the frame before. The worst wait is 105 cycles (``doc/plan.rst``, Frame ends). Release 1.3
+     - A 128-entry queue holds every frame from its end, and an aborted frame makes its frame-end flit in one cycle, also straight after the frame before. The worst wait is 108 cycles from the frame's end (``doc/plan.rst``, Frame ends). Release 1.3
      - ``make bench ECO=frame_ends`` (``errors`` and ``close_aborts`` runs), ``make units ECO=frame_ends`` (merger bench: bursts of 400, gaps of 1 to 6 cycles, bursts behind a frame with eight windows, the latency bound)
    * - 40
      - Found after release 1.2: an error of the next frame raised before the frame before has made its frame-end flit is reported with that frame, and its own flit shows none. The interface allowed it for 128 cycles, against the model and the rule that every aborted frame reports its own flag

@@ -122,14 +122,15 @@ Frame ends
 Each ``frame_close`` puts the frame in a 128-entry queue, as an aborted flag and its seven flags. The queue is a shift register clocked only when a frame ends. The frame's token (``frame_end`` or ``frame_abort``) comes down the pipeline behind its last cell: 43 cycles after the input unit's token (3 + 2 + 21 + 5 + 12), which is 12 cycles after a complete frame's end and 43 after an abort. The merger takes the oldest frame in the queue once its token has come and no cell is in the multiply and window steps. A complete frame goes through the windows, four settling cycles (so that a drop of a window flit still lands in its frame-end flit) and the frame-end flit. An aborted frame has no window flit and makes its frame-end flit at once, also in the cycle after the frame-end flit of the frame before, so aborts take one cycle each. Each frame-end flit advances the frame count, and the count of frames with an error when a flag is set. It carries the frame's own flags and ``fifo_overflow`` if a local flit was dropped since the previous frame-end flit.
 
 ============================================ ========================================================================
-Case                                         Cycles from the frame's end to its frame-end flit
+Case                                         Cycles from the frame's close to its frame-end flit
 ============================================ ========================================================================
-Aborted frame, merger idle                   43 for the token, 1 to begin: 44
-Complete frame, 8 enabled windows            12 for the token, 1 to begin, 8 x 11 for the windows, 4 settling: 105
-Abort behind that frame                      ends k cycles after it and leaves k cycles after its flit: 105
+Aborted frame, merger idle                   43 for the token, 1 to begin, 1 for the flit: 45
+Complete frame, 8 enabled windows            12 for the token, 1 to begin, 8 x 11 for the windows, 4 settling,
+                                             1 for the flit: 106
+Abort behind that frame                      closes k cycles after it and leaves k cycles after its flit: 106
 ============================================ ========================================================================
 
-Frames can end in every cycle, since a frame may start in the cycle after an abort. Behind a complete frame, aborts therefore wait at most 105 cycles, so at most 106 frames stand in the queue, and every frame-end flit is made less than 128 cycles after its frame's end. Assertions in ``dpd_window_merge`` show that the queue never overflows and that every token finds its frame queued.
+The close comes 2 cycles after the frame's end at the pins, the input unit's latency, so the longest wait from the end is 108 cycles. Frames can end in every cycle, since a frame may start in the cycle after an abort. Behind a complete frame, aborts therefore wait at most 106 cycles, so at most 107 frames stand in the queue, and every frame-end flit is made less than 128 cycles after its frame's end. The merger's unit bench holds each flit to 109 cycles after the close, with its tokens up to 3 cycles late. Assertions in ``dpd_window_merge`` show that the queue never overflows and that every token finds its frame queued.
 
 Chain, ring and crossings
 -------------------------
@@ -335,7 +336,7 @@ The proof does not trust names. ``flow/eco_edit.py`` reads 1.1's routed netlist 
 Speed grade at 1.4 GHz
 ----------------------
 
-The grade ``dpd_1400`` is release 1.2's function laid out anew for processors that clock the engine faster. Its sources are release 1.2's patched copy, file for file, and the whole flow runs on them in ``build/dpd_1400``, from synthesis at the grade's clock to fill, extraction and views. Releases 1.0 to 1.2 and their layouts do not change. ``grade/1400/grade.mk`` holds every setting in which the grade differs from the base flow, and ``signoff/dpd_1400.toml`` signs it off against the grade's locked limits.
+The grade ``dpd_1400`` is release 1.3's function laid out anew for processors that clock the engine faster. Its sources are release 1.3's patched copy, file for file, and the whole flow runs on them in ``build/dpd_1400``, from synthesis at the grade's clock to fill, extraction and views. The releases and their layouts do not change. The grade was first built on release 1.2's function, and the figures below that name 1.2 were measured then. ``grade/1400/grade.mk`` holds every setting in which the grade differs from the base flow, and ``signoff/dpd_1400.toml`` signs it off against the grade's locked limits.
 
 =================================== ==========================================================================
 Figure                              1.4 GHz grade
@@ -384,10 +385,10 @@ ring, crossing   +545.8 ps    +545.1 ps   Nothing
 
 The grade's column is its routed layout on the flow's extraction (``make stage-paths GRADE=1400``). No RTL change was needed: synthesis at the grade's clock raised the SLVT share of the netlist from 0.8% to 2.3% and added 113 cells (32,248 against 32,135), and placement, sizing and repair at 714 ps closed every unit. The clock tree keeps release 1.0's settings. Had a stage needed an RTL change, it would be a patch in ``grade/1400`` on release 1.2's patched sources, proved sequentially equal to release 1.2's RTL at the ports before layout. ``make check-grade-source`` shows that the grade's sources equal release 1.2's.
 
-Low-power build of release 1.2
-------------------------------
+Low-power build
+---------------
 
-The build ``dpd_lowpower`` is release 1.2's function at the same 1.1 GHz clock, drawing less power, as a drop-in replacement for release 1.2. Its sources are release 1.2's patched copy with two patches in ``grade/lowpower``, and the whole flow runs on them in ``build/dpd_lowpower``, from synthesis to fill, extraction and views, in release 1.0's outline, pins, pin order and abstract. ``REVISION`` still reads 0x12, since software sees no difference. Releases 1.0 to 1.2, the 1.4 GHz grade and their layouts do not change. ``grade/lowpower/grade.mk`` holds every setting in which the build differs from the base flow, and ``signoff/dpd_lowpower.toml`` signs it off against the build's locked limits, which are release 1.2's with a goal of at most 40.0 mW at TT.
+The build ``dpd_lowpower`` is release 1.3's function at the same 1.1 GHz clock, drawing less power, as a drop-in replacement for release 1.3. Its sources are release 1.3's patched copy with two patches in ``grade/lowpower``, and the whole flow runs on them in ``build/dpd_lowpower``, from synthesis to fill, extraction and views, in release 1.0's outline, pins, pin order and abstract. ``REVISION`` reads 0x13, as in release 1.3, since software sees no difference. The releases, the 1.4 GHz grade and their layouts do not change. The build was first made on release 1.2's function, and its levers were chosen and measured against release 1.2 as below; its goals stay those figures. ``grade/lowpower/grade.mk`` holds every setting in which the build differs from the base flow, and ``signoff/dpd_lowpower.toml`` signs it off against the build's locked limits, which are release 1.2's with a goal of at most 40.0 mW at TT.
 
 =================================== ==========================================================================
 Figure                              Low-power build
@@ -444,10 +445,10 @@ Lever 4 gave 0.04 mW for 67 ps of setup slack, less than the spread between two 
 
 Every RTL change is a patch on release 1.2's patched sources, with ``rtl/`` and ``eco/`` untouched: ``sram_gate.patch`` (lever 1) and ``register_gates.patch`` (lever 3, with a ``scan_en`` port on the chain, merger and finalizer, the gates' test enable). Before layout, ``make seq-equiv GRADE=lowpower`` proves the patched RTL equal to release 1.2's, cycle for cycle at the ports, from reset with free inputs and ``scan_en`` at 0, with the SRAMs as black boxes (``runs/lowpower.rst`` gives the method and its result).
 
-Compact build of release 1.2
-----------------------------
+Compact build
+-------------
 
-The build ``dpd_compact`` is the low-power build's function at 1.1 GHz in a lower outline of the same width, for a chip whose slot for the four copies is lower than release 1.0's outline. Its sources are the low-power build's patched sources, file for file (``make check-grade-source GRADE=compact``), so the low-power build's equivalence proof against release 1.2 covers them, and it takes that build's netlist. The whole flow from the floorplan on runs anew in ``build/dpd_compact``. The ports, pin order, register map and timing budgets are release 1.0's, and ``REVISION`` still reads 0x12. It is not a drop-in for the earlier builds: the outline, the west and east pin heights and the LEF abstract are new. ``grade/compact/grade.mk`` holds every setting in which the build differs from the base flow, and ``signoff/dpd_compact.toml`` signs it off against the build's locked limits, which are the low-power build's with the die area at most 41,710 um2.
+The build ``dpd_compact`` is the low-power build's function at 1.1 GHz in a lower outline of the same width, for a chip whose slot for the four copies is lower than release 1.0's outline. Its sources are the low-power build's patched sources, file for file (``make check-grade-source GRADE=compact``), so the low-power build's equivalence proof against release 1.3 covers them, and it takes that build's netlist. The whole flow from the floorplan on runs anew in ``build/dpd_compact``. The ports, pin order, register map and timing budgets are release 1.0's, and ``REVISION`` reads 0x13. It is not a drop-in for the earlier builds: the outline, the west and east pin heights and the LEF abstract are new. ``grade/compact/grade.mk`` holds every setting in which the build differs from the base flow, and ``signoff/dpd_compact.toml`` signs it off against the build's locked limits, which are the low-power build's with the die area at most 41,710 um2.
 
 =================================== ==========================================================================
 Figure                              Compact build

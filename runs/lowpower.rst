@@ -1,7 +1,7 @@
 Low-power build
 ===============
 
-The low-power build ``dpd_lowpower`` is release 1.2's function at 909 ps, laid out anew from synthesis with three power levers kept (``grade/lowpower``, ``doc/plan.rst``, Low-power build of release 1.2). Its routed layout ``lp1`` (DEF hash ``2f92399f869be5a1``, views kept at ``3f00083``) draws 33.40 mW at TT on the bench's workload, against release 1.2's 58.19 mW, and its logic 22.38 mW, 88.4% of release 1.2's 25.31 mW. Every figure below comes from the working tree of commit ``3f00083`` unless a row says otherwise.
+The low-power build ``dpd_lowpower`` is release 1.2's function at 909 ps, laid out anew from synthesis with three power levers kept (``grade/lowpower``, ``doc/plan.rst``, Low-power build). Its routed layout ``lp1`` (DEF hash ``2f92399f869be5a1``, views kept at ``3f00083``) draws 33.40 mW at TT on the bench's workload, against release 1.2's 58.19 mW, and its logic 22.38 mW, 88.4% of release 1.2's 25.31 mW. Every figure below comes from the working tree of commit ``3f00083`` unless a row says otherwise.
 
 Release 1.2 taken apart
 -----------------------
