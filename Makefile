@@ -443,9 +443,16 @@ signoff-release: $(RELEASE_CHECKS)
 	    $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).verdict.log
 	$(MAKE) --no-print-directory check-handoff-sdc
 
-# Every release's layout, each ECO on the one before, then each grade's
+# The layouts of release 1.0 (the base flow), of the releases laid out anew and
+# of the grades. Releases 1.1 and 1.2 are ECOs on the layout before them, and no
+# later layout needs their scripts (flow/eco_*, eco/*/edit.tcl): they stay
+# buildable with make layout-1.1 and layout-1.2 and signed off with make
+# signoff-of-min_conf and signoff-of-revision, outside make layouts, make
+# signoff and CI.
+LAYOUT_ECOS = $(filter $(NEW_LAYOUT_ECOS),$(ECOS))
+
 layouts:
-	@for eco in '' $(ECOS); do $(MAKE) --no-print-directory final ECO=$$eco GRADE= || exit 1; done
+	@for eco in '' $(LAYOUT_ECOS); do $(MAKE) --no-print-directory final ECO=$$eco GRADE= || exit 1; done
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory final GRADE=$$grade || exit 1; done
 
 # One release's layout by its number, e.g. make layout-1.0
@@ -453,22 +460,22 @@ layout-%:
 	@$(if $(filter $*,$(RELEASES)),,echo "layout-$*: no release $* of $(RELEASES)"; exit 1;) \
 	$(MAKE) --no-print-directory final ECO=$(ECO_OF_$*) GRADE=
 
-# Every release and build signed off: the layouts one after another, then all
-# sign-offs side by side, each on cores of its own and with its log in
+# The layouts of make layouts signed off: the layouts one after another, then
+# the sign-offs side by side, each on cores of its own and with its log in
 # build/signoff. Each whole run takes two jobs: with as many jobs as cores, 15
 # in all, the six runs of rel7 held 30 to 40 GB of the 47 GB for a quarter of an
-# hour, and six at two jobs held 39 GB at most (rel8). So six run at a time, and
-# the last starts when the first ends. The low-power build, whose own checks
-# hold more, takes three cores.
+# hour, and six at two jobs held 39 GB at most (rel8). So six run at a time.
+# The low-power build, whose own checks hold more, takes four cores. The CPUS_
+# of the ECO releases serve make signoff-of-min_conf and signoff-of-revision.
 SIGNOFF_PARALLEL ?= 6
-RELEASE_NAMES   = base $(ECOS) $(GRADES)
+RELEASE_NAMES   = base $(LAYOUT_ECOS) $(GRADES)
 CPUS_base       = 0-1
-CPUS_min_conf   = 2-3
-CPUS_revision   = 4-5
-CPUS_frame_ends = 6-7
-CPUS_1400       = 8-9
-CPUS_lowpower   = 10-12
-CPUS_compact    = 13-14
+CPUS_min_conf   = 2-4
+CPUS_revision   = 5-7
+CPUS_frame_ends = 2-4
+CPUS_1400       = 5-7
+CPUS_lowpower   = 8-11
+CPUS_compact    = 12-14
 SIGNOFF_RELEASE_JOBS = 2
 release_args    = $(if $(filter base,$(1)),ECO= GRADE=,$(if $(filter $(1),$(GRADES)),GRADE=$(1),ECO=$(1) GRADE=))
 release_config  = $(if $(filter base,$(1)),dpd,dpd_$(1))

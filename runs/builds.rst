@@ -66,7 +66,7 @@ Target                     Result
 ``make final``             the routed layout with GDS, picture and SPEF
 ``make layout-1.0``        the layout of release 1.0 (also ``layout-1.1`` to ``layout-1.3``)
 ``make check-layout-hash`` the hash of the routed DEF against the released one
-``make signoff``           every release's layout, own checks and whole sign-off
+``make signoff``           the layouts of 1.0, 1.3 and the grades, own checks and whole sign-off
 ``make signoff-release``   the own checks and whole sign-off of one release
 ``make eco-source``        the patched sources of an ECO release
 ``make views``             the hand-off views (``keep-views`` keeps them in ``views/``)
