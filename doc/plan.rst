@@ -230,7 +230,7 @@ Step            Script                  Work
 ``eco_repair``  ``flow/eco_repair.tcl`` Repairs setup or hold on the paths that miss on the extracted routes, if any, and routes their nets again. Otherwise it only passes the database on
 =============== ======================= ===============================================================================
 
-The finish stage then fills the rows (``FINISH_FROM`` and ``FINISH_FILL`` in ``eco.mk``), and the extraction, views and checks run as for release 1.0. ``make final`` builds the latest release, with every release before it. ``make layout-1.0``, ``layout-1.1`` and ``layout-1.2`` build one release, and ``ECO=`` (empty), ``ECO=min_conf`` or ``ECO=revision`` chooses the release for any other target. ``make check-layout-hash`` compares the routed DEF with the release's: ``4d4982c2a11f90ed`` for 1.0, ``f35af65fd4f09751`` for 1.1 and ``e247ad3fa30c0c98`` for 1.2.
+The finish stage then fills the rows (``FINISH_FROM`` and ``FINISH_FILL`` in ``eco.mk``), and the extraction, views and checks run as for release 1.0. ``make final ECO=revision`` builds release 1.2 with every release before it, and ``make final`` the latest release, 1.3, which is laid out anew from synthesis and needs no earlier layout. ``make layout-1.0`` to ``layout-1.3`` build one release, and ``ECO=`` (empty), ``ECO=min_conf``, ``ECO=revision`` or ``ECO=frame_ends`` chooses the release for any other target. ``make check-layout-hash`` compares the routed DEF with the release's: ``4d4982c2a11f90ed`` for 1.0, ``f35af65fd4f09751`` for 1.1, ``e247ad3fa30c0c98`` for 1.2 and ``a45a8667ffd54bc7`` for 1.3.
 
 The patch
 ~~~~~~~~~
@@ -336,7 +336,7 @@ The proof does not trust names. ``flow/eco_edit.py`` reads 1.1's routed netlist 
 Speed grade at 1.4 GHz
 ----------------------
 
-The grade ``dpd_1400`` is release 1.3's function laid out anew for processors that clock the engine faster. Its sources are release 1.3's patched copy, file for file, and the whole flow runs on them in ``build/dpd_1400``, from synthesis at the grade's clock to fill, extraction and views. The releases and their layouts do not change. The grade was first built on release 1.2's function, and the figures below that name 1.2 were measured then. ``grade/1400/grade.mk`` holds every setting in which the grade differs from the base flow, and ``signoff/dpd_1400.toml`` signs it off against the grade's locked limits.
+The grade ``dpd_1400`` is release 1.3's function laid out anew for processors that clock the engine faster. Its sources are release 1.3's patched copy, file for file, and the whole flow runs on them in ``build/dpd_1400``, from synthesis at the grade's clock to fill, extraction and views. The releases and their layouts do not change. The grade was first built on release 1.2's function, and the figures below that name 1.2 were measured then. On release 1.3 the grade finishes from a hold ECO stage on its routed layout (``flow/hold_eco.tcl``, ``HOLD_ECO_PINS`` in ``grade/1400/grade.mk``): a ``BUFx2`` ahead of the first flip-flop of each ``core_clk`` scan chain, since sign-off's port budgets left those paths a few ps short of hold at FF where the flow's own extraction saw them met. ``grade/1400/grade.mk`` holds every setting in which the grade differs from the base flow, and ``signoff/dpd_1400.toml`` signs it off against the grade's locked limits.
 
 =================================== ==========================================================================
 Figure                              1.4 GHz grade
