@@ -72,6 +72,8 @@ fe-hold2       (16)     hold ECO, slack  +37.1     0       met       0          
 fe-rec1400b    042440a  whole sign-off   +37.5     0       +0.2      0          0     7,720          ``frame-ends.rst``
 fe-reclp       3e08a37  whole sign-off   +105.4    0       +3.8      0          0     7,080          ``frame-ends.rst``
 fe-reccmp      3e08a37  whole sign-off   +108.3    0       +8.5      0          0     7,145          ``frame-ends.rst``
+rel9           42ea74d  release          +129.8    0       +5.6      0          0     7,691          ``release.rst``
+rel9b          f147e4e  release          +37.5     0       +0.2      0          0     7,720          ``release.rst``
 ============== ======== ================ ========= ======= ========= ========== ===== ============== ==============================
 
-(1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement. The "1 track" of global-route overflow in runs 1 to 6 was an old congestion marker of the trial route after detailed placement, which the global routing stage's report repeated. On run6's layout that stage's own routes have no overflow (``overflow.rst``). (3) Stopped while the whole sign-off ran; no verdict. (4) Timing from the flow's own extraction; the trials ran in the working tree before commit ``47bea7a``. ``eco1`` ran every check of the whole sign-off but ``rebuilt`` and ``record`` on the development build, before the views were kept. ``eco2`` rebuilt the ECO layout in an empty development build and ran the clock report, the spare, floorplan and abstract checks, the ``frozen`` check alone and the power and drop checks at each corner; its layout is that of ``eco1`` and ``run9`` byte for byte. (5) Every own check passed, and the whole sign-off wrote the record (``signoff.csv``) with the figures shown, equal to ``eco1``'s. The machine was replaced before its verdict lines were copied, so no verdict is on record; the release run ``rel2`` compares its figures with that record. (6) ``make signoff`` of both releases on the working tree of commit ``e0556cd`` before it was made. (7) The metal-only ECO of release 1.2 and its whole sign-off with ``--record``, on a working tree of commit ``cec7d9e``; it wrote the record of ``dpd_revision``. (8) Release 1.2's routed layout as ``rel3`` built it, timed once with the grade's constraints at 714 ps (``make grade-bar GRADE=1400``). (9) Hold at SS alone, on the stage's database. (10) ``grade1``: own checks and whole sign-off of the 1.4 GHz grade on the working tree of commit ``4154eb5``, failed only in ``record``, which had no row yet. ``grade2``: the whole sign-off again with ``--record`` on the working tree of commit ``05fb59b``, SIGNOFF PASS; it wrote the record of ``dpd_1400``. The grade's WNS is against 714 ps. (11) Routed layouts of the low-power build with some of its levers, each measured by sign-off's power check alone (``signoff run signoff/dpd_lowpower.toml --only power``), built in copies of the working tree between commits ``bd0779b`` and ``1f852c5``. ``lp1``: every own check and the whole sign-off with ``--record`` of the build's layout ``2f92399f869be5a1``, SIGNOFF PASS with 30 checks passed; it wrote the record of ``dpd_lowpower``, so ``record`` did not apply. ``rel5`` passed 31, with ``record`` compared. (12) ``make layouts`` of all six layouts in an export of the working tree before commit ``c02a92a``, with an empty build folder: each earlier DEF hash equal to its release's, the compact build's equal to ``cp1``'s. ``cp1``: the compact build's first layout, judged at global route and routed with no change (``c02a92a`` holds its scripts), then its whole sign-off on the working tree of commit ``bcbc5b0``, which failed only in ``record`` for want of a row. ``cp2``: every own check and the whole sign-off with ``--record`` on the same layout, working tree of commit ``4d9f15a``, SIGNOFF PASS with 30 checks passed; it wrote the record of ``dpd_compact``. (13) ``make signoff`` of an export, all six configurations side by side. ``rel6`` was stopped when the low-power build's own checks failed, and ``rel7`` failed in the same check but ran the other five to SIGNOFF PASS; the figures are the compact build's. Neither is a release. ``rel8``: the compact build's release run, ``make signoff`` of an export of all six configurations and ``signoff run signoff/dpd_compact.toml --release``, both passed; the figures are the compact build's. (14) Release 1.3 and the 1.4 GHz grade, low-power and compact builds on it, laid out from synthesis in the working tree of the sources of commit ``ea498a5``, timed on the flow's extraction. ``fe-lp1`` to ``fe-lp4`` are the low-power build's global routes at placement densities of 0.60, 0.58 and 0.62 and with the placer told to judge congestion by routes; ``fe-lp5`` its layout with the routability target of 0.95. (15) ``make layouts`` in which release 1.0's sub-make inherited release 1.3's settings; it stopped in 1.0's global routing. (16) The grade's hold ECO stage and ``signoff run --only slack`` on the working tree before commit ``f3f01c8``; setup from the flow's extraction. ``fe-rec1400`` failed in ``slack`` and was stopped; ``fe-rec1400b`` is the grade's whole sign-off after the ECO. Each ``fe-rec`` run wrote its configuration's record and passed 30 checks.
+(1) Ideal clocks, before hold repair. (2) Placement overflow at the last iteration of global placement. The "1 track" of global-route overflow in runs 1 to 6 was an old congestion marker of the trial route after detailed placement, which the global routing stage's report repeated. On run6's layout that stage's own routes have no overflow (``overflow.rst``). (3) Stopped while the whole sign-off ran; no verdict. (4) Timing from the flow's own extraction; the trials ran in the working tree before commit ``47bea7a``. ``eco1`` ran every check of the whole sign-off but ``rebuilt`` and ``record`` on the development build, before the views were kept. ``eco2`` rebuilt the ECO layout in an empty development build and ran the clock report, the spare, floorplan and abstract checks, the ``frozen`` check alone and the power and drop checks at each corner; its layout is that of ``eco1`` and ``run9`` byte for byte. (5) Every own check passed, and the whole sign-off wrote the record (``signoff.csv``) with the figures shown, equal to ``eco1``'s. The machine was replaced before its verdict lines were copied, so no verdict is on record; the release run ``rel2`` compares its figures with that record. (6) ``make signoff`` of both releases on the working tree of commit ``e0556cd`` before it was made. (7) The metal-only ECO of release 1.2 and its whole sign-off with ``--record``, on a working tree of commit ``cec7d9e``; it wrote the record of ``dpd_revision``. (8) Release 1.2's routed layout as ``rel3`` built it, timed once with the grade's constraints at 714 ps (``make grade-bar GRADE=1400``). (9) Hold at SS alone, on the stage's database. (10) ``grade1``: own checks and whole sign-off of the 1.4 GHz grade on the working tree of commit ``4154eb5``, failed only in ``record``, which had no row yet. ``grade2``: the whole sign-off again with ``--record`` on the working tree of commit ``05fb59b``, SIGNOFF PASS; it wrote the record of ``dpd_1400``. The grade's WNS is against 714 ps. (11) Routed layouts of the low-power build with some of its levers, each measured by sign-off's power check alone (``signoff run signoff/dpd_lowpower.toml --only power``), built in copies of the working tree between commits ``bd0779b`` and ``1f852c5``. ``lp1``: every own check and the whole sign-off with ``--record`` of the build's layout ``2f92399f869be5a1``, SIGNOFF PASS with 30 checks passed; it wrote the record of ``dpd_lowpower``, so ``record`` did not apply. ``rel5`` passed 31, with ``record`` compared. (12) ``make layouts`` of all six layouts in an export of the working tree before commit ``c02a92a``, with an empty build folder: each earlier DEF hash equal to its release's, the compact build's equal to ``cp1``'s. ``cp1``: the compact build's first layout, judged at global route and routed with no change (``c02a92a`` holds its scripts), then its whole sign-off on the working tree of commit ``bcbc5b0``, which failed only in ``record`` for want of a row. ``cp2``: every own check and the whole sign-off with ``--record`` on the same layout, working tree of commit ``4d9f15a``, SIGNOFF PASS with 30 checks passed; it wrote the record of ``dpd_compact``. (13) ``make signoff`` of an export, all six configurations side by side. ``rel6`` was stopped when the low-power build's own checks failed, and ``rel7`` failed in the same check but ran the other five to SIGNOFF PASS; the figures are the compact build's. Neither is a release. ``rel8``: the compact build's release run, ``make signoff`` of an export of all six configurations and ``signoff run signoff/dpd_compact.toml --release``, both passed; the figures are the compact build's. (14) Release 1.3 and the 1.4 GHz grade, low-power and compact builds on it, laid out from synthesis in the working tree of the sources of commit ``ea498a5``, timed on the flow's extraction. ``fe-lp1`` to ``fe-lp4`` are the low-power build's global routes at placement densities of 0.60, 0.58 and 0.62 and with the placer told to judge congestion by routes; ``fe-lp5`` its layout with the routability target of 0.95. (15) ``make layouts`` in which release 1.0's sub-make inherited release 1.3's settings; it stopped in 1.0's global routing. (16) The grade's hold ECO stage and ``signoff run --only slack`` on the working tree before commit ``f3f01c8``; setup from the flow's extraction. ``fe-rec1400`` failed in ``slack`` and was stopped; ``fe-rec1400b`` is the grade's whole sign-off after the ECO. Each ``fe-rec`` run wrote its configuration's record and passed 30 checks. ``rel9``: the release run of release 1.3, the low-power and the compact build, whose figures the row gives for release 1.3; ``rel9b``: the grade's.

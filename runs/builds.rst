@@ -6,7 +6,7 @@ The README gives one column of figures for each build on release 1.3's function 
 Release 1.3
 -----------
 
-Release 1.3 meets every limit, with the figures of its whole sign-off ``fe-rec13`` (``frame-ends.rst``). It is release 1.2's function with three mends of frame ends and ``REVISION`` 0x13, laid out anew from synthesis with the base flow, its pins at release 1.0's positions and its own spare cells. Its insertion delay and skew are those of ``make clock-report`` on ``core_clk`` at SS, 234.4 to 279.6 ps over 11,371 sinks with a skew of 45.1 ps (sign-off's own figures: 248.6 ps and 35.2 ps); the drop is the worst rail at FF, 0.88% (0.84% at SS, 0.82% at TT). The floorplan fills 52.8% of the core (``check-floorplan``), every third M7 track stays free, the models agree with the extracted block within 3.3 ps in both modes, two copies close with chain setup +507 ps at SS and hold +67 ps at FF (ring), all 8 chains shift 1,623 or 1,624 flip-flops on ``core_clk`` and 825 on ``ring_clk``, and the 45,673 placed cells include the spare cells and ties. The power at TT is 58.4 mW, of which the SRAMs take 32.9 mW and the window merger 1.2 mW with its frame queue (``make power-breakdown``). Its sign-off has no ``frozen`` check, since it is no ECO.
+Release 1.3 meets every limit, with the figures of its whole sign-off ``fe-rec13`` (``frame-ends.rst``), which its release run ``rel9`` repeated with 31 checks passed (``release.rst``). It is release 1.2's function with three mends of frame ends and ``REVISION`` 0x13, laid out anew from synthesis with the base flow, its pins at release 1.0's positions and its own spare cells. Its insertion delay and skew are those of ``make clock-report`` on ``core_clk`` at SS, 234.4 to 279.6 ps over 11,371 sinks with a skew of 45.1 ps (sign-off's own figures: 248.6 ps and 35.2 ps); the drop is the worst rail at FF, 0.88% (0.84% at SS, 0.82% at TT). The floorplan fills 52.8% of the core (``check-floorplan``), every third M7 track stays free, the models agree with the extracted block within 3.3 ps in both modes, two copies close with chain setup +507 ps at SS and hold +67 ps at FF (ring), all 8 chains shift 1,623 or 1,624 flip-flops on ``core_clk`` and 825 on ``ring_clk``, and the 45,673 placed cells include the spare cells and ties. The power at TT is 58.4 mW, of which the SRAMs take 32.9 mW and the window merger 1.2 mW with its frame queue (``make power-breakdown``). Its sign-off has no ``frozen`` check, since it is no ECO.
 
 .. image:: ../doc/layout-1.3.png
    :width: 600
@@ -30,7 +30,7 @@ Release 1.1 added ``MIN_CONF`` as a functional ECO on the layout of 1.0, and 1.2
 The 1.4 GHz grade
 -----------------
 
-The grade ``dpd_1400`` is release 1.3's function at a 714 ps core clock and meets every limit of its own with the figures of its whole sign-off ``fe-rec1400b`` (``frame-ends.rst``), after a hold ECO of seven buffers on its scan inputs (``frame-ends.rst``, The 1.4 GHz grade's hold ECO). Its limits differ from release 1.3's only in the core clock period. Its floorplan fills 52.9% of the core, the models agree within 3.2 ps in both modes, two copies close with setup +312 ps and hold +70 ps, all 8 chains shift, and the 45,196 placed cells include its spare cells, ties and the seven hold ECO buffers. ``make clock-report`` gave 216.7 to 265.9 ps over 11,371 sinks at SS, a skew of 49.2 ps. Its hold margin at FF is 0.2 ps, on the pixel inputs, whose input delay counts from the register nearest the mean clock arrival.
+The grade ``dpd_1400`` is release 1.3's function at a 714 ps core clock and meets every limit of its own with the figures of its whole sign-off ``fe-rec1400b`` (``frame-ends.rst``), repeated by its release run ``rel9b`` with 31 checks passed, after a hold ECO of seven buffers on its scan inputs (``frame-ends.rst``, The 1.4 GHz grade's hold ECO). Its limits differ from release 1.3's only in the core clock period. Its floorplan fills 52.9% of the core, the models agree within 3.2 ps in both modes, two copies close with setup +312 ps and hold +70 ps, all 8 chains shift, and the 45,196 placed cells include its spare cells, ties and the seven hold ECO buffers. ``make clock-report`` gave 216.7 to 265.9 ps over 11,371 sinks at SS, a skew of 49.2 ps. Its hold margin at FF is 0.2 ps, on the pixel inputs, whose input delay counts from the register nearest the mean clock arrival.
 
 .. image:: ../doc/layout-1400-1.3.png
    :width: 600
@@ -38,7 +38,7 @@ The grade ``dpd_1400`` is release 1.3's function at a 714 ps core clock and meet
 The low-power build
 -------------------
 
-The build ``dpd_lowpower`` is release 1.3's function with its power levers and meets every limit and its power goal with the figures of its whole sign-off ``fe-reclp`` (``frame-ends.rst``). Its limits differ from release 1.3's only in a goal of at most 40.0 mW at TT, and the plan adds a goal of at most 90% of release 1.2's logic power (``doc/plan.rst``, Low-power build). It draws 33.2 mW at TT, and its logic 33.15 - 11.00 = 22.15 mW, 87.5% of release 1.2's 25.31 mW. Its global placement aims at 95% of a gcell edge's capacity (``frame-ends.rst``). The outline is release 1.0's, the models agree within 3.8 ps in both modes, two copies close with setup +508 ps and hold +70 ps, all 8 chains shift, and the 38,421 placed cells include its spare cells and ties. ``make clock-report`` gave 255.3 to 287.3 ps over 11,371 sinks at SS, a skew of 32.1 ps. Its hold margin at FF is 3.8 ps. The SRAM model charges an idle edge as much as an access, so on silicon the saving is smaller.
+The build ``dpd_lowpower`` is release 1.3's function with its power levers and meets every limit and its power goal with the figures of its whole sign-off ``fe-reclp`` (``frame-ends.rst``), which its release run ``rel9`` repeated with 31 checks passed. Its limits differ from release 1.3's only in a goal of at most 40.0 mW at TT, and the plan adds a goal of at most 90% of release 1.2's logic power (``doc/plan.rst``, Low-power build). It draws 33.2 mW at TT, and its logic 33.15 - 11.00 = 22.15 mW, 87.5% of release 1.2's 25.31 mW. Its global placement aims at 95% of a gcell edge's capacity (``frame-ends.rst``). The outline is release 1.0's, the models agree within 3.8 ps in both modes, two copies close with setup +508 ps and hold +70 ps, all 8 chains shift, and the 38,421 placed cells include its spare cells and ties. ``make clock-report`` gave 255.3 to 287.3 ps over 11,371 sinks at SS, a skew of 32.1 ps. Its hold margin at FF is 3.8 ps. The SRAM model charges an idle edge as much as an access, so on silicon the saving is smaller.
 
 .. image:: ../doc/layout-lowpower-1.3.png
    :width: 600
@@ -46,7 +46,7 @@ The build ``dpd_lowpower`` is release 1.3's function with its power levers and m
 The compact build
 -----------------
 
-The build ``dpd_compact`` has the low-power build's sources and netlist in an outline of 330.048 x 126.360 um and meets every limit of its own with the figures of its whole sign-off ``fe-reccmp`` (``frame-ends.rst``). Its limits differ from the low-power build's only in the die area, at most 41,710 um2 (``doc/plan.rst``, Compact build). Its floorplan fills 68.9% of its core against its own band of 67% to 69%. Its drop is the worst rail at FF, 0.55%; its models agree within 0.7 ps in both modes, two copies close with setup +377 ps and hold +133 ps, and the 39,146 placed cells include its spare cells and ties. ``make clock-report`` gave 249.2 to 308.9 ps over 11,371 sinks at SS, a skew of 59.6 ps. The logic power is 33.41 - 11.01 = 22.41 mW, 88.5% of release 1.2's.
+The build ``dpd_compact`` has the low-power build's sources and netlist in an outline of 330.048 x 126.360 um and meets every limit of its own with the figures of its whole sign-off ``fe-reccmp`` (``frame-ends.rst``), which its release run ``rel9`` repeated with 31 checks passed. Its limits differ from the low-power build's only in the die area, at most 41,710 um2 (``doc/plan.rst``, Compact build). Its floorplan fills 68.9% of its core against its own band of 67% to 69%. Its drop is the worst rail at FF, 0.55%; its models agree within 0.7 ps in both modes, two copies close with setup +377 ps and hold +133 ps, and the 39,146 placed cells include its spare cells and ties. ``make clock-report`` gave 249.2 to 308.9 ps over 11,371 sinks at SS, a skew of 59.6 ps. The logic power is 33.41 - 11.01 = 22.41 mW, 88.5% of release 1.2's.
 
 .. image:: ../doc/layout-compact-1.3.png
    :width: 600

@@ -152,3 +152,5 @@ Continuous integration
 ----------------------
 
 ``ci-fe1``: ``.ci/run`` in a fresh clone of commit ``3e08a37`` with an empty build folder and HOME passed in 1,868 s, while the four record runs took most of the cores. It ran lock, design and bench for releases 1.0 to 1.2, and for release 1.3 the model, unit benches, the input bench in both simulators, lock, design, bench, coverage, mutants and the reset run; on 1.3's sources the unit benches' failing copies, the ring's coverage and the floor proof with its two failing copies; the base flow through scan-stitched placement; and each build's steps.
+
+``ci-fe2`` passed on commit ``f147e4e`` (the grade's hold ECO, the cell path miter and the miters' time) in 1,855 s, and ``ci-fe3`` on ``c2de90e`` (``make layouts`` and ``make signoff`` without the ECO releases, the plan) in 1,812 s, each in a fresh clone with an empty HOME while the release runs took most of the cores.

@@ -10,9 +10,13 @@ Release  Commit      Layout (DEF hash)    Run          Change
 1400     ``747084a`` ``01a7b0a422f4e22d`` ``rel4``     1.2's function laid out anew at 714 ps
 lowpower ``36d9ab7`` ``2f92399f869be5a1`` ``rel5``     1.2's function laid out anew with power levers
 compact  ``c8e8528`` ``a1bb51149eabc7c3`` ``rel8``     the low-power build laid out anew, 38.88 um lower
+1.3      ``42ea74d`` ``a45a8667ffd54bc7`` ``rel9``     frame-end mends on 1.2's function, laid out anew
+1400     ``f147e4e`` ``11f67e7426c31623`` ``rel9b``    1.3's function at 714 ps, with a hold ECO
+lowpower ``42ea74d`` ``322951c093a7776a`` ``rel9``     1.3's function with power levers
+compact  ``42ea74d`` ``f8e500eb1a7456fe`` ``rel9``     the low-power build on 1.3, 38.88 um lower
 ======== =========== ==================== ============ =================================================
 
-A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO), and ``make layout-1.2`` the ECO ``eco/revision`` on 1.1's (Metal-only ECO). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
+A release is named by its commit, and a row is added here with its release run. Every release builds from the checkout alone: ``make layout-1.0`` builds release 1.0 from the base design, ``make layout-1.1`` its ECO ``eco/min_conf`` on that layout (``doc/plan.rst``, Functional ECO), ``make layout-1.2`` the ECO ``eco/revision`` on 1.1's (Metal-only ECO), and ``make layout-1.3`` release 1.3 from synthesis on its patched sources (``eco/frame_ends``). Up to commit ``92624a4``, release 1.1's first ECO step rebuilt release 1.0 from commit ``7197447`` of the git history instead.
 
 The 1.4 GHz grade
 -----------------
@@ -197,6 +201,40 @@ Its figures equal ``cp2``'s record. The mutant draws of ``rel8``, in the low-pow
 The commits after ``c8e8528`` change the finalizer's unit bench, its failing copy in ``tools/sim.mk`` and the records, none of which ``make signoff`` or the release run reads (``function.rst``, ``units-lp2``). Continuous integration (``.ci/run``, ``make ci``) passed on commit ``4ccdc76``, which holds them all but the records of ``rel8``, in a fresh clone with an empty HOME in 1,282 s, after ``rel8`` had ended. For the compact build it ran 8 steps; the finalizer's gate check and its failing copy ran in the low-power build's ``units-patched`` steps.
 
 The commits from ``9b40a0a`` to ``190dfb2`` close three verification items of the released function with unit benches, proofs, their Make targets and CI steps (``function.rst``, Verification closure). They change no file under ``rtl/``, ``constraints/``, ``flow/``, ``eco/``, ``grade/``, ``signoff/``, ``views/`` or ``tb/``, so no release or build was signed off again. ``make layouts`` on an export with an empty build folder and HOME gave every DEF hash of record, ``4d4982c2a11f90ed``, ``f35af65fd4f09751``, ``e247ad3fa30c0c98``, ``01a7b0a422f4e22d``, ``2f92399f869be5a1`` and ``a1bb51149eabc7c3``, on ``76ee206`` (``lay9``, 432 s) and on ``190dfb2`` (``lay10``, 526 s). Continuous integration passed in a fresh clone with an empty HOME on ``76ee206`` in 1,507 s and on ``190dfb2`` in 1,990 s, on a machine that ran the unchanged sign-off steps about 1.3 times slower than in the first of these runs (``function.rst``).
+
+Release 1.3 and the builds on it
+--------------------------------
+
+Release 1.3 and the three builds on it were released by ``rel9`` and ``rel9b``, each on an export of a commit with an empty HOME:
+
+- Release 1.3, the low-power and the compact build: an export of commit ``42ea74d`` (the rows of their records in ``signoff.csv``). ``make layouts`` built all seven layouts from synthesis, each with its hash of record: ``4d4982c2a11f90ed`` (1.0), ``f35af65fd4f09751`` (1.1), ``e247ad3fa30c0c98`` (1.2), ``a45a8667ffd54bc7`` (1.3), ``11f67e7426c31623`` (the grade, with its hold ECO), ``322951c093a7776a`` (low-power) and ``f8e500eb1a7456fe`` (compact). Then ``make signoff-of-frame_ends signoff-of-lowpower signoff-of-compact`` ran their own checks and the whole sign-off with ``--release``, side by side on three or four cores each.
+- The grade: its record came after the others (``f147e4e``), so its release run ``rel9b`` ran ``make signoff-of-1400`` with ``--release`` on an export of ``f147e4e`` whose build folder was that of ``rel9``: the layouts there are keyed by the content of their inputs, which the two commits share, and none was built again (``check-layout-hash`` below).
+
+Releases 1.0 to 1.2 were not signed off again: no input of theirs changed but the comments of the mode constraints and the documents, their layouts rebuilt with their hashes of record, and continuous integration runs their bench.
+
+.. code-block:: text
+
+   frame_ends: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   frame_ends: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   frame_ends: check-layout-hash: dpd_frame_ends DEF hash a45a8667ffd54bc7, equal to release 1.3's
+   frame_ends: PASS  record       18 of 18 items passed, 0 s
+   frame_ends: SIGNOFF PASS dpd_frame_ends: 31 passed; not applicable: frozen, antenna, levels
+   compact: check-abstract: dpd.lef and dpd.pins meet the compact build's abstract rules (sha256 dd617760d13ac433 and bef23eb83ef41180)
+   compact: check-layout-hash: dpd_compact DEF hash f8e500eb1a7456fe, equal to the compact build's
+   compact: PASS  record       18 of 18 items passed, 0 s
+   compact: SIGNOFF PASS dpd_compact: 31 passed; not applicable: frozen, antenna, levels
+   lowpower: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   lowpower: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   lowpower: check-layout-hash: dpd_lowpower DEF hash 322951c093a7776a, equal to the low-power build's
+   lowpower: PASS  record       18 of 18 items passed, 0 s
+   lowpower: SIGNOFF PASS dpd_lowpower: 31 passed; not applicable: frozen, antenna, levels
+   1400: check-layout-hash: dpd_1400 DEF hash 11f67e7426c31623, equal to the 1.4 GHz grade's
+   1400: check-abstract: dpd.lef equal to release 1.0's (sha256 4b05add495208edb)
+   1400: check-abstract: dpd.pins equal to release 1.0's (sha256 e3ced43ac598873b)
+   1400: PASS  record       18 of 18 items passed, 0 s
+   1400: SIGNOFF PASS dpd_1400: 31 passed; not applicable: frozen, antenna, levels
+
+``rel9`` took 6,810 s and ``rel9b`` 5,576 s, beside two runs of continuous integration. Each figure equals that of the configuration's record run (``frame-ends.rst``), and ``check-handoff-sdc`` passed in each. The mutant draws left the survivors on record (``frame-ends.rst``). The commits from ``f147e4e`` to ``c2de90e`` change the lists of ``make layouts`` and ``make signoff``, which now leave out the ECO releases, and documents, but no input of these runs. Continuous integration passed on ``f147e4e`` and ``c2de90e`` (``frame-ends.rst``); the commits after ``c2de90e`` hold records only.
 
 Release history
 ---------------
