@@ -504,13 +504,13 @@ signoff-of-%:
 # 1.3's model, unit benches, coverage, mutants and reset run cover the grade
 # too; its own function run takes the lock, design and bench checks, whose bench
 # runs at the grade's period. The low-power build's sources are patched, so its
-# bench, the merger and finalizer unit benches, the floor proof and the gated
-# finalizer's survivor miter run on them here; its
-# equivalence proof takes about seven minutes and runs in make signoff, with its
-# coverage, mutants, reset run and scan shift. The compact build has the
-# low-power build's sources and netlist (check-grade-source), so those runs
-# cover it, and it adds its floorplan, abstract and placement checks
-# (grade/compact/grade.mk).
+# bench, coverage and mutants, the merger and finalizer unit benches, the floor
+# proof and the gated finalizer's survivor miter run on them here
+# (CI_GRADE_FUNCTION in grade/lowpower/grade.mk); its equivalence proof takes
+# about seven minutes and runs in make signoff, with its reset run and scan
+# shift. The compact build has the low-power build's sources and netlist
+# (check-grade-source), so those runs stand for it, and it adds its floorplan,
+# abstract and placement checks (grade/compact/grade.mk).
 CI_FUNCTION       = model units input-four-state signoff-function xreset
 CI_EARLIER_FUNCTION = lock,design,bench
 CI_LATEST         = units-fail ring-coverage floor-held-proof floor-held-proof-fail

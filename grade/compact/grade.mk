@@ -44,8 +44,9 @@ ABSTRACT_HALO_Y  = 40.20
 GRADE_EXTRA_CHECKS = check-floorplan-outline-fail
 
 # Continuous integration: the sources shown equal to the low-power build's, whose
-# own steps run the bench and the unit benches on them, then the build's floorplan
-# and scan-stitched placement with their checks and the early sign-off
+# own steps run the bench, coverage, mutants and the unit benches on them, then
+# the build's floorplan and scan-stitched placement with their checks and the
+# early sign-off
 CI_GRADE          = check-grade-source check-grade-source-fail signoff-function scan_stitch check-floorplan \
                     check-floorplan-outline-fail check-abstract-floorplan-fail early-stitched
 CI_GRADE_FUNCTION = lock,design

@@ -45,3 +45,8 @@ SEQ_EQUIV_FAULT = tests/faults/lowpower_gate_read_only.patch
 # The merger's state stays in IDLE..FINISH, so the surviving mutant of its
 # DIVIDE state is proved equal to the merger
 GRADE_EXTRA_CHECKS = merge-state-proof merge-state-proof-fail merge-state-proof-miter-fail
+
+# Continuous integration runs coverage and mutants on the build's patched
+# sources too, whose gated SRAM clocks and register gates differ from release
+# 1.3's. The compact build's sources are these, so this run stands for both.
+CI_GRADE_FUNCTION = lock,design,bench,coverage,mutants
