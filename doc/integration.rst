@@ -52,7 +52,7 @@ no reply                  a copy on the way was in ``ring_rst_n``. Read again af
 Clocks and resets
 -----------------
 
-Both clocks must run while their resets are low. Hold each reset low for at least four cycles of its own clock. A port opens at the fourth rising edge of its clock after its reset pin rises. The reset pins are synchronized inside the block, so you can drive them from any clock or from a pad.
+Both clocks must run while their resets are low. ``core_clk`` can run slower than its rated frequency, down to the frequency of ``ring_clk``. Hold each reset low for at least four cycles of its own clock. A port opens at the fourth rising edge of its clock after its reset pin rises. The reset pins are synchronized inside the block, so you can drive them from any clock or from a pad.
 
 Timing at the boundary
 ----------------------

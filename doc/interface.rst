@@ -62,7 +62,7 @@ Columns 0 to 18 and W-19 to W-1 of each line are halo. They feed the census and 
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-Every protocol error aborts the current frame. The engine then ignores the pixel ports until a pixel with ``pix_sof`` and ``pix_sol`` arrives while it is idle. An aborted frame sends the cell flits that were finished before the abort (a prefix of the flits that the complete frame would have sent, in the same order), no window flit, and one frame-end flit with the error's flag set. No flush lines run after an abort, and the frame counts as ended.
+Every protocol error aborts the current frame. The engine then ignores the pixel ports until a pixel with ``pix_sof`` and ``pix_sol`` arrives while it is idle. An aborted frame sends the cell flits that were finished before the abort (a prefix of the flits that the complete frame would have sent, in the same order), no window flit, and one frame-end flit with the error's flag set. Cell (r, c) is finished when column 36 + 16c + SHIFTS/2 of line 16r+18 arrived before the cycle that aborted the frame. No flush lines run after an abort, and the frame counts as ended.
 
 ===== ============== ====================================================================================
 Flag  Name           Cause
@@ -77,7 +77,7 @@ Flag  Name           Cause
 7     fifo_overflow  a local flit was dropped because the chain FIFO was full
 ===== ============== ====================================================================================
 
-A ``pix_sof`` that causes ``bad_frame`` or ``early_sof`` starts no frame. An ``early_sof`` does not abort the frame being flushed. The pixels of a frame that was never started are ignored and send nothing.
+A ``pix_sof`` that causes ``bad_frame`` or ``early_sof`` starts no frame. An ``early_sof`` does not abort the frame being flushed. A pixel without ``pix_sof`` during the flush lines or the blanking after them is ignored and raises no flag. The pixels of a frame that was never started are ignored and send nothing.
 
 A frame ends at its aborting pixel, or VBMIN cycles after its last pixel, so an ``early_sof`` is reported with the frame being flushed. The frame-end flit is made less than 128 cycles after the frame's end. It reports the flags raised after the previous frame's end up to its own end, except ``fifo_overflow``, which goes in the first frame-end flit made after the drop.
 
@@ -132,7 +132,7 @@ Bits    Cell flit             Window flit            Frame-end flit
 
 Type 3 is never sent. A frame sends its cell flits in row order and column order, then one window flit for each enabled window in index order, then its frame-end flit. The frame count is the number of frames ended since the last core reset, this one included, modulo 65,536. The error flags are those of Protocol errors, raised since the previous frame ended (or the core reset).
 
-While ``ENABLE`` is 0 the engine still tracks frames, counts them and reports status, but it sends no flit of any kind. A frame's flits use the configuration that was active at its first finished cell (see Configuration timing).
+While ``ENABLE`` is 0 the engine still tracks frames, counts them and reports status, but it sends no flit of any kind. A frame's flits use the configuration that was active at its first finished cell. A frame without one uses the configuration active when each of its flits is made (see Configuration timing).
 
 Flit chain
 ----------
@@ -199,7 +199,7 @@ Committing a configuration
 
 A write to ``COMMIT`` records its tag and sets ``pending``. The node then copies the whole working bank and the tag into the transfer bank, at the first ``ring_clk`` edge at which the engine is not reading the transfer bank, and clears ``pending`` and sets ``snapshot held`` in the same edge. Once ``pending`` reads 0, you can rewrite the working bank without changing that snapshot. Writes that arrive while ``pending`` is 1 join the snapshot.
 
-The engine asks for a snapshot after every frame end and once after its own reset. It loads the transfer bank into its active bank if the node holds a snapshot and no cell of a newer frame has begun its fit since the request was raised. A cell begins its fit when its last sums are complete, so every cell is computed with one configuration. Otherwise it withdraws the request and asks again at the next frame end. After a load it returns the tag in ``STATUS``, with ``loaded`` set.
+The engine asks for a snapshot after every frame end and once after its own reset. The request stays open until the node holds a snapshot, and the engine then loads the transfer bank into its active bank. If a cell of a newer frame begins its fit first, the engine withdraws the request and asks again at the next frame end. A cell begins its fit when its last sums are complete, so every cell is computed with one configuration. After a load it returns the tag in ``STATUS``, with ``loaded`` set.
 
 To change a copy's configuration:
 
@@ -213,12 +213,12 @@ A later commit can replace a snapshot that the engine has not loaded yet. If eve
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Every field of the active bank is first used at the first finished cell of a frame, 18 lines after its first pixel. A snapshot committed (``pending`` 0) before the last pixel of frame N is therefore active for the whole of frame N+1 at any blanking from HBMIN and VBMIN up, and never changes in the middle of a frame. Frame N's window flits and frame-end flit still use frame N's configuration.
+Every field of the active bank is first used at the first finished cell of a frame, 18 lines after its first pixel. A snapshot committed (``pending`` 0) before the last pixel of frame N is therefore active for the whole of frame N+1 if that frame has a finished cell, at any blanking from HBMIN and VBMIN up, and never changes in the middle of a frame. Frame N's window flits and frame-end flit still use frame N's configuration. An aborted frame without a finished cell that ends less than 67 ``core_clk`` cycles plus 3 ``ring_clk`` cycles after frame N's end can still send its frame-end flit with frame N's configuration.
 
 Status
 ~~~~~~
 
-``STATUS``, ``ERRORS`` and ``OVERFLOW`` are a mirror in the ring domain of counters in the engine. The engine sends a new copy after every change. A read shows a value that was true in the engine a few ``ring_clk`` cycles earlier. After ``ring_rst_n`` the mirror reads 0 until the engine sends a change. After ``core_rst_n`` the counters restart from 0.
+``STATUS``, ``ERRORS`` and ``OVERFLOW`` are a mirror in the ring domain of counters in the engine. The engine sends a new copy after every change. A read shows a value that was true in the engine at most 10 ``ring_clk`` cycles plus 6 ``core_clk`` cycles earlier. The engine counts a frame in ``STATUS`` and ``ERRORS`` when it makes the frame-end flit, and sets each flag of ``ERRORS`` when the flag is raised. After ``ring_rst_n`` the mirror reads 0 until the engine sends a change. After ``core_rst_n`` the counters restart from 0.
 
 Revision
 ~~~~~~~~
@@ -267,7 +267,7 @@ Reset            Clears                                        Minimum length   
                  handshakes
 ================ ============================================= ================ ========================================
 
-A port reopens at its clock's fourth rising edge after its reset pin rises: a pixel, flit or packet sampled at that edge or later is taken. ``chain_out_valid`` and ``ring_out_valid`` stay low until then. After ``core_rst_n`` the engine waits for a ``pix_sof``.
+A port can still take input and launch output at the first three rising edges of its clock after its reset pin falls, and is closed from the fourth. It reopens at its clock's fourth rising edge after its reset pin rises: a pixel, flit or packet sampled at that edge or later is taken. ``chain_out_valid`` and ``ring_out_valid`` stay low until then. After ``core_rst_n`` the engine waits for a ``pix_sof``.
 
 Each reset acts alone:
 
