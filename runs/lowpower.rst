@@ -128,3 +128,30 @@ Spares                         45 clusters of 9 kinds, farthest reach 33.69 um a
 ============================== ======================================================================
 
 The hold margin at FF is 5.5 ps, as thin as release 1.2's 9.6 ps and the grade's 4.5 ps. The SRAM clock pins arrive 26 ps before the earliest register, which the skew bound allows. The power of the SRAMs rests on their typical-only model and the 1 mW per macro of the limits.
+
+Coverage and mutants in continuous integration
+----------------------------------------------
+
+Until commit ``f778f58`` continuous integration ran only sign-off's lock, design and bench checks for the low-power build, although its patches change the RTL of the SRAM clocks, the chain FIFO, the window merger and the finalizer. ``CI_GRADE_FUNCTION`` in ``grade/lowpower/grade.mk`` now adds coverage and mutants. The compact build's sources equal the low-power build's, so this run stands for both.
+
+``lpf1``: ``make signoff-function GRADE=lowpower`` with these five checks on the build's patched sources of release 1.3, 8 jobs, 307 s.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 22 s
+   PASS  bench        16 of 16 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 304 s
+
+============ ====================================================================
+Check        ``lpf1``
+============ ====================================================================
+Coverage     99.78% of lines (921 of 923), 98.51% of branches (396 of 402)
+Mutants      27 of 30 caught, control 18 of 20 (1 set aside by sign-off's rule)
+Survivors    ``u_window_merge.state[2]`` stuck at 0 in ``DIVIDE``, ``texture_hold[5]`` inverted, ``side_plain`` inverted, ``sum_valid & sum_last`` inverted, ``col_first``'s ``state == IDLE`` inverted
+============ ====================================================================
+
+The survivors are the five of release 1.3's draw (``frame-ends.rst``), whose proofs and tests ``function.rst`` gives. On these sources the gated finalizer miter settles ``sum_valid & sum_last`` in CI, and the merger's state proof the ``DIVIDE`` mutant in ``make signoff``.
+
+``ci-lp1``: ``.ci/run`` in a fresh clone of commit ``2bab0a8`` with an empty build folder and HOME passed in 2,279 s, against 1,812 to 1,908 s before. The low-power build's function checks took 79 s for the bench, 80 s for coverage and 316 s for mutants at 8 jobs, with the same figures as ``lpf1``.
