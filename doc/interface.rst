@@ -218,7 +218,7 @@ Every field of the active bank is first used at the first finished cell of a fra
 Status
 ~~~~~~
 
-``STATUS``, ``ERRORS`` and ``OVERFLOW`` are a mirror in the ring domain of counters in the engine. The engine sends a new copy after every change. A read shows a value that was true in the engine at most 10 ``ring_clk`` cycles plus 6 ``core_clk`` cycles earlier. The engine counts a frame in ``STATUS`` and ``ERRORS`` when it makes the frame-end flit, and sets each flag of ``ERRORS`` when the flag is raised. After ``ring_rst_n`` the mirror reads 0 until the engine sends a change. After ``core_rst_n`` the counters restart from 0.
+``STATUS``, ``ERRORS`` and ``OVERFLOW`` are a mirror in the ring domain of counters in the engine. The engine sends a new copy after every change. A read shows a value that was true in the engine at most 10 ``ring_clk`` cycles plus 6 ``core_clk`` cycles earlier. The engine counts a frame in ``STATUS`` and ``ERRORS`` when it makes the frame-end flit, and sets each flag of ``ERRORS`` when the flag is raised. After ``ring_rst_n`` the mirror reads 0 until the engine sends a change. After ``core_rst_n`` the counters restart from 0. A read can show their values from before the reset until 67 ``core_clk`` cycles plus 3 ``ring_clk`` cycles after the reset pin rises.
 
 Revision
 ~~~~~~~~

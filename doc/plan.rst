@@ -119,12 +119,12 @@ For every finished cell inside an enabled window the merger adds the confidence 
 Frame ends
 ~~~~~~~~~~
 
-Each ``frame_close`` puts the frame in a 128-entry queue, as an aborted flag and its seven flags. The queue is a shift register clocked only when a frame ends. The frame's token (``frame_end`` or ``frame_abort``) comes down the pipeline behind its last cell: 43 cycles after the input unit's token (3 + 2 + 21 + 5 + 12), which is 12 cycles after a complete frame's end and 43 after an abort. The merger takes the oldest frame in the queue once its token has come and no cell is in the multiply and window steps. A complete frame goes through the windows, four settling cycles (so that a drop of a window flit still lands in its frame-end flit) and the frame-end flit. An aborted frame has no window flit and makes its frame-end flit at once, also in the cycle after the frame-end flit of the frame before, so aborts take one cycle each. Each frame-end flit advances the frame count, and the count of frames with an error when a flag is set. It carries the frame's own flags and ``fifo_overflow`` if a local flit was dropped since the previous frame-end flit.
+Each ``frame_close`` puts the frame in a 128-entry queue, as an aborted flag and its seven flags. The queue is a shift register clocked only when a frame ends. The frame's token (``frame_end`` or ``frame_abort``) comes down the pipeline behind its last cell: 43 cycles after the input unit's token (3 + 2 + 21 + 5 + 12), which is 12 cycles after a complete frame's end and 43 to 51 after an abort: an abort 1 to 8 columns after the last column that a cell needs holds its token behind that cell's handover for up to 8 cycles more. The merger takes the oldest frame in the queue once its token has come and no cell is in the multiply and window steps. A complete frame goes through the windows, four settling cycles (so that a drop of a window flit still lands in its frame-end flit) and the frame-end flit. An aborted frame has no window flit and makes its frame-end flit at once, also in the cycle after the frame-end flit of the frame before, so aborts take one cycle each. Each frame-end flit advances the frame count, and the count of frames with an error when a flag is set. It carries the frame's own flags and ``fifo_overflow`` if a local flit was dropped since the previous frame-end flit.
 
 ============================================ ========================================================================
 Case                                         Cycles from the frame's close to its frame-end flit
 ============================================ ========================================================================
-Aborted frame, merger idle                   43 for the token, 1 to begin, 1 for the flit: 45
+Aborted frame, merger idle                   43 to 51 for the token, 1 to begin, 1 for the flit: 45 to 53
 Complete frame, 8 enabled windows            12 for the token, 1 to begin, 8 x 11 for the windows, 4 settling,
                                              1 for the flit: 106
 Abort behind that frame                      closes k cycles after it and leaves k cycles after its flit: 106
@@ -443,7 +443,7 @@ the build (levers 1 to 3)                    33.40                  logic 22.38 
 
 Lever 4 gave 0.04 mW for 67 ps of setup slack, less than the spread between two layouts of the same settings (the build itself reads 0.16 mW above the lever-3 layout, with the same function in mission mode and another placement), so the build routes from the global routes. Sign-off's SRAM figure is the model's, which charges an enabled edge the same as any other. A compiled SRAM spends less on an idle edge than on an access, so on silicon the saving of lever 1 is smaller than the 21.9 mW above.
 
-Every RTL change is a patch on release 1.2's patched sources, with ``rtl/`` and ``eco/`` untouched: ``sram_gate.patch`` (lever 1) and ``register_gates.patch`` (lever 3, with a ``scan_en`` port on the chain, merger and finalizer, the gates' test enable). Before layout, ``make seq-equiv GRADE=lowpower`` proves the patched RTL equal to release 1.2's, cycle for cycle at the ports, from reset with free inputs and ``scan_en`` at 0, with the SRAMs as black boxes (``runs/lowpower.rst`` gives the method and its result).
+Every RTL change is a patch on release 1.3's patched sources, with ``rtl/`` and ``eco/`` untouched: ``sram_gate.patch`` (lever 1) and ``register_gates.patch`` (lever 3, with a ``scan_en`` port on the chain, merger and finalizer, the gates' test enable). Before layout, ``make seq-equiv GRADE=lowpower`` proves the patched RTL equal to release 1.3's, cycle for cycle at the ports, from reset with free inputs and ``scan_en`` at 0, with the SRAMs as black boxes (``runs/lowpower.rst`` gives the method and its result).
 
 Compact build
 -------------

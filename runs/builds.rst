@@ -58,7 +58,7 @@ Choosing and checking a build
 
 Each release builds in a folder of its own, and ``ECO`` chooses the release of a target: none for the latest (1.3), ``ECO=`` for 1.0, ``ECO=min_conf`` for 1.1, ``ECO=revision`` for 1.2 and ``ECO=frame_ends`` for 1.3. The base stages through ``route_detail`` build release 1.0, and release 1.3 takes the same stages on its own sources in ``build/dpd_frame_ends``. The three grades build on release 1.3's sources. The speed grade is built with ``GRADE=1400`` (``make final GRADE=1400``) and signed off by ``signoff/dpd_1400.toml``, the low-power build with ``GRADE=lowpower`` and ``signoff/dpd_lowpower.toml``, and the compact build with ``GRADE=compact`` and ``signoff/dpd_compact.toml``. ``make signoff-power``, ``power-breakdown`` and ``stage-power-table`` give a build's power at TT on the workload, by group, unit and cell kind, and by stage.
 
-Continuous integration (``make ci``) checks the function of each release, with the input unit bench in both simulators: sign-off's lock, design and bench checks for releases 1.0 to 1.2, whose sources are frozen, and those with coverage and mutants for release 1.3. On release 1.3's sources it runs the unit benches' failing copies and the ring's coverage and proves the ``floor_held`` property with its two failing copies, and it takes the base design through scan-stitched placement with its early checks. For the grade it shows that the grade's sources equal release 1.3's, runs its bench at 714 ps, and takes it through scan-stitched placement with the abstract check after the power grid and the early sign-off. Release 1.3's run of the model, unit benches, coverage, mutants and reset check stands for the grade's, since the sources are the same. For the low-power build it runs the bench, coverage and mutants, the merger and finalizer unit benches (``make units-patched``, with a failing copy), the ``floor_held`` proof and the survivor's gated finalizer miter with its failing copies on its patched sources and takes it through scan-stitched placement with the same checks. For the compact build it shows that the sources equal the low-power build's, file for file, so that the low-power build's bench, coverage, mutants, unit benches and synthesis stand for its own, runs its ``lock`` and ``design`` checks, and takes it through scan-stitched placement with its floorplan check on its own outline (and on release 1.0's, which must fail), its abstract rules after the power grid with their three failing copies, and the early sign-off. Its equivalence proof against release 1.2 (``make seq-equiv GRADE=lowpower``, about seven minutes), the merger's state proof (``make merge-state-proof``) and their failing copies run in ``make signoff``, with its reset run and scan shift.
+Continuous integration (``make ci``) checks the function of each release, with the input unit bench in both simulators: sign-off's lock, design and bench checks for releases 1.0 to 1.2, whose sources are frozen, and those with coverage and mutants for release 1.3. On release 1.3's sources it runs the unit benches' failing copies and the ring's coverage and proves the ``floor_held`` property with its two failing copies, and it takes the base design through scan-stitched placement with its early checks. For the grade it shows that the grade's sources equal release 1.3's, runs its bench at 714 ps, and takes it through scan-stitched placement with the abstract check after the power grid and the early sign-off. Release 1.3's run of the model, unit benches, coverage, mutants and reset check stands for the grade's, since the sources are the same. For the low-power build it runs the bench, coverage and mutants, the merger and finalizer unit benches (``make units-patched``, with a failing copy), the ``floor_held`` proof and the survivor's gated finalizer miter with its failing copies on its patched sources and takes it through scan-stitched placement with the same checks. For the compact build it shows that the sources equal the low-power build's, file for file, so that the low-power build's bench, coverage, mutants, unit benches and synthesis stand for its own, runs its ``lock`` and ``design`` checks, and takes it through scan-stitched placement with its floorplan check on its own outline (and on release 1.0's, which must fail), its abstract rules after the power grid with their three failing copies, and the early sign-off. Its equivalence proof against release 1.3 (``make seq-equiv GRADE=lowpower``, about seven minutes), the merger's state proof (``make merge-state-proof``) and their failing copies run in ``make signoff``, with its reset run and scan shift.
 
 ========================== ===============================================================
 Target                     Result
