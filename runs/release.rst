@@ -234,7 +234,7 @@ Releases 1.0 to 1.2 were not signed off again: no input of theirs changed but th
    1400: PASS  record       18 of 18 items passed, 0 s
    1400: SIGNOFF PASS dpd_1400: 31 passed; not applicable: frozen, antenna, levels
 
-``rel9`` took 6,810 s and ``rel9b`` 5,576 s, beside two runs of continuous integration. Each figure equals that of the configuration's record run (``frame-ends.rst``), and ``check-handoff-sdc`` passed in each. The mutant draws left the survivors on record (``frame-ends.rst``). The commits from ``f147e4e`` to ``c2de90e`` change the lists of ``make layouts`` and ``make signoff``, which now leave out the ECO releases, and documents, but no input of these runs. Continuous integration passed on ``f147e4e`` and ``c2de90e`` (``frame-ends.rst``); the commits after ``c2de90e`` hold records only.
+``rel9`` took 6,810 s and ``rel9b`` 5,576 s, beside two runs of continuous integration. Each figure equals that of the configuration's record run (``frame-ends.rst``), and ``check-handoff-sdc`` passed in each. The mutant draws left the survivors on record (``frame-ends.rst``). The commits from ``f147e4e`` to ``c2de90e`` change the lists of ``make layouts`` and ``make signoff``, which now leave out the ECO releases, and documents, but no input of these runs. Continuous integration passed on ``f147e4e`` and ``c2de90e`` (``frame-ends.rst``), on ``2bab0a8`` (``ci-lp1``, ``lowpower.rst``) and on ``f74895c`` (``ci-doc1``: a fresh clone with an empty build folder and HOME, 2,306 s). The commits after ``c2de90e`` add the low-power build's coverage and mutants to continuous integration and change documents and records, and none of them changes a layout or a figure of these runs.
 
 Release history
 ---------------
