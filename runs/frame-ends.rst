@@ -54,7 +54,7 @@ Listed gaps:
 - The cut frames' cells are marked optional, as the prefix rule allows. A design that sent none of them would pass; 1.3 sends them all.
 - The merger bench's bound of 109 cycles after the close is met exactly by a complete frame with eight windows. The queue's 128 entries are never filled (110 waited at most).
 - No bench changes the configuration while frames wait in the queue.
-- No committed bench checks which configuration an aborted frame without a finished cell carries near a frame end, or the rule by which an aborted frame's cells are finished (the interface, Configuration timing and Protocol errors). A directed simulation of 1.3's RTL, not kept in the repository, found both as stated: the old ``COPY_ID`` up to 66 ``core_clk`` plus 3 ``ring_clk`` cycles after frame N's end, and the finished cells in 617 aborts.
+- No committed bench checks which configuration an aborted frame without a finished cell carries near a frame end, or the rule by which an aborted frame's cells are finished (the interface, Configuration timing and Protocol errors). A directed simulation of 1.3's RTL, not kept in the repository, found both as stated: the old ``COPY_ID`` up to 66 ``core_clk`` plus 3 ``ring_clk`` cycles after frame N's end, and the finished cells in 617 aborts. Nor does one check how long a read can show the counters from before a core reset (the interface, Status). A scratch simulation of 1.3's RTL, not kept either, gave at most 65.97 ``core_clk`` plus 3 ``ring_clk`` cycles from the pin's rise to the restarted mirror in 8,700 resets of 4 to 300 cycles.
 - In that simulation an abort 1 to 8 columns after a cell's last needed column held its token up to 8 cycles behind the cell's handover, so its frame-end flit came up to 53 cycles after the close (the plan, Frame ends). The merger bench's tokens of at most 3 cycles late leave this out.
 
 ``fe-ms1``: ``make merge-state-proof`` on release 1.3's merger proves its state in IDLE..FINISH and the DIVIDE mutant equal to it (140 s), and on the low-power build's (99 s). The failing copy still ends in a counterexample (step 7).
