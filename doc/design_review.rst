@@ -133,7 +133,7 @@ Findings
    * - 24
      - With the bench locked, an RTL change for timing would be shown equal to 1.2 only by a bench that reaches 98.8% of branches, and a new surviving mutant could not get a better test
      - medium
-     - An RTL change of the grade is a patch on 1.2's patched sources, proved sequentially equal to 1.2's RTL at the ports from reset with free inputs before layout. None was needed: the grade's sources equal 1.2's file for file
+     - An RTL change of the grade is a patch on release 1.3's patched sources, proved sequentially equal to release 1.3's RTL at the ports from reset with free inputs before layout. None was needed: the grade's sources equal release 1.3's file for file
      - ``make check-grade-source GRADE=1400`` and the grade's function sign-off
    * - 25
      - The plan had the sign of the starting slack wrong: release 1.2 uses 775.4 ps of 909, so a 1.25 GHz grade would already close

@@ -383,7 +383,7 @@ chain            +108.8 ps    +108.9 ps   Nothing
 ring, crossing   +545.8 ps    +545.1 ps   Nothing
 ================ ============ =========== ==================================================================
 
-The grade's column is its routed layout on the flow's extraction (``make stage-paths GRADE=1400``). No RTL change was needed: synthesis at the grade's clock raised the SLVT share of the netlist from 0.8% to 2.3% and added 113 cells (32,248 against 32,135), and placement, sizing and repair at 714 ps closed every unit. The clock tree keeps release 1.0's settings. Had a stage needed an RTL change, it would be a patch in ``grade/1400`` on release 1.2's patched sources, proved sequentially equal to release 1.2's RTL at the ports before layout. ``make check-grade-source`` shows that the grade's sources equal release 1.2's.
+The grade's column is its routed layout on the flow's extraction (``make stage-paths GRADE=1400``). No RTL change was needed: synthesis at the grade's clock raised the SLVT share of the netlist from 0.8% to 2.3% and added 113 cells (32,248 against 32,135), and placement, sizing and repair at 714 ps closed every unit. The clock tree keeps release 1.0's settings. An RTL change of the grade would be a patch in ``grade/1400`` on release 1.3's patched sources, proved sequentially equal to release 1.3's RTL at the ports before layout. ``make check-grade-source`` shows that the grade's sources equal release 1.3's.
 
 Low-power build
 ---------------
